@@ -1,0 +1,273 @@
+=======================
+Urmia-DPD design review
+=======================
+
+Before design work the plan was reviewed by reading it against the
+requirements, working concrete cases through it. One pass each looked at
+ordinary operation, at limits, errors and mode changes, and at the budgets
+(R1 to R13, S1 and S2). Later changes to the architecture are listed with the
+case that led to each (A1 to A4), and a second review of the revised plan
+found B1 to B6. Every fix below is in the Urmia-DPD specification and the
+Urmia-DPD interface specification.
+
+A finding is high when normal operation gives a wrong result or misses a
+target, medium when a corner case or a budget fails, and low when only a
+misuse or a rare sequence is affected. The benches are ``urmia_dpd_tb`` (main)
+and ``urmia_dpd_ctrl_tb`` (control), each run with ``+test=NAME``, and
+``tests/xcheck`` is the four-state reset simulation. No run has been made
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - Loop delay 40 cycles, envelope delay correct at 6. The correlator
+       matched the captured estimate against the feedback, so it measured the
+       loop delay, which the envelope delay never moves. The peak sat near 25
+       and the update walked the delay to the end of its range.
+     - high
+     - The feedback capture is offset by the loop delay, and the supply
+       capture is correlated with the gain error between feedback and
+       output, which moves with the real supply.
+     - ``urmia_dpd_tb`` correlator: PA and modulator model with a known
+       supply lag, delay converges from up to 3 slots off and holds when
+       right
+     - not run yet
+   * - R2
+     - Two samples share a clk_half slot. Taken one cycle after the clk_half
+       edge, a 2-cycle exception would hide up to 1 ns of violation. Taken
+       two cycles after, the first sample reads the previous pair's
+       estimate.
+     - medium
+     - The estimate enters clk_dpd at the first edge after its clk_half edge
+       as a single-cycle path, held for both samples, with no exception.
+     - timing report listing the path as single-cycle at SS and FF, and
+       ``urmia_dpd_tb`` workload, bit-exact for both samples of every pair
+     - not run yet
+   * - R3
+     - The correlator moves the delay from 10.0 to 12.25 on clk_qtr, software
+       then reads 10.0 on hclk, and a later software write overwrites the
+       update.
+     - medium
+     - One record of the delay on hclk, written back by the correlator. A
+       software write made after the capture started wins.
+     - ``urmia_dpd_tb`` correlator reads the delay after an update, and
+       ``urmia_dpd_ctrl_tb`` update_race writes it while an update is in
+       flight
+     - not run yet
+   * - R4
+     - 7.5 dB PAPR signal with the supply at half scale. Full-width products
+       over 512 terms reach about 2\ :sup:`51` and overflow the 48-bit sums.
+     - medium
+     - Operands cut to 16 bits, so a sum stays below 2\ :sup:`37`.
+     - ``urmia_dpd_tb`` correlator at full-scale feedback and supply, all
+       eight sums against the model
+     - not run yet
+   * - R5
+     - Software reads the feedback capture as soon as the capture ends, while
+       the correlator reads the same single-port macro.
+     - low
+     - The correlator owns the capture macros during its pass. A capture read
+       while its macro is in use gets ERROR, and STATUS shows the pass.
+     - ``urmia_dpd_ctrl_tb`` errors, capture reads during a capture and a
+       pass
+     - not run yet
+   * - R6
+     - ``rst_n`` in mid-traffic with a shadow write on the bus, and at
+       power-up. With the divider cleared, clk_half and clk_qtr get no edge
+       in reset, and the tiles write the stale request after release.
+     - high
+     - A sequencer holds the divider cleared, runs it 8 cycles with all
+       resets asserted and releases all three domains in a phase-3 cycle.
+     - ``urmia_dpd_ctrl_tb`` reset_dpd, reset_sweep and powerup, and
+       ``tests/xcheck``
+     - not run yet
+   * - R7
+     - An idle capture gives eight equal sums, and a misalignment of 5 slots
+       puts the peak at the edge of the window, where the fit reads a lag
+       that was never computed.
+     - high
+     - Update only above a floor and at a strict peak, fraction only at the
+       inner lags and under half a slot, and a status bit for a skipped
+       update.
+     - ``urmia_dpd_tb`` correlator with an idle capture and with a
+       misalignment of 5 slots
+     - not run yet
+   * - R8
+     - ``hresetn`` alone 1 ns after a shadow write's request rises, and
+       ``rst_n`` alone while a capture word's acknowledge is up. The clk_qtr
+       side takes cleared address and data, or hclk returns OKAY with a
+       cleared word.
+     - medium
+     - Only the request and acknowledge levels and the state machines of a
+       crossing are reset. Its fields have no reset, and the interface
+       specification gives the outcomes.
+     - ``urmia_dpd_ctrl_tb`` reset_sweep (each reset alone in each cycle of
+       a transfer), reset_dpd and reset_host
+     - not run yet
+   * - R9
+     - Coefficients (1.25, -0.25, 0, 0) on a step from 1,000 to 4,095 give
+       4,869, which wraps to 773 (row 3).
+     - medium
+     - The model's output is saturated to 0 to 4,095.
+     - ``urmia_dpd_tb`` limits, overshoot and undershoot on full-scale steps
+     - not run yet
+   * - R10
+     - I = Q = 32,767 reads detrough entry 63 with a fraction of 255/256 and
+       interpolates toward entry 0. I = Q = -32,768 gives 2\ :sup:`31`. A
+       delay of 31 32/64 needs a 33rd position.
+     - medium
+     - 32-bit squared envelope, saturating bin and index, fraction zero at
+       entry 63, and a delay line of 33 positions.
+     - ``urmia_dpd_tb`` limits with full-scale and most-negative samples and
+       the largest delay
+     - not run yet
+   * - R11
+     - The divider register and bypass mux take 116 to 170 ps at SS and a
+       tree of this size 260 to 300 ps, so a matching delay on clk_dpd puts
+       it at 376 to 470 ps against 350 ps.
+     - high
+     - No delay on clk_dpd. The divided trees are built shallower, with the
+       root and the dividers just south of the band at mid-width.
+     - clock-tree reports at SS and FF after clock tree synthesis and after
+       routing, insertion and crossing-register skew
+     - not run yet
+   * - R12
+     - With 2 um halos a 16 um tap channel leaves 12 um rows, which get no
+       well taps, and a tap's 1,000 to 1,150 um\ :sup:`2` of cells exceeds
+       the channel's 1,008 um\ :sup:`2`.
+     - high
+     - 26 um tap channels and a 20 um capture channel, a band of 181.6 um in
+       a 186 um core, and a four-tap floorplan of about 180 x 195 um.
+     - first placement, utilization per channel and the tap check, with the
+       layout picture
+     - not run yet
+   * - R13
+     - With ``scan_en`` held at 1, static timing passes no edge through a
+       clock gate, so the correlator, packers, loader and register record
+       become unconstrained endpoints in scan mode.
+     - medium
+     - The scan SDC leaves ``scan_en`` free with the scan port budget and
+       holds only ``test_mode``.
+     - unconstrained-endpoint check of the CI flow, and ``signoff run
+       --early`` in scan mode
+     - not run yet
+   * - S1
+     - A sub-word write to a table window writes the other byte lanes too,
+       because the macros have no write mask.
+     - low
+     - Every access that is not a whole aligned word gets ERROR.
+     - ``urmia_dpd_ctrl_tb`` errors
+     - not run yet
+   * - S2
+     - A reset of the clk_dpd family replays the software value of the
+       envelope delay over the aligned one.
+     - low
+     - The record on hclk holds every applied update (R3), so the replay
+       keeps the aligned value.
+     - ``urmia_dpd_tb`` correlator, ``rst_n`` after the delay has converged
+     - not run yet
+   * - A1
+     - With divider flip-flops, clk_half changes in the same simulation step
+       as the clk_dpd data it captures, so zero-delay RTL and netlist
+       simulation take the new value at every crossing and disagree with
+       static timing. The divider stage also costs 116 to 170 ps of the
+       420 ps budget.
+     - high
+     - clk_half and clk_qtr are clock gates on clk_dpd, enabled from a 2-bit
+       phase counter. The gate's test enable is the bypass.
+     - ``urmia_dpd_tb`` workload on RTL and netlist, and the clock-tree
+       reports
+     - not run yet
+   * - A2
+     - With a latency of 31 cycles the first sample of a slot reaches the DAC
+       at an odd offset, so every output word and supply entry of a capture
+       spans two slots.
+     - medium
+     - One more stage gives a latency of 32 (12 of the 44 cycles remain), and
+       added stages keep it even.
+     - ``urmia_dpd_tb`` workload (``FIGURE latency_cycles``) and capture
+     - not run yet
+   * - A3
+     - Taken from the clk_half register, a slot's estimate is captured 14
+       cycles before its samples reach the DAC. A stage added in the tap
+       path for timing then moves the output capture against it, and the
+       correlator's zero lag shifts by half a slot.
+     - medium
+     - The estimate travels with its samples to the DAC output stage and is
+       captured there.
+     - ``urmia_dpd_tb`` capture, index rules including empty slots
+     - not run yet
+   * - A4
+     - With both captures started together and the loop delay applied inside
+       the correlator, L = 255 makes the last sums need feedback sample 1,022
+       + 255 = 1,277, past the end of the capture, and the DSP's captures are
+       misaligned by L.
+     - medium
+     - The feedback capture starts L cycles after the output capture,
+       floor(L / 4) clk_qtr periods plus a register line for L mod 4.
+     - ``urmia_dpd_tb`` capture with a loop delay that is not a multiple
+       of 4
+     - not run yet
+   * - B1
+     - A reset of hclk alone returned ``TABLE_SELECT`` and ``ENV_DELAY`` in
+       the record to their reset values while the clk_dpd side kept running
+       on its own copy. The next replay or read-modify-write swapped the
+       tables under traffic and lost the aligned delay.
+     - high
+     - After ``hresetn`` alone the record, with the delay's generation, is
+       read back from the clk_dpd family before any access completes.
+     - ``urmia_dpd_ctrl_tb`` reset_host
+     - not run yet
+   * - B2
+     - The reset synchronizer's output falls asynchronously, and it reached
+       synchronous-reset flip-flops and the divider clear with no clock
+       relation. The phase counter could go metastable and the two clock
+       gates see different phases.
+     - medium
+     - Two plain flip-flops follow each reset synchronizer, and they are
+       counted in the minimum reset lengths.
+     - ``urmia_dpd_ctrl_tb`` reset_sweep and reset_both
+     - not run yet
+   * - B3
+     - A shadow write right after ``rst_n`` reached the clk_dpd side before
+       the select was replayed, so it went to the copy that was really live.
+     - high
+     - ``TABLE_SELECT`` is replayed first, and every access waits during the
+       replay.
+     - ``urmia_dpd_ctrl_tb`` reset_dpd, a table write in the first cycle
+       after the reset
+     - not run yet
+   * - B4
+     - With gaps in ``tx_valid`` the plan did not say which samples pair, what
+       a slot with one or no sample does, or whether tap history counts
+       cycles or samples, so model and RTL could disagree on every burst.
+     - medium
+     - Pairs by clk_half slot, a lone sample is its own pair, the model
+       filter holds in empty slots, and tap history counts accepted samples.
+     - ``urmia_dpd_tb`` gaps
+     - not run yet
+   * - B5
+     - At power-up clk_qtr is stopped while the divider is cleared, so the
+       update request and acknowledge on the clk_qtr side hold random
+       values. The hclk side could take a random update into ``ENV_DELAY``.
+     - medium
+     - The hclk side ignores the clk_dpd family's request and acknowledge
+       while ``alive`` is low and for 4 hclk cycles after.
+     - ``urmia_dpd_ctrl_tb`` powerup
+     - not run yet
+   * - B6
+     - A delay of 1.0 with the peak at +3 gives 64 - 192 = -128 in 1/64
+       steps, which wraps in 11 bits to 30.0.
+     - medium
+     - The new delay is computed with 13 signed bits and saturated to 0 to
+       31 63/64, with a status bit.
+     - ``urmia_dpd_tb`` correlator
+     - not run yet

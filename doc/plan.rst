@@ -1,0 +1,781 @@
+=======================
+Urmia-DPD specification
+=======================
+
+Urmia-DPD is the supply-aware envelope-tracking digital predistorter for one
+transmit chain. It accepts one complex sample per clk_dpd cycle (16-bit I and
+Q, 983.04 MS/s sustained), multiplies each of the last three accepted samples
+by a complex gain looked up by that sample's envelope and by the estimated
+supply, and sends the sum to the TX DAC. The supply estimate is derived from
+the same envelope by a 2:1 decimator, a detrough table and a model of the
+tracking modulator. The shaped envelope also leaves the block, through a
+programmable delay, for the modulator's DAC. Captures of the output, the
+feedback and the supply estimate serve the transceiver DSP, which solves the
+tables, and an on-block correlator, which keeps the envelope delay aligned
+with the RF path.
+
+The block is one flat level, ``urmia_dpd``, in ASAP7 at 1.0 GHz, with about
+50,000 standard cells and 15 SRAM macros. The RTL keeps its module hierarchy
+so that the flow can place by module, but no part of the block is hardened
+separately. The flat timing of the block is therefore the sign-off timing run
+itself, and no separate flat-timing script exists.
+
+What is seen at the ports and registers, including the exact arithmetic, is
+given in the Urmia-DPD interface specification. This document explains how
+the block produces it and derives the sizes and margins behind it.
+
+
+Data path
+=========
+
+Pipeline
+--------
+
+Every data path stage runs on clk_dpd. We count from cycle *c*, the cycle in
+which a sample is accepted on the TX port, and list each register by the edge
+that loads it (edge *c* + 1 ends cycle *c*). The
+supply stages belong to a slot, the two clk_dpd cycles that begin at a
+clk_half rising edge, so they are counted from *c*\ :sub:`k`, the first cycle
+of slot *k*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Edge
+     - Clock
+     - Register
+   * - c + 1
+     - clk_dpd
+     - input register
+   * - c + 2, c + 3
+     - clk_dpd
+     - squares of I and Q
+   * - c + 4
+     - clk_dpd
+     - squared envelope P and envelope bin
+   * - c\ :sub:`k` + 5
+     - clk_dpd
+     - P of the slot's first sample, held beside the second
+   * - c\ :sub:`k` + 6
+     - clk_half
+     - decimation, the larger P of the slot
+   * - c\ :sub:`k` + 8 to + 12
+     - clk_half
+     - detrough, three stages
+   * - c\ :sub:`k` + 14 to + 18
+     - clk_half
+     - modulator model, three stages, saturated supply estimate
+   * - c\ :sub:`k` + 19
+     - clk_dpd
+     - supply estimate, split into row and fraction
+   * - c + 20
+     - clk_dpd
+     - tap inputs (delayed sample, bin, row, fraction, table select)
+   * - c + 21
+     - clk_dpd
+     - table read (the macros register the address)
+   * - c + 22
+     - clk_dpd
+     - bank-swap mux and read register
+   * - c + 23 to c + 25
+     - clk_dpd
+     - row interpolation of the gain
+   * - c + 26 to c + 28
+     - clk_dpd
+     - complex multiply
+   * - c + 29, c + 30
+     - clk_dpd
+     - sum of the taps
+   * - c + 31
+     - clk_dpd
+     - rounding and saturation
+   * - c + 32
+     - clk_dpd
+     - DAC output register
+   * - c\ :sub:`k` + 20 to + 24
+     - clk_half
+     - envelope delay line, interpolation, envelope output register
+
+The first sample of a slot (*c* = *c*\ :sub:`k`) waits in the sample and bin
+lines from edge *c* + 4 until its estimate is registered at *c*\ :sub:`k` +
+19. The second sample waits one cycle less, and the estimate register holds
+for both cycles of the slot, so both samples reach the tap inputs exactly 20
+cycles after their own acceptance. The estimate moves from the clk_half
+register (edge *c*\ :sub:`k` + 18) into clk_dpd at the next clk_dpd edge as an
+ordinary single-cycle path of 1 ns.
+
+The tap pipeline is 8 cycles deep from the tap inputs to the product
+registers, and the sample and bin lines are matched to it. A sample accepted
+in cycle *c* is on ``dac_*`` in cycle *c* + 32. The specification's limit is
+44 cycles from input to output, so 12 cycles remain for stages that timing
+closure may add. Such stages must keep the latency even, because the DAC
+slots and the captures assume that a slot's samples reach the DAC in a slot of
+their own (a latency of 31 would put each DAC word across two slots).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Quantity
+     - Format
+     - Range and note
+   * - sample I, Q (TX, DAC, feedback)
+     - 16-bit two's complement
+     - -32,768 to 32,767
+   * - squared envelope P
+     - 32-bit unsigned
+     - up to 2\ :sup:`31` at I = Q = -32,768
+   * - envelope bin
+     - 5-bit unsigned
+     - P >> 26, saturated at 31
+   * - table gain I, Q
+     - Q2.14 signed, 16 bits each
+     - unity is 0x4000, range -2 to just under +2
+   * - supply estimate, envelope output
+     - 12-bit unsigned
+     - 0 to 4,095
+   * - detrough entry
+     - 12-bit unsigned
+     - 0 to 4,095
+   * - modulator model coefficient
+     - Q2.14 signed
+     - unity is 0x4000
+   * - tap product, per component
+     - 33-bit signed
+     - exact
+   * - envelope delay
+     - 5 integer and 6 fraction bits
+     - 0 to 31 63/64 slots
+   * - correlator operand, sum
+     - 16-bit signed, 48-bit signed
+     - see Correlator
+
+P needs all 32 bits because the most negative sample gives 2 x 2\ :sup:`30`
+= 2\ :sup:`31`. The bin is P >> 26, which is 32 only for that one sample, so
+the bin saturates at 31 rather than wrapping to 0. A gain of up to twice
+unity (6 dB) gives room for the expansion that predistortion applies near
+compression. Each component of a tap product is a difference or sum of two
+16 x 16 products, each at most 2\ :sup:`30` in magnitude, so 33 bits hold it
+exactly. Three or four taps add two more bits before the output is rounded.
+The output takes the sum of the taps, adds 2\ :sup:`13`, shifts right by 14
+(round half up, since the gains carry 14 fraction bits) and saturates to 16
+bits. With tap 0 at 0x4000 and the other taps at zero, every output sample
+equals its input exactly.
+
+Table addressing and row interpolation
+--------------------------------------
+
+Each tap's table holds 16 supply rows of 32 envelope bins. The estimate *s*
+splits into the row *r* = *s*\ [11:8] and the fraction *f* = *s*\ [7:0], and
+the gain is interpolated linearly between rows *r* and *r* + 1. Even rows are
+held in one 256x32 macro and odd rows in another, so the two rows are always
+in different macros and are read in the same cycle. Row *r* is at word
+address (*r* >> 1) x 32 + *b* of its parity's macro. For example, *s* = 0x5A0
+gives *r* = 5 and *f* = 160. Row 5 is read from the odd macro at 64 + *b*,
+row 6 from the even macro at 96 + *b*, and the gain is *g*\ :sub:`5` + 0.625
+(*g*\ :sub:`6` - *g*\ :sub:`5`) after rounding down.
+
+Row 15 has no row above it. Its even-macro address wraps to bin *b* of row 0,
+and the fraction is forced to zero, so that value is never used. The
+interpolation forms the difference in 17 bits and the product with the 8-bit
+fraction in 25 bits, then shifts it right by 8. The result always lies between
+the two row values, so it fits 16 bits without saturation.
+
+Each macro has an active and a shadow copy. The table select travels down the
+pipeline with the read, so the bank-swap mux after the macros always matches
+the copy that was addressed and every tap changes copy on the same sample.
+
+
+Supply path and envelope output
+===============================
+
+Slots and pairing
+-----------------
+
+The supply path runs on clk_half, one step per slot. The samples accepted in
+the two cycles of a slot form a pair. If only one sample is accepted in a
+slot, it is a pair of one, and a slot without an accepted sample is empty.
+Both samples of a pair use the estimate of their slot. Tap history counts
+accepted samples only, so tap 1 of a sample after a gap in ``tx_valid`` still
+sees the last sample accepted before the gap.
+
+Decimation and detrough
+-----------------------
+
+The decimator keeps the larger P of the pair (a lone sample's own P), so that
+the supply is never set below what either sample needs. The detrough table has
+64 entries of 12 bits. Its index is D >> 25 saturated at 63, and its 8-bit
+fraction is bits [24:17] of D. The output interpolates between entry *i* and
+*i* + 1. At index 63 there is no entry 64, so the fraction is forced to zero
+there. Without that rule a full-scale pair (I = Q = 32,767, D = 0x7FFE0002)
+would read entry 63 with a fraction of 255/256 and interpolate toward entry 0.
+The reset contents (entry *i* = 64 *i*) make the detrough close to D >> 19.
+
+Modulator model and saturation
+------------------------------
+
+The modulator model is a 4-tap FIR over the detrough outputs of non-empty
+slots, with signed Q2.14 coefficients. Its sum is rounded like the data path
+output and then saturated to 0 to 4,095. A signed FIR can overshoot or
+undershoot, and without the saturation the 12-bit estimate would wrap. For
+example, coefficients (1.25, -0.25, 0, 0) on a step from 1,000 to 4,095 give
+4,869 in the first slot after the step, which would wrap to 773 (row 3). The
+step back down to 0 gives -1,024, which would wrap to 3,072 (row 12).
+
+In an empty slot the FIR does not advance and its output is held. The
+envelope output repeats the held value in such a slot, so the modulator sees
+no change and its model must not change either. A burst after a gap then
+resumes from the state it left.
+
+Envelope delay
+--------------
+
+The estimate also goes to the modulator's DAC through a delay of *d* slots,
+with *d* from 0 to 31 63/64 in steps of 1/64 slot (31.25 ps). A line of
+12-bit values advances every slot, empty or not, and the output interpolates
+linearly between positions *d*\ :sub:`int` and *d*\ :sub:`int` + 1 toward the
+older slot. With *d*\ :sub:`int` up to 31 the line needs 33 positions (0 to
+32). Each position carries a valid bit, which becomes ``env_valid``.
+
+With *d* = 0 the estimate of slot *k* is on ``env_data`` during the slot that
+begins at cycle *c*\ :sub:`k` + 24, while the slot's first sample is on
+``dac_*`` in cycle *c*\ :sub:`k` + 32. At *d* = 0 the envelope therefore leads
+the DAC by 4 slots (8 ns), and *d* = 4 puts them in the same cycle. The
+correct setting is 4 slots plus the difference between the RF path's delay
+after ``dac_*`` and the envelope path's delay after ``env_data``, in slots.
+The range covers an envelope path up to 8 ns slower than the RF path, or up to
+56 ns faster.
+
+
+Captures
+========
+
+A capture records 1,024 samples of the DAC output, 1,024 samples of the
+feedback input and 1,024 supply estimates. All three run on clk_qtr and start
+from one phase-0 cycle *t*\ :sub:`0`. The index rules are given in the
+Urmia-DPD interface specification (section Captures), and this section gives
+the reasons.
+
+The supply entry is the estimate carried with its samples to the DAC output
+stage, not the clk_half register, so supply entry *i* + 4 always belongs to
+output samples 2 *i* and 2 *i* + 1, whatever stages timing closure adds. The
+supply capture starts 8 cycles (4 entries) before the output capture and
+spans twice its time (1,024 slots). The correlator's lags of +3 to -4 then
+find their supply entries inside the capture (entries 1 to 519).
+
+Each packer fills a word register on clk_dpd and copies it into a holding
+register in the phase-3 cycle. The clk_qtr macro writes the holding register
+at the next clk_qtr edge, four cycles later. Output and feedback words (four
+samples of 32 bits, 128 bits) come every clk_qtr period and supply words
+(four entries of 16 bits, 64 bits) every second period.
+
+The feedback capture is the output capture delayed by the observation loop
+delay L (``LOOP_DELAY``, 0 to 255 clk_dpd cycles), so that feedback sample
+*n* is the response to output sample *n*. A packer word must start at a
+clk_qtr edge, so the delay is split into two parts. The feedback capture
+starts floor(L / 4) clk_qtr periods after the output capture, and a short
+register line in the feedback path takes up the remaining L mod 4 cycles. The
+line has 3 - (L mod 4) registers, matched so that the feedback path is exactly
+L mod 4 cycles shorter than it is at L = 0. Added to the later start, this
+gives a total offset of exactly L cycles. For example, L = 42 starts the
+feedback capture 10 clk_qtr periods late and uses one register of the line.
+
+``fb_valid`` is registered with the feedback sample and not used further.
+Captures record every cycle, valid or not.
+
+
+Correlator
+==========
+
+Estimator
+---------
+
+After a capture, when ``CTRL.corr_enable`` is set, the correlator measures
+how far the real supply at the PA is from the RF that it belongs to. We use
+only the first sample of each output slot. For slot *j* it forms the
+envelope-power error between feedback and output,
+``e[j] = sat16(P16(fb[2j]) - P16(out[2j]))``, with P16(x) = (I\ :sup:`2` +
+Q\ :sup:`2`) >> 16. It then correlates *e* with the supply capture at eight
+lags, ``C(l) = sum over j = 0..511 of sup[j+4-l] * e[j]``, for *l* = -4 to
++3.
+
+The sign follows from the index rules. Supply entry *j* + 4 belongs to the
+same slot as output sample 2 *j*, so ``sup[j+4-l]`` is the estimate of the
+slot *l* slots earlier. Suppose the real supply at the PA in slot *j* follows
+the estimate of slot *j* - *D*, that is the supply arrives *D* slots late. A
+higher supply than the tables assumed gives more PA gain and a larger feedback
+envelope, so *e*\ [*j*] rises with the estimate of slot *j* - *D*, and *C*
+peaks at *l* = *D*. The envelope must then leave *D* slots earlier, so the
+delay drops by *D*. The supply values are not mean-removed, so a gain error
+that is constant over the capture adds nearly the same amount to every lag
+and leaves the peak in place. The envelope delay moves what is measured,
+since a change of *d* shifts the real supply against the RF, and the loop
+closes.
+
+Both P16 values are 0 to 32,768, so *e* fits 16 bits. Each product is at most
+4,095 x 32,768, and a sum of 512 of them stays below 2\ :sup:`37`, well inside
+the 48-bit accumulators. One multiply-accumulate unit per lag makes a pass of
+512 clk_qtr cycles, about 2 us.
+
+Update rule
+-----------
+
+The peak *p* is the lag with the largest sum (the lowest lag among equal
+maxima). The delay is updated only if *C*\ (*p*) is above the floor
+(``CORR_FLOOR`` x 2\ :sup:`16`) and strictly larger than each neighbour that
+exists. An idle capture gives eight equal sums, and a noisy one a weak peak,
+and neither moves the delay. A skipped update leaves the delay as it is and
+sets a status bit.
+
+At the inner lags (-3 to +2) a parabola through *C*\ (*p* - 1), *C*\ (*p*) and
+*C*\ (*p* + 1) refines the peak. Its vertex is at *p* - *num* / *den*, with
+*num* = *C*\ (*p* - 1) - *C*\ (*p* + 1) and *den* = 2 (2 *C*\ (*p*) -
+*C*\ (*p* - 1) - *C*\ (*p* + 1)), which is positive at a strict peak. A strict
+peak also gives \|*num*\| < *den* / 2, so the fraction is less than half a
+slot. We compute it in 1/64 steps, rounded toward *p* and limited to 32. At
+-4 and +3 one neighbour is missing, and only the integer lag is applied.
+
+The new delay, in 1/64 slot, is the delay in use at the start of the capture
+less 64 *p* and the fraction. It is computed with 13 signed bits (it can reach
+-192 or 2,303) and saturated to 0 to 2,047, and a status bit records the
+saturation. For example, with *d* = 6.0 and the largest sum, 200, at lag 1,
+with 100 at lag 0 and 150 at lag 2, we get *num* = -50 and *den* = 300. The
+fraction is +10/64 and the new delay is 384 - 74 = 310/64, or 4 54/64 slots.
+
+The update is sent to the register record on hclk, never applied on the clk_dpd
+side directly (section Control).
+
+
+Control
+=======
+
+An AHB-Lite slave on hclk holds the configuration registers, the detrough
+table and the model coefficients as a record, and gives windows onto the
+shadow tables, the captures and the correlator sums. The record is the copy
+of record of the configuration, ``ENV_DELAY`` included, and the clk_dpd
+family only follows it. A read therefore returns the value in use, and a
+replay after a reset of the clk_dpd family restores it.
+
+Nothing on hclk reaches the other clocks except through synchronizers. A
+command channel carries one register access at a time to the clk_qtr side by
+a four-phase handshake, and an update channel brings the correlator's new
+delay back the same way. Requests and acknowledges are levels, each through a
+``dpd_sync_bit``. A level, unlike a toggle, cannot create a transfer when one
+side alone is reset. Only these levels and the state machines are reset. The
+command, address and data fields have no reset and stay as launched while
+their request or acknowledge is up, so a reset of one side never hands reset
+values to the other. The hclk side follows the clk_dpd family through two
+synchronized levels, ``alive`` and ``cfg_ready``, and replays the record after
+a reset of the family or reads it back after a reset of its own. The outcomes
+at the ports are given in the Urmia-DPD interface specification (sections
+Resets and Where requests meet).
+
+The table loader on clk_qtr carries shadow accesses to the tiles over the
+shadow write bus. A tile never writes the copy that is live in it, and the
+loader issues no shadow access within 2 clk_qtr periods after a change of
+``TABLE_SELECT``, the time the clk_dpd side takes to follow it.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 16 34
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Drives
+   * - clk_dpd
+     - port ``clk_dpd``
+     - 1.0 ns
+     - 30 ps
+     - input, taps, tables, output, packers' word registers
+   * - clk_half
+     - clock gate on clk_dpd
+     - 2.0 ns
+     - 60 ps
+     - supply path, envelope output (``env_clk``)
+   * - clk_qtr
+     - clock gate on clk_dpd
+     - 4.0 ns
+     - 120 ps
+     - captures, correlator, table loader, configuration
+   * - hclk
+     - port ``hclk``, asynchronous
+     - 5.0 ns
+     - 150 ps
+     - AHB-Lite slave and register record
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps for every
+clock. Sign-off is at SS (0.63 V, 100 C) with hold also closed at FF.
+
+Divided clocks
+--------------
+
+A 2-bit counter ``phase`` on clk_dpd numbers the cycles of each clk_qtr
+period, 0 in the cycle that begins with a clk_qtr rising edge. Two
+integrated clock gates on clk_dpd produce the divided clocks. clk_half is
+enabled when ``phase[0]`` is 1 and clk_qtr when ``phase`` is 3, so clk_half
+rises at the start of the phase-0 and phase-2 cycles and clk_qtr at the start
+of the phase-0 cycle. Each divided pulse is the high half of one clk_dpd
+cycle (0.5 ns), a duty cycle of 25% for clk_half and 12.5% for clk_qtr, and
+every divided rising edge coincides with a clk_dpd rising edge.
+
+We use gates rather than divider flip-flops for two reasons. A clock made by a
+flip-flop changes in the same simulation step as the clk_dpd data it
+captures, so zero-delay RTL and netlist simulation race at every crossing
+from clk_dpd and disagree with static timing. The gate is also about 80 ps
+faster than a divider flip-flop and bypass mux at SS. The gate's test enable
+is the bypass, so in scan mode both divided clocks are clk_dpd through the
+same gate and their arrivals are the same as in functional mode.
+
+Clock tree budget
+-----------------
+
+About 5,500 flip-flops and the 12 table macros are on clk_dpd, and about
+2,500 sinks and the 3 capture macros are on the divided clocks. The gates sit
+beside the clock root, just south of the macro band at mid-width, so the
+divided trees start near the root and are built shallower, taking up the
+gate's delay. No delay is added to clk_dpd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - At SS
+     - clk_dpd
+     - clk_half, clk_qtr
+   * - insertion delay, limit
+     - 350 ps
+     - 420 ps
+   * - planned tree
+     - 260 to 300 ps, LVT BUFx12, clock wires on M5
+     - root segment, then the gate (about 40 to 90 ps), then a tree built to
+       match clk_dpd
+   * - skew within the domain
+     - 80 ps
+     - 80 ps
+   * - skew at crossing registers
+     - reference
+     - within 80 ps of the clk_dpd arrival
+
+The gate's delay is estimated as the 116 to 170 ps of the earlier divider
+flip-flop and mux less the 80 ps saved, so it rests on the same estimate. The
+clock tree reports at SS and FF measure the real figures.
+
+
+Resets
+======
+
+``rst_n`` resets the clk_dpd family (clk_dpd, clk_half and clk_qtr) and
+``hresetn`` the hclk side. Both may be asserted at any time, asynchronously.
+ASAP7 has no scan flip-flop with an asynchronous reset, so every functional
+flip-flop has a synchronous reset.
+
+Each reset pin enters a ``dpd_reset_sync`` (two flip-flops with asynchronous
+clear, released synchronously) and then two plain flip-flops. The plain
+flip-flops give the assertion a clock relation, because the synchronizer's
+output falls at an arbitrary time and would otherwise reach synchronous-reset
+logic and the divider's clear without one. On hclk this gives ``hrst``.
+
+On clk_dpd a sequencer follows. A divided clock stops while its divider is
+cleared, so resetting it needs care. While the synchronized reset is asserted,
+the sequencer holds ``phase`` at 0 and both gates closed. When it falls, the
+divider runs for 8 clk_dpd cycles with ``rst_sync`` still asserted, which
+gives clk_half 5 edges and clk_qtr 2 edges in reset. The sequencer then
+releases ``rst_sync`` from one clk_dpd register in a phase-3 cycle. The edge
+that ends that cycle is a rising edge of all three clocks, so all three
+domains leave reset at the same clk_qtr edge and the first cycle out of reset
+is phase 0. ``rst_sync`` is a timed single-cycle path to every functional
+flip-flop of the family. A unit may register it again locally only if the
+release reaches all its flip-flops at the same edge.
+
+In test mode both synchronizers and the sequencer are bypassed, so
+``rst_sync`` follows ``rst_n`` and ``hrst`` follows ``hresetn`` directly. The
+synchronizers and the sequencer are not on the scan chains.
+
+Minimum lengths
+---------------
+
+A pulse of any length is caught, because the synchronizer is cleared
+asynchronously and holds its output low for two edges after the pin rises.
+The minimum lengths make sure that, while the pin is still low, the
+assertion has reached every register of its own domain and, for ``rst_n``,
+the hclk side. The worst cases below include an edge lost to metastability in
+the first plain flip-flop, which can only happen when the pin falls just
+before that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step after the pin falls (worst case)
+     - rst_n
+     - hresetn
+   * - synchronizer cleared
+     - at once
+     - at once
+   * - two plain flip-flops, then ``rst_sync`` and ``alive`` (clk_dpd) or
+       ``hrst`` (hclk)
+     - 3 ns (3 periods)
+     - 10 ns (2 periods)
+   * - functional registers of the domain cleared
+     - 4 ns
+     - 15 ns
+   * - ``alive`` through the hclk synchronizer, one edge possibly lost to
+       metastability
+     - 13 ns
+     -
+   * - minimum length
+     - 16 clk_dpd cycles
+     - 4 hclk cycles
+
+For ``rst_n`` the slowest step is the hclk side learning of the reset, which
+it needs in order to drop its own request and stop trusting the other side's
+levels. We round 13 ns up to 16 clk_dpd cycles, which leaves 3 ns for
+clock-to-output delay and wiring. For ``hresetn`` the hclk registers are
+cleared at the third hclk edge, and four cycles leave one period of margin.
+The divided clocks' edges in reset do not depend on the length, because the
+sequencer provides them after the pin rises, and the divided domains are
+cleared at those edges. After ``rst_n`` rises, the first clk_qtr edge out of
+reset is the 16th clk_dpd edge (the 17th if the synchronizer resolves late).
+
+
+Crossings
+=========
+
+Every path among clk_dpd, clk_half and clk_qtr is timed at both corners, and
+none is false. Three groups of paths are multicycle, each qualified by a
+phase enable decoded from the divider's own counter, each with its reason in
+the SDC and an assertion in the RTL that the load happens only in its phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 10 44
+
+   * - Path
+     - Clocks
+     - Setup
+     - Qualifier and reason
+   * - shadow write bus into each tile's bus register
+     - clk_qtr to clk_dpd
+     - 3 clk_dpd cycles
+     - the loader holds the bus for two clk_qtr periods and the tile loads it
+       only in phase 2 of the first
+   * - tile read register back to the loader
+     - clk_dpd to clk_qtr
+     - 3 clk_dpd cycles
+     - the tile reads its macro in phase 3, loads the read register only in
+       the next phase 0, and the loader samples it at the following clk_qtr
+       edge
+   * - packer holding registers into the capture macros
+     - clk_dpd to clk_qtr
+     - 4 clk_dpd cycles
+     - the holding register is loaded only in phase 3 and written by the
+       macro at the next clk_qtr edge
+
+Each multicycle setup comes with the matching hold setting, so that hold is
+still checked against the launch edge. Every other path among the three is an
+ordinary single-cycle path. The main ones are P into the decimation register
+(clk_dpd to clk_half, 1 ns), the supply estimate into clk_dpd (1 ns), the
+configuration registers on clk_qtr into clk_dpd and clk_half logic, and
+``rst_sync`` and ``phase`` into all three domains.
+
+hclk is asynchronous to the other three clocks. Data crosses to and from hclk
+only as a level through a ``dpd_sync_bit`` or as a field held stable while
+such a level is up. Each held field must reach its receiving register within
+one period of the receiving clock, which is less than the two edges that the
+qualifying level takes through its synchronizer, and the SDC bounds these
+paths with a maximum delay rather than cutting them.
+
+
+Modes and test
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - func
+     - clk_dpd 1.0 ns, clk_half and clk_qtr generated by the gates, hclk
+       5.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - scan
+     - clk_dpd 10 ns with both divided clocks equal to it, hclk 10 ns
+     - ``test_mode`` 1, ``scan_en`` free
+
+Every flip-flop except the reset synchronizers and the sequencer is on one of
+the eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``). A chain stays
+within one clock, with a lockup latch where it passes between branches of the
+tree, and ``scan_out`` is gated by ``scan_en``.
+
+Clock gates (``dpd_clock_gate``, the kit's ICG cell after synthesis) stop the
+correlator when idle, the capture packers and capture control when no capture
+runs, the table loader when idle, the detrough and coefficient registers and
+the hclk register record except when written. Their test enable is
+``scan_en``. The scan SDC leaves ``scan_en`` free with the scan port budget
+and holds only ``test_mode``. With ``scan_en`` held at 1, static timing would
+pass no clock edge through a gate and every gated register would go untimed.
+Shift and capture paths are then both timed at 100 MHz.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 18 34
+
+   * - Macro
+     - Count
+     - Clock
+     - Size (um)
+     - Use
+   * - fakeram7_256x32
+     - 12
+     - clk_dpd
+     - 8.36 x 42
+     - tap tables, 3 taps x 2 row parities x active and shadow copy
+   * - fakeram_256x128
+     - 2
+     - clk_qtr
+     - 16.72 x 84
+     - output and feedback captures
+   * - fakeram_256x64
+     - 1
+     - clk_qtr
+     - 16.72 x 42
+     - supply capture
+
+Each macro sits behind a wrapper of our own (``dpd_ram_256x32``,
+``dpd_ram_256x128``, ``dpd_ram_256x64``). The tap count is the top-level
+parameter ``TAPS``, 3 as planned. Four taps (16 table macros, 19 in all) are
+allowed if the first synthesis falls well short of 50,000 cells. The kit's
+views of these macros are typical only, so the SDC derates them by 10% and
+every figure that rests on them is an estimate. The macros have no write
+mask, which is why sub-word writes to the tables are refused.
+
+
+Floorplan
+=========
+
+Macro band
+----------
+
+The 12 table macros form a band 84 um high (two 42 um macros stacked) across
+the die. Each tap has a tile of its own. Its even-row copies stand on the
+west, mirrored so that their pins face east, its odd-row copies stand on the
+east facing west, and the tap's arithmetic sits in the channel between them.
+
+A tap holds about 1,000 to 1,150 um\ :sup:`2` of cells after repair. A
+channel of 26 um leaves rows of 22 um inside the 2 um macro halos. Rows of
+22 um get well taps (rows under 14 um beside a macro do not), and 22 x 84 =
+1,848 um\ :sup:`2` of rows makes the channel 54% to 62% full. A tile is then
+8.36 + 26 + 8.36 = 42.72 um wide.
+
+The capture tile stands at the east end of the band. The output capture faces
+east and the feedback capture faces west across a 20 um channel for the
+packers, 16.72 + 20 + 16.72 = 53.44 um in all. The band is 3 x 42.72 + 53.44
+= 181.6 um long. The supply capture stands on the south edge below the
+capture tile.
+
+.. code-block:: text
+
+                             AHB pins (north)
+        +-----------------------------------------------------------+
+        |  AHB slave, register record, table loader                 |
+        +---------+---------+---------+---------------------------+ |
+        | E1   O1 | E1   O1 | E1   O1 | OUT     packers       FB  | |
+        |  tap 0  |  tap 1  |  tap 2  |       capture tile        | |
+        | E0   O0 | E0   O0 | E0   O0 |                           | |
+        +---------+---------+---------+---------------------------+ |
+   TX   |  input stage,    clock root,   combiner,   correlator  SUP| DAC,
+   pins |  supply path     clock gates   output                     | envelope
+        +-----------------------------------------------------------+
+                           feedback pins (south)
+
+E0 and E1 are the even-row macros of copies 0 and 1, and O0 and O1 the
+odd-row macros.
+
+Outline and utilization
+-----------------------
+
+The core is planned at 186 x 146 um inside a die of about 190 x 150 um, a
+ratio of 1.27. The band lies at about y = 44 to 128 um, which leaves a strip
+of about 18 um of rows to the north and about 40 um to the south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - core, 186 x 146
+     - 27,156
+   * - 12 x fakeram7_256x32
+     - 4,213
+   * - 2 x fakeram_256x128
+     - 2,809
+   * - 1 x fakeram_256x64
+     - 702
+   * - macros in all (28% of the core)
+     - 7,725
+   * - standard cells at 52% utilization, macros counted
+     - 6,396 (0.128 per cell at 50,000 cells)
+   * - standard cells after the first synthesis
+     - to be filled in from that run
+
+The outline is derived backwards from the 52% target. The first synthesis
+gives the real cell area, the outline is set from it with that run's record,
+and it is fixed at RTL freeze.
+
+With four taps one row of tiles no longer fits the allowed ratio of 1.3. The
+capture tile then moves below the east end of the band beside the supply
+capture, and the die becomes about 180 x 195 um (9,129 um\ :sup:`2` of
+macros).
+
+Placement regions
+-----------------
+
+North of the band are the AHB slave, the register record and the table loader,
+with the AHB pins on the north edge, and the shadow write bus enters each
+channel from the top. South of the band are the input stage and the supply
+path in the west beside the TX pins, the clock root with the divider counter
+and the clock gates at mid-width, the tap combiner and the output stage in the
+east beside the DAC and envelope pins, and the correlator beside the capture
+tile and the feedback pins on the south edge. The sample line and the supply
+row enter each channel from the bottom, and the tap products leave it the same
+way.
+
+Routing and power
+-----------------
+
+Signals use M1 to M7 and cross the macros only on M5 to M7. A third of the M7
+tracks is kept free for the other chains' DAC buses, as routing blockages in
+evenly spaced vertical bands. Power uses M1 and M2 rails, M5 and M6 straps
+and a mesh on M8 and M9, with M7 carrying only the vias between them outside
+the reserved bands. M6 and M8 both run east to west, so the M8 straps lie
+directly over M6 straps, where M7 can join them, and the macros' M4 supply
+pins are joined by M5 straps. Static IR drop must stay within 3% on each rail
+with the macros at 2.5 mW per 256x32, 3 mW per 256x128 and 2 mW for the
+256x64, 38 mW in all.
+
+
+Status
+======
+
+The RTL is not frozen yet. The clock and reset unit exists, and the other
+units are being written. No synthesis, placement, clock tree or timing run
+has been made, so the cell area, the outline and every clock and timing
+figure above are planning estimates. The Urmia-DPD design review lists the
+runs that will confirm them, none of which has been run yet.

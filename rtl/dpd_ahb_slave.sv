@@ -1,0 +1,117 @@
+// AHB-Lite slave port with wait states and the two-cycle ERROR response
+//
+// The slave takes one transfer at a time. It registers the address phase, registers the
+// write data in the first data-phase cycle and then presents the access until the host
+// answers it, holding HREADYOUT low meanwhile. Every transfer therefore has at least two
+// wait states. While hresetn is low the master drives IDLE and HREADYOUT is high.
+
+module dpd_ahb_slave (
+  input  logic        hclk,
+  input  logic        hrst,
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic        access_word,
+  output logic [15:0] access_address,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic        access_error,
+  input  logic [31:0] access_rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DATA,
+    ACCESS,
+    OKAY,
+    ERROR_FIRST,
+    ERROR_SECOND
+  } slave_state_t;
+
+  slave_state_t state;
+  logic taken_in_reset;
+  logic bus_ready;
+  logic transfer;
+
+  assign bus_ready = state == IDLE || state == OKAY || state == ERROR_SECOND;
+  assign transfer = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
+
+  // Transfer state. hrst is released a few hclk cycles after the hresetn pin, so a transfer
+  // taken in that tail is kept and waits: the host sequencer answers nothing in reset.
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      if ((state == DATA || state == ACCESS) && taken_in_reset) begin
+        state <= ACCESS;
+      end else if (transfer) begin
+        state <= DATA;
+        taken_in_reset <= 1'b1;
+      end else begin
+        state <= IDLE;
+        taken_in_reset <= 1'b0;
+      end
+    end else begin
+      taken_in_reset <= 1'b0;
+      case (state)
+        DATA: begin
+          state <= ACCESS;
+        end
+        ACCESS: begin
+          if (access_done && access_error) begin
+            state <= ERROR_FIRST;
+          end else if (access_done) begin
+            state <= OKAY;
+          end
+        end
+        ERROR_FIRST: begin
+          state <= ERROR_SECOND;
+        end
+        default: begin
+          if (transfer) begin
+            state <= DATA;
+          end else begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Address phase
+  always_ff @(posedge hclk) begin
+    if (bus_ready && transfer) begin
+      access_write <= ahb_hwrite;
+      access_word <= ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
+      access_address <= ahb_haddr;
+    end
+  end
+
+  // Write data, valid in the first data-phase cycle
+  always_ff @(posedge hclk) begin
+    if (state == DATA) begin
+      access_wdata <= ahb_hwdata;
+    end
+  end
+
+  // Read data
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      ahb_hrdata <= '0;
+    end else if (state == ACCESS && access_done && !access_error) begin
+      ahb_hrdata <= access_rdata;
+    end
+  end
+
+  assign access_valid = state == ACCESS;
+  assign ahb_hreadyout = bus_ready;
+  assign ahb_hresp = state == ERROR_FIRST || state == ERROR_SECOND;
+
+endmodule
