@@ -8,6 +8,7 @@
 module dpd_ahb_slave (
   input  logic        hclk,
   input  logic        hrst,
+  input  logic        hrst_early,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -38,28 +39,27 @@ module dpd_ahb_slave (
   } slave_state_t;
 
   slave_state_t state;
-  logic taken_in_reset;
   logic bus_ready;
   logic transfer;
 
   assign bus_ready = state == IDLE || state == OKAY || state == ERROR_SECOND;
   assign transfer = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
 
-  // Transfer state. hrst is released a few hclk cycles after the hresetn pin, so a transfer
-  // taken in that tail is kept and waits: the host sequencer answers nothing in reset.
+  // Transfer state. hrst is released a few hclk edges after the hresetn pin, so a transfer
+  // taken in that gap is held in wait states, since the host sequencer answers nothing in
+  // reset. hrst_early comes from the same synchronizer one edge ahead of hrst. While it is
+  // asserted only a transfer taken at the edge before is kept, so the slave goes idle within
+  // three edges of the pin falling, and the random state of a power-up is cleared as well.
   always_ff @(posedge hclk) begin
-    if (hrst) begin
-      if ((state == DATA || state == ACCESS) && taken_in_reset) begin
+    if (hrst || hrst_early) begin
+      if (state == DATA || (state == ACCESS && !hrst_early)) begin
         state <= ACCESS;
       end else if (transfer) begin
         state <= DATA;
-        taken_in_reset <= 1'b1;
       end else begin
         state <= IDLE;
-        taken_in_reset <= 1'b0;
       end
     end else begin
-      taken_in_reset <= 1'b0;
       case (state)
         DATA: begin
           state <= ACCESS;

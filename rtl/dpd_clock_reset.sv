@@ -18,7 +18,8 @@ module dpd_clock_reset (
   output logic [1:0] phase,
   output logic       rst_sync,
   output logic       alive,
-  output logic       hrst
+  output logic       hrst,
+  output logic       hrst_early
 );
 
   localparam logic [3:0] RUN_CYCLES = 4'd8;
@@ -115,6 +116,7 @@ module dpd_clock_reset (
   end
 
   assign hrst = test_mode ? ~hresetn : ~hresetn_stage_2;
+  assign hrst_early = test_mode ? ~hresetn : ~hresetn_stage_1;
 
 `ifndef SYNTHESIS
   // Release rule, checked once the first synchronized reset has cleared the power-up state

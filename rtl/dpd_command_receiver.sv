@@ -38,7 +38,6 @@ module dpd_command_receiver
   input  logic [127:0] capture_out_data,
   input  logic [127:0] capture_fb_data,
   input  logic [63:0]  capture_supply_data,
-  input  logic         correlator_pending,
   input  logic         correlator_busy,
   input  logic [383:0] correlator_sums,
   input  logic         correlator_update_sent,
@@ -91,7 +90,7 @@ module dpd_command_receiver
   end
 
   // Command decode
-  assign engine_busy = capture_busy || correlator_busy || correlator_pending || capture_start;
+  assign engine_busy = capture_busy || correlator_busy || capture_start;
   assign table_command = is_table(command_address);
   assign capture_read_command = !command_write && is_capture(command_address);
   assign capture_request = command_write && command_address == ADDRESS_CAPTURE && command_data[0];
@@ -104,7 +103,7 @@ module dpd_command_receiver
   // Status word; bit 6 belongs to hclk
   assign status_word = {21'd0, correlator_peak_index, cfg_ready, 1'b0, correlator_update_saturated,
                         correlator_update_skipped, correlator_update_sent, capture_done,
-                        correlator_busy || correlator_pending, capture_busy};
+                        correlator_busy, capture_busy};
 
   // Correlator sums, low word then sign-extended high bits
   always_comb begin
@@ -258,12 +257,25 @@ module dpd_command_receiver
   assign ctrl_address = command_address[11:4];
 
 `ifndef SYNTHESIS
+  // Checked only once the first reset has cleared the power-up state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_qtr) begin
+    if (rst_sync) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Receiver rules
-  assert property (@(posedge clk_qtr) disable iff (rst_sync)
+  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
     !cmd_acknowledge || (reply_error == $past(reply_error) && reply_data == $past(reply_data)))
     else $error("reply fields changed while the acknowledge was up");
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync)
+  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
     !ctrl_read || (!capture_busy && !correlator_busy))
     else $error("capture read while the capture unit or the correlator owns the macros");
 `endif

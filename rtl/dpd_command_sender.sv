@@ -87,13 +87,26 @@ module dpd_command_sender (
   end
 
 `ifndef SYNTHESIS
+  // Checked only once the first reset has cleared the power-up state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge hclk) begin
+    if (hrst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Fields held while the request is up
-  assert property (@(posedge hclk) disable iff (hrst)
+  assert property (@(posedge hclk) disable iff (hrst || !reset_seen)
     !cmd_request || (cmd_write == $past(cmd_write) && cmd_address == $past(cmd_address)
       && cmd_data == $past(cmd_data) && cmd_gen == $past(cmd_gen)))
     else $error("command fields changed while the request was up");
 
-  assert property (@(posedge hclk) disable iff (hrst)
+  assert property (@(posedge hclk) disable iff (hrst || !reset_seen)
     !start || idle)
     else $error("command started while the sender was busy");
 `endif

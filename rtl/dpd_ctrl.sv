@@ -51,7 +51,6 @@ module dpd_ctrl #(
   input  logic [127:0]       capture_out_data,
   input  logic [127:0]       capture_fb_data,
   input  logic [63:0]        capture_supply_data,
-  output logic               correlator_start,
   input  logic               correlator_busy,
   input  logic [383:0]       correlator_sums,
   input  logic               correlator_update_valid,
@@ -74,8 +73,6 @@ module dpd_ctrl #(
   logic loader_write;
   logic loader_done;
   logic [31:0] loader_read_data;
-  logic capture_done_last;
-  logic correlator_due;
 
   // Synchronizers
   dpd_sync_bit u_request_sync (
@@ -122,7 +119,6 @@ module dpd_ctrl #(
     .capture_out_data            (capture_out_data),
     .capture_fb_data             (capture_fb_data),
     .capture_supply_data         (capture_supply_data),
-    .correlator_pending          (correlator_due || correlator_start),
     .correlator_busy             (correlator_busy),
     .correlator_sums             (correlator_sums),
     .correlator_update_sent      (correlator_update_sent),
@@ -191,29 +187,34 @@ module dpd_ctrl #(
     .update_gen       (update_gen)
   );
 
-  // Correlator pass after each capture
-  assign correlator_due = capture_done && !capture_done_last && cfg_corr_enable;
+`ifndef SYNTHESIS
+  // Checked only once the first reset has cleared the power-up state
+  logic reset_seen;
 
-  always_ff @(posedge clk_qtr) begin
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_qtr) begin
     if (rst_sync) begin
-      capture_done_last <= 1'b0;
-      correlator_start <= 1'b0;
-    end else begin
-      capture_done_last <= capture_done;
-      correlator_start <= correlator_due;
+      reset_seen <= 1'b1;
     end
   end
 
-`ifndef SYNTHESIS
   // Shadow copy rules
-  assert property (@(posedge clk_qtr) disable iff (rst_sync)
+  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
     !shadow_valid || shadow_copy != cfg_table_select)
     else $error("shadow access to the live copy");
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync)
+  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
     !(shadow_valid && !$past(shadow_valid))
       || (cfg_table_select == $past(cfg_table_select, 1) && cfg_table_select == $past(cfg_table_select, 2)))
     else $error("shadow access within two clk_qtr periods of a TABLE_SELECT change");
+
+  // A pass takes over the macros at the edge that ends its capture
+  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+    $fell(capture_busy) |-> correlator_busy == $past(cfg_corr_enable))
+    else $error("capture and correlator pass not back to back");
 `endif
 
 endmodule

@@ -47,8 +47,21 @@ module dpd_fraction_divider (
   end
 
 `ifndef SYNTHESIS
+  // Checked only once the first reset has cleared the power-up state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_sync) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   numerator_below_denominator : assert property (
-    @(posedge clk) disable iff (rst_sync)
+    @(posedge clk) disable iff (rst_sync || !reset_seen)
     start |-> numerator < denominator
   ) else $error("fraction divider started with numerator %0d >= denominator %0d", numerator, denominator);
 `endif

@@ -11,6 +11,7 @@ module dpd_host #(
 ) (
   input  logic        hclk,
   input  logic        hrst,
+  input  logic        hrst_early,
   input  logic        scan_en,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -99,6 +100,7 @@ module dpd_host #(
   dpd_ahb_slave u_slave (
     .hclk           (hclk),
     .hrst           (hrst),
+    .hrst_early     (hrst_early),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),

@@ -76,6 +76,7 @@ module dpd_host_sequencer
   logic readable;
   logic bad;
   logic local_read;
+  logic capture_local;
   logic record_write;
   logic status_read;
   logic offline_access;
@@ -128,15 +129,18 @@ module dpd_host_sequencer
                  || access_address == ADDRESS_ID
                  || access_address == ADDRESS_STATUS
                  || is_corr_sum(access_address)
+                 || access_address == ADDRESS_CAPTURE
                  || (is_table(access_address) && tap_present)
                  || is_capture(access_address);
   assign bad = !access_word || (access_write ? !writable : !readable);
   assign local_read = !access_write && (is_record(access_address) || access_address == ADDRESS_ID);
+  assign capture_local = access_address == ADDRESS_CAPTURE && !(access_write && access_wdata[0]);
   assign record_write = access_write && is_record(access_address);
   assign status_read = !access_write && access_address == ADDRESS_STATUS;
 
   assign held = state == START || state == REPLAY || state == READBACK;
-  assign offline_access = access_valid && !access_active && !held && (bad || local_read || state == OFFLINE);
+  assign offline_access = access_valid && !access_active && !held
+                       && (bad || local_read || capture_local || state == OFFLINE);
 
   // Update receiver
   assign update_seen = update_request_sync && alive_ok;
@@ -145,7 +149,7 @@ module dpd_host_sequencer
 
   // Accesses that use the command channel
   assign access_take = state == READY && access_valid && !access_active && sender_idle && !update_take
-                    && !bad && !local_read;
+                    && !bad && !local_read && !capture_local;
 
   // Service state
   always_ff @(posedge hclk) begin
@@ -296,6 +300,8 @@ module dpd_host_sequencer
         access_rdata = ID_VALUE;
       end else if (status_read) begin
         access_rdata = status_word;
+      end else if (capture_local) begin
+        access_rdata = '0;
       end else if (!local_read && !record_write) begin
         access_error = 1'b1;
       end
@@ -318,16 +324,29 @@ module dpd_host_sequencer
   end
 
 `ifndef SYNTHESIS
+  // Checked only once the first reset has cleared the power-up state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge hclk) begin
+    if (hrst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Service rules
-  assert property (@(posedge hclk) disable iff (hrst)
+  assert property (@(posedge hclk) disable iff (hrst || !reset_seen)
     !(state == START || state == REPLAY || state == READBACK) || !access_done)
     else $error("access answered during start, replay or readback");
 
-  assert property (@(posedge hclk) disable iff (hrst)
+  assert property (@(posedge hclk) disable iff (hrst || !reset_seen)
     !sender_start || alive_ok || state == READY)
     else $error("command started while the clk_dpd family was out of service");
 
-  assert property (@(posedge hclk) disable iff (hrst)
+  assert property (@(posedge hclk) disable iff (hrst || !reset_seen)
     !(access_done && !access_error && is_table(access_address)) || state == READY)
     else $error("table access answered OKAY out of service");
 `endif

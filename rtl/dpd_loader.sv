@@ -91,23 +91,36 @@ module dpd_loader #(
   end
 
 `ifndef SYNTHESIS
+  // Checked only once the first reset has cleared the power-up state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_qtr) begin
+    if (rst_sync) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Bus rules
-  assert property (@(posedge clk_qtr) disable iff (rst_sync)
+  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
     !(shadow_valid && !$past(shadow_valid)) || $past(start))
     else $error("shadow bus raised without a start");
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync)
+  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
     !($past(shadow_valid) && !$past(shadow_valid, 2)) || shadow_valid)
     else $error("shadow bus held for less than two clk_qtr periods");
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync)
+  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
     !(shadow_valid && $past(shadow_valid)) || (shadow_write == $past(shadow_write)
       && shadow_tap == $past(shadow_tap) && shadow_parity == $past(shadow_parity)
       && shadow_copy == $past(shadow_copy) && shadow_address == $past(shadow_address)
       && shadow_data == $past(shadow_data)))
     else $error("shadow bus fields changed while the bus was held");
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync)
+  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
     !start || (!shadow_valid && !done))
     else $error("loader started while busy");
 `endif

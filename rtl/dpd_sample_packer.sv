@@ -27,8 +27,20 @@ module dpd_sample_packer (
   end
 
 `ifndef SYNTHESIS
+  // The gated clock can first run long after power-up, and on its first edge $past holds
+  // no sample of this clock, so the check starts from its second edge.
+  logic clock_seen;
+
+  initial begin
+    clock_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    clock_seen <= 1'b1;
+  end
+
   hold_loads_in_phase_3 : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!clock_seen)
     !$stable(hold) |-> $past(phase) == 2'd3
   ) else $error("capture holding register loaded outside phase 3");
 `endif

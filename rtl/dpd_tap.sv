@@ -341,26 +341,41 @@ module dpd_tap #(
     product_q <= reduced_sum_q + reduced_carry_q;
   end
 
+`ifndef SYNTHESIS
+  // Checked only once the first reset has cleared the power-up state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_dpd) begin
+    if (rst_sync) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Phase checks of the multicycle paths and of the live copy
   bus_loads_in_phase_2 : assert property (
-    @(posedge clk_dpd) disable iff (rst_sync)
+    @(posedge clk_dpd) disable iff (rst_sync || !reset_seen)
     !$stable({bus_valid, bus_write, bus_tap, bus_parity, bus_copy, bus_address, bus_data})
       |-> $past(phase) == 2'd2
   ) else $error("shadow bus register loaded outside phase 2");
 
   read_back_loads_in_phase_0 : assert property (
-    @(posedge clk_dpd) disable iff (rst_sync)
+    @(posedge clk_dpd) disable iff (rst_sync || !reset_seen)
     !$stable(shadow_read_data) |-> $past(phase) == 2'd0
   ) else $error("shadow read register loaded outside phase 0");
 
   live_copy_never_written : assert property (
-    @(posedge clk_dpd) disable iff (rst_sync)
+    @(posedge clk_dpd) disable iff (rst_sync || !reset_seen)
     (write_ram & live_ram) == 4'b0000
   ) else $error("shadow write to the live copy of tap %0d", TAP_INDEX);
 
   shadow_access_avoids_live_copy : assert property (
-    @(posedge clk_dpd) disable iff (rst_sync)
+    @(posedge clk_dpd) disable iff (rst_sync || !reset_seen)
     access |-> bus_copy != select
   ) else $error("shadow access to the live copy of tap %0d", TAP_INDEX);
+`endif
 
 endmodule

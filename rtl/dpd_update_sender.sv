@@ -65,7 +65,20 @@ module dpd_update_sender (
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk_qtr) disable iff (rst_sync)
+  // Checked only once the first reset has cleared the power-up state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_qtr) begin
+    if (rst_sync) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
     !update_request || (update_delay == $past(update_delay) && update_gen == $past(update_gen)))
     else $error("update fields changed while the request was up");
 `endif

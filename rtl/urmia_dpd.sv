@@ -62,6 +62,7 @@ module urmia_dpd #(
   logic       rst_sync;
   logic       alive;
   logic       hrst;
+  logic       hrst_early;
 
   // Configuration
   logic         cfg_ready;
@@ -148,17 +149,18 @@ module urmia_dpd #(
   logic [3:0]  update_gen;
 
   dpd_clock_reset u_clock_reset (
-    .clk_dpd   (clk_dpd),
-    .rst_n     (rst_n),
-    .hclk      (hclk),
-    .hresetn   (hresetn),
-    .test_mode (test_mode),
-    .clk_half  (clk_half),
-    .clk_qtr   (clk_qtr),
-    .phase     (phase),
-    .rst_sync  (rst_sync),
-    .alive     (alive),
-    .hrst      (hrst)
+    .clk_dpd    (clk_dpd),
+    .rst_n      (rst_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .test_mode  (test_mode),
+    .clk_half   (clk_half),
+    .clk_qtr    (clk_qtr),
+    .phase      (phase),
+    .rst_sync   (rst_sync),
+    .alive      (alive),
+    .hrst       (hrst),
+    .hrst_early (hrst_early)
   );
 
   dpd_datapath #(
@@ -300,6 +302,9 @@ module urmia_dpd #(
     .corr_peak_index       (corr_peak_index)
   );
 
+  // The pass starts at the edge that ends the capture, so one of the two is always busy.
+  assign corr_start = capture_end & cfg_corr_enable;
+
   dpd_ctrl #(
     .TAPS (TAPS)
   ) u_ctrl (
@@ -345,7 +350,6 @@ module urmia_dpd #(
     .capture_out_data            (out_read_data),
     .capture_fb_data             (fb_read_data),
     .capture_supply_data         (supply_read_data),
-    .correlator_start            (corr_start),
     .correlator_busy             (corr_busy),
     .correlator_sums             (corr_sums),
     .correlator_update_valid     (corr_update_valid),
@@ -362,6 +366,7 @@ module urmia_dpd #(
   ) u_host (
     .hclk               (hclk),
     .hrst               (hrst),
+    .hrst_early         (hrst_early),
     .scan_en            (scan_en),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),

@@ -34,7 +34,8 @@ model = ["tb/models/fakeram_256x64.v"]
 [[extra_bench]]
 top = "urmia_dpd_ctrl_tb"
 files = ["tb/dpd_ahb_master.sv", "tb/urmia_dpd_ctrl_tb.sv"]
-plusargs = ["+test=registers"]
+plusargs = ["+test=registers", "+test=errors", "+test=reset_dpd", "+test=reset_host", "+test=reset_both", "+test=reset_sweep", "+test=update_race", "+test=powerup"]
+timescale = "1ns/1ps"
 
 # scan added by the flow
 [[inserted]]

@@ -57,6 +57,7 @@ module urmia_dpd_ctrl_tb;
     int unsigned seed = 1;
     real period_ns = 1.0;
     real hclk_ns = 5.01;
+    real hresetn_rise_ns = 0.0;
     real hclk_start_ns = 0.37;
     real watchdog_us = 400.0;
 
@@ -713,7 +714,8 @@ module urmia_dpd_ctrl_tb;
     task automatic expect_error(input logic write, input logic [2:0] size, input logic [15:0] addr, input string what);
         logic [31:0] data;
         logic [1:0] resp;
-        ahb.ahb_transfer(1'b1, NONSEQ, write, size, addr, 32'hA5A5_5A5A, data, resp);
+        // Bit 0 set, so that a CAPTURE write is a start and not the no-effect write of 0
+        ahb.ahb_transfer(1'b1, NONSEQ, write, size, addr, 32'hA5A5_5A5B, data, resp);
         if (resp != ERROR) begin
             fail($sformatf("%s 0x%04h (hsize %0d, write %b): response %0d, expected ERROR", what, addr, size, write, resp));
         end
@@ -1454,13 +1456,16 @@ module urmia_dpd_ctrl_tb;
                 ids.push_back(id);
             end
             hresetn = 1'b1;
+            hresetn_rise_ns = $realtime;
             ahb.ahb_collect(ids[0], data, resp);
             check_equal("TABLE_SELECT read in the first cycle after hresetn: response", resp, OKAY);
             check_equal("TABLE_SELECT read in the first cycle after hresetn", data, 32'd1);
-            // A readback of the record needs a crossing round trip per register, so this read cannot end early
-            if (ahb.last_wait < 8) begin
-                fail($sformatf("first read after hresetn ended after %0d wait states, before a readback of the record could",
-                               ahb.last_wait));
+            // A readback of the record needs a crossing round trip per register, so this read cannot end
+            // early. A transfer queued by the background traffic may be taken first and hold the bus
+            // through the readback, so the time since hresetn rose is checked, not this read's wait states.
+            if ($realtime - hresetn_rise_ns < 8.0 * hclk_ns) begin
+                fail($sformatf("first read after hresetn ended %0.1f ns after the reset, before a readback of the record could",
+                               $realtime - hresetn_rise_ns));
             end
             ahb.ahb_collect(ids[1], data, resp);
             check_equal("ENV_DELAY read after hresetn: response", resp, OKAY);
@@ -1626,7 +1631,8 @@ module urmia_dpd_ctrl_tb;
             pulse_rst_n(rst_min_ns());
             wait_ready("rst_n in an update");
         end
-        wait_ns(1500.0);
+        // After hresetn an update in flight lands only once the record has been read back
+        wait_ns(host_side ? 8000.0 : 1500.0);
         read_okay(ADDR_ENV_DELAY, data);
         // The update moves the delay down by one sample, give or take the half-sample fit
         if (data != 32'(base_delay) && (int'(data) < base_delay - 64 - 32 || int'(data) > base_delay - 64 + 32)) begin
@@ -1638,6 +1644,7 @@ module urmia_dpd_ctrl_tb;
         wait_ns(200.0);
         env_resume();
         wait_ns(800.0);
+        expect_read(ADDR_ENV_DELAY, 32'(rec_env_delay), "ENV_DELAY 1 us after it was first read back");
         configure_one(ADDR_ENV_DELAY, 32'(base_delay));
     endtask
 
