@@ -469,7 +469,7 @@ access, and ``ahb_hburst`` and ``ahb_hprot`` are ignored. A wait state drives
 ``ahb_hreadyout`` low with ``ahb_hresp`` OKAY. ERROR takes two cycles, the
 first with ``ahb_hreadyout`` low and the second with it high, ``ahb_hresp``
 high in both. ``ahb_hrdata`` is defined only in the last cycle of an OKAY
-read.
+read. Every transfer that is not IDLE or BUSY takes at least two wait states.
 
 The block is ready when the clk_dpd family is out of reset and configured
 (STATUS.ready). It is in replay after a reset of the clk_dpd family and in
@@ -485,7 +485,7 @@ between hclk and clk_dpd, so a testbench must not count on a fixed number.
      - Ready
      - Not ready
    * - read of ID or a record register
-     - OKAY without wait states, the record
+     - OKAY after two wait states, the record
      - OKAY, the record
    * - write of a record register
      - record updated at once, waits until the clk_dpd family has it, OKAY
@@ -693,8 +693,12 @@ Where requests meet
    * - access to the clk_dpd side while it is in reset
      - ERROR, or the record for a record register, as in the table of
        section Bus behaviour
-   * - access to the hclk side while it is in reset
-     - not seen by the block, so the master must stay idle (section Resets)
+   * - access to the hclk side while ``hresetn`` is low
+     - not taken (``ahb_hreadyout`` high, OKAY), as AHB-Lite requires of a
+       master in reset
+   * - access in the cycles after ``hresetn`` rises
+     - held in wait states until the hclk side is out of reset and the
+       record is read back (section Resets)
    * - sub-word or misaligned access
      - ERROR
 
@@ -754,11 +758,11 @@ Traffic continues unchanged: samples, DAC and envelope outputs, captures and
 correlator passes run on, and the tables and the clk_dpd side's configuration
 stay as they are.
 
-Counting from the first hclk edge that samples ``hresetn`` high as edge 1,
-the hclk side is out of reset at edge 5, or at edge 6 if its synchronizer
-resolves late, and takes a transfer whose address phase is sampled from then
-on. An earlier transfer is not seen by the block, so the bus master must
-stay idle until edge 6.
+The hclk side leaves its own reset a few hclk cycles after ``hresetn``
+rises, because the pin passes a synchronizer and two more flops. A transfer
+whose address phase comes in that gap, even in the first cycle after
+``hresetn`` rises, is taken and held in wait states, and it completes only
+once the hclk side is out of reset and the readback below has ended.
 
 Out of reset, if the clk_dpd family is configured, the hclk side reads the
 record back from it before any access completes. ``TABLE_SELECT``,

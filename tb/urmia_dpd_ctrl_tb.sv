@@ -1129,6 +1129,17 @@ module urmia_dpd_ctrl_tb;
         expect_error(1'b0, 3'd2, ADDR_CORR_SUM, "CORR_SUM read in reset");
         expect_error(1'b0, 3'd2, ADDR_CORR_SUM + 16'h2C, "CORR_SUM read in reset");
         expect_error(1'b1, 3'd2, ADDR_CAPTURE, "CAPTURE start in reset");
+
+        // Read-only and unmapped addresses answer ERROR to a write in every state
+        expect_error(1'b1, 3'd2, ADDR_ID, "write to ID in reset");
+        expect_error(1'b1, 3'd2, ADDR_STATUS, "write to STATUS in reset");
+        expect_error(1'b1, 3'd2, ADDR_CORR_SUM + 16'h18, "write to CORR_SUM in reset");
+        expect_error(1'b1, 3'd2, ADDR_OUT_CAPTURE + 16'h14, "write to OUT_CAPTURE in reset");
+        expect_error(1'b1, 3'd2, ADDR_FB_CAPTURE + 16'h0804, "write to FB_CAPTURE in reset");
+        expect_error(1'b1, 3'd2, ADDR_SUPPLY_CAPTURE + 16'h0020, "write to SUPPLY_CAPTURE in reset");
+        expect_error(1'b1, 3'd2, 16'h0030, "write to an unmapped address in reset");
+        expect_error(1'b1, 3'd2, 16'h7004, "write to an unmapped address in reset");
+        expect_read(ADDR_ID, ID_VALUE, "ID after a write in reset");
         read_status(status);
         check_equal("STATUS.ready in reset", status[READY], 0);
         write_record(ADDR_LOOP_DELAY, 32'd20);

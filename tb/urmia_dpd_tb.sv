@@ -1118,9 +1118,12 @@ module urmia_dpd_tb;
         hresetn = 1'b0;
         wait_cycles(20);
         repeat (6) @(posedge hclk);
+
+        // The hclk side leaves reset first and must refuse a write to ID while the clk_dpd family is in reset
+        hresetn = 1'b1;
+        expect_error(1'b1, ADDR_ID);
         @(negedge clk_dpd);
         rst_n = 1'b1;
-        hresetn = 1'b1;
         @(negedge clk_dpd);
         reset_released = 1'b1;
         while (!started) begin
@@ -1583,14 +1586,22 @@ module urmia_dpd_tb;
         reg_write(ADDR_CTRL, 32'h0);
         feedback_mode = FEEDBACK_RANDOM;
         set_patterns(5, 1, 1, 2);
+        reg_write(ADDR_LOOP_DELAY, 32'(loop_delays[0]));
         for (int k = 0; k < 4; k++) begin
             longint first;
             longint last;
             logic [31:0] status;
-            reg_write(ADDR_LOOP_DELAY, 32'(loop_delays[k]));
             stream_mode = STREAM_SMALL;
             wait_cycles(200);
             start_capture(first, last);
+
+            // The next capture's LOOP_DELAY is written while this one runs, and must not move its feedback
+            reg_write(ADDR_LOOP_DELAY, 32'(loop_delays[(k + 1) % 4]));
+            reg_read(ADDR_STATUS, status);
+            count("LOOP_DELAY writes during a capture");
+            if (status[STATUS_CAPTURE_BUSY] !== 1'b1) begin
+                mismatch($sformatf("capture no longer busy after the LOOP_DELAY write (STATUS 0x%08h)", status));
+            end
             wait_status(STATUS_CAPTURE_DONE, 1'b1, 4000.0, status);
             stream_mode = STREAM_IDLE;
             check_capture(first, last, loop_delays[k], k == 0);
