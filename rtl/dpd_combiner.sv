@@ -1,8 +1,8 @@
 // Tap sum, rounding, saturation and the DAC output register
 //
-// The tap products and the rounding constant are reduced to a sum and a carry word, added in the
-// next stage, then shifted by 14 and saturated to 16 bits. The DAC register shows zeros in every
-// cycle without a sample.
+// The tap products and the rounding constant are reduced to a sum and a carry word, added over
+// the next two stages, then shifted by 14 and saturated to 16 bits. The DAC register shows
+// zeros in every cycle without a sample.
 
 module dpd_combiner #(
   parameter int TAPS = 3
@@ -90,14 +90,26 @@ module dpd_combiner #(
     end
   end
 
-  // Sum stage 2: carry-propagate add
-  logic [SUM_WIDTH-1:0] total_i;
-  logic [SUM_WIDTH-1:0] total_q;
-  logic                 total_valid;
+  // Sum stage 2: carry-propagate add of the low half
+  // The 35-bit add is split over two stages, so the high half and the saturation share the next one.
+  localparam int LOW_WIDTH = 18;
+  localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
+
+  logic [LOW_WIDTH:0]    low_total_i;
+  logic [LOW_WIDTH:0]    low_total_q;
+  logic [HIGH_WIDTH-1:0] high_sum_i;
+  logic [HIGH_WIDTH-1:0] high_carry_i;
+  logic [HIGH_WIDTH-1:0] high_sum_q;
+  logic [HIGH_WIDTH-1:0] high_carry_q;
+  logic                  total_valid;
 
   always_ff @(posedge clk_dpd) begin
-    total_i <= reduced_sum_i + reduced_carry_i;
-    total_q <= reduced_sum_q + reduced_carry_q;
+    low_total_i <= (LOW_WIDTH+1)'(reduced_sum_i[LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(reduced_carry_i[LOW_WIDTH-1:0]);
+    low_total_q <= (LOW_WIDTH+1)'(reduced_sum_q[LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(reduced_carry_q[LOW_WIDTH-1:0]);
+    high_sum_i <= reduced_sum_i[SUM_WIDTH-1:LOW_WIDTH];
+    high_carry_i <= reduced_carry_i[SUM_WIDTH-1:LOW_WIDTH];
+    high_sum_q <= reduced_sum_q[SUM_WIDTH-1:LOW_WIDTH];
+    high_carry_q <= reduced_carry_q[SUM_WIDTH-1:LOW_WIDTH];
   end
 
   always_ff @(posedge clk_dpd) begin
@@ -108,7 +120,11 @@ module dpd_combiner #(
     end
   end
 
-  // Rounding shift and saturation
+  // Sum stage 3: high half, rounding shift and saturation
+  logic [HIGH_WIDTH-1:0] high_total_i;
+  logic [HIGH_WIDTH-1:0] high_total_q;
+  logic [SUM_WIDTH-1:0]  total_i;
+  logic [SUM_WIDTH-1:0]  total_q;
   logic        overflow_i;
   logic        overflow_q;
   logic [15:0] limited_i;
@@ -116,6 +132,11 @@ module dpd_combiner #(
   logic [15:0] output_i;
   logic [15:0] output_q;
   logic        output_valid;
+
+  assign high_total_i = high_sum_i + high_carry_i + HIGH_WIDTH'(low_total_i[LOW_WIDTH]);
+  assign high_total_q = high_sum_q + high_carry_q + HIGH_WIDTH'(low_total_q[LOW_WIDTH]);
+  assign total_i = {high_total_i, low_total_i[LOW_WIDTH-1:0]};
+  assign total_q = {high_total_q, low_total_q[LOW_WIDTH-1:0]};
 
   // total >>> 14 fits 16 bits exactly when bits 34 to 29 agree.
   assign overflow_i = (total_i[SUM_WIDTH-1:29] != '0) & (total_i[SUM_WIDTH-1:29] != '1);

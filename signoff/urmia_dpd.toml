@@ -43,3 +43,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# forwarded envelope clock, clk_half at the env_clk pin, with clk_half's margins
+[[timing.clock]]
+name = ["env_clk"]
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.060]
+
+[[timing.clock]]
+name = ["env_clk"]
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]

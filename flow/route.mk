@@ -1,0 +1,3 @@
+# Routing
+
+export PRE_GLOBAL_ROUTE_TCL = $(DPD_FLOW)/scripts/global_route_setup.tcl

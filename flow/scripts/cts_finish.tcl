@@ -1,0 +1,374 @@
+# Clock tree completion: root buffers, branch balancing, SRAM clocks, then timing repair
+
+source $::env(DPD_FLOW)/scripts/netlist_edit.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(DPD_CLOCK_BUFFER)]
+set tolerance $::env(DPD_CLOCK_TOLERANCE)
+set delay_count 0
+set branch_count 0
+
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+proc is_clock_sink {iterm} {
+  set inst [$iterm getInst]
+  expr {[[$iterm getMTerm] getName] in {CLK clk}
+    && ([[$inst getMaster] isBlock] || [regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]])}
+}
+
+proc inputs {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Late arrival (ps) of the rising clock edge at every pin of the clock network
+proc clock_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      dict set arrivals [sta::sta_to_db_pin $pin] $latest
+    }
+  }
+  set ::arrivals $arrivals
+}
+
+proc arrival {iterm} {
+  if {![dict exists $::arrivals $iterm]} {
+    error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict get $::arrivals $iterm
+}
+
+# Arrival at a net: the latest at its loads, or at its driver while it has none
+proc net_arrival {net} {
+  set times {}
+  foreach iterm [inputs $net] {
+    if {[dict exists $::arrivals $iterm]} {
+      lappend times [arrival $iterm]
+    }
+  }
+  if {[llength $times] == 0} {
+    return [arrival [$net getFirstOutput]]
+  }
+  tcl::mathfunc::max {*}$times
+}
+
+# A clock net's own tree, through buffers: its register clock pins, its gates and its nets
+proc tree_below {net} {
+  set registers {}
+  set gates {}
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [inputs [lindex $nets $i]] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      } elseif {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates $inst
+      } elseif {[is_clock_sink $iterm]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return [list $registers $gates $nets]
+}
+
+# Every register clock pin below a net, through gates too
+proc all_registers_below {net} {
+  lassign [tree_below $net] registers gates
+  foreach gate $gates {
+    lappend registers {*}[all_registers_below [[$gate findITerm GCLK] getNet]]
+  }
+  return $registers
+}
+
+# Nets of a tree that may feed a branch: those of the tree itself, not the feeds of gates
+proc feed_nets {nets} {
+  lmap net $nets {
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [is_feed [$driver getInst]] ? [continue] : $net}
+  }
+}
+
+# Nets whose pins come within reach of a point. The reach doubles until some do.
+proc nets_near {nets x y} {
+  set reach [expr {$::env(DPD_CLOCK_REACH) * $::dbu}]
+  while {[llength $nets] > 0} {
+    set near {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {abs([$box xMin] - $x) + abs([$box yMin] - $y) <= $reach} {
+          lappend near $net
+          break
+        }
+      }
+    }
+    if {[llength $near] > 0} {
+      return $near
+    }
+    set reach [expr {2 * $reach}]
+  }
+  return {}
+}
+
+# Of some nets, the one whose arrival is nearest a wanted one, with that arrival
+proc nearest_arrival {nets wanted} {
+  set best ""
+  foreach net $nets {
+    set time [net_arrival $net]
+    if {$best eq "" || abs($time - $wanted) < abs([lindex $best 1] - $wanted)} {
+      set best [list $net $time]
+    }
+  }
+  return $best
+}
+
+proc move_clock_pin {iterm net} {
+  set old [$iterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  $iterm disconnect
+  $iterm connect $net
+  set driver [$old getFirstOutput]
+  if {$driver ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+    remove_unloaded [$driver getInst]
+  }
+}
+
+# A chain of clock buffers at a point, between a net and some of its loads
+proc add_delay {net loads count x y prefix} {
+  global block buffer_master
+  set input $net
+  for {set i 1} {$i <= $count} {incr i} {
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$i]
+    place_at $buffer $x $y
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block ${prefix}_${i}_y]
+    [$buffer findITerm Y] connect $input
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+# Branch buffers and their delay buffers, which feed one gate or SRAM each
+proc is_feed {inst} {
+  string match clock_branch_* [$inst getName]
+}
+
+# Feeds a clock pin from a net through a buffer of its own, placed at the pin of the net
+# nearest to it so that any long wire hangs on that buffer alone, and through delay buffers
+# at the pin
+proc feed_pin {pin net count} {
+  global block buffer_master branch_count
+  set name clock_branch_[incr branch_count]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set target [$pin getBBox]
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set distance [expr {abs([$box xMin] - [$target xMin]) + abs([$box yMin] - [$target yMin])}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [$box xMin] [$box yMin]]
+    }
+  }
+  place_at $buffer [lindex $nearest 1] [lindex $nearest 2]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${name}_y]
+  [$buffer findITerm Y] connect $out
+  move_clock_pin $pin $out
+  if {$count > 0} {
+    set box [$pin getBBox]
+    add_delay $out [list $pin] $count [$box xMin] [$box yMin] ${name}_delay
+  }
+}
+
+proc branch_latencies {root} {
+  lassign [tree_below $root] registers gates
+  set start [arrival [$root getFirstOutput]]
+  set latency {}
+  if {[llength $registers] > 0} {
+    dict set latency own [expr {[mean [lmap iterm $registers { arrival $iterm }]] - $start}]
+  }
+  foreach gate $gates {
+    set below [all_registers_below [[$gate findITerm GCLK] getNet]]
+    dict set latency $gate [expr {[mean [lmap iterm $below { arrival $iterm }]] - $start}]
+  }
+  return $latency
+}
+
+# The input of a gate's branch buffer, where the gate's feed starts
+proc feed_start {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  while {[regexp {_delay_\d+$} [[[$net getFirstOutput] getInst] getName]]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set branch [[$net getFirstOutput] getInst]
+  if {![is_feed $branch]} {
+    error "[$gate getName] is not fed through a branch buffer"
+  }
+  $branch findITerm A
+}
+
+# Aligns every branch below a clock net. Each gate is first fed from the net itself, the
+# earliest point, through a branch buffer. If a gate is then later than the net's own
+# registers, those are delayed at the top of their tree, but no later than the latency cap.
+# Every gate is then fed from the point of the tree that lines it up with the own registers,
+# with delay buffers where no point is late enough.
+proc balance {root} {
+  global tolerance
+  lassign [tree_below $root] registers gates
+  if {[llength $gates] == 0} {
+    return
+  }
+  foreach gate $gates {
+    balance [[$gate findITerm GCLK] getNet]
+  }
+  foreach gate $gates {
+    feed_pin [$gate findITerm CLK] $root 0
+  }
+
+  clock_arrivals
+  set latency [branch_latencies $root]
+  set target [tcl::mathfunc::max {*}[dict values $latency]]
+  if {[dict exists $latency own]} {
+    set start [arrival [$root getFirstOutput]]
+    set early [expr {min($target, $::env(DPD_CLOCK_LATENCY_CAP) - $start) - [dict get $latency own]}]
+    set count [expr {int($early / $::env(DPD_CLOCK_BUFFER_DELAY))}]
+    if {$early > $tolerance && $count > 0} {
+      set loads {}
+      foreach iterm [inputs $root] {
+        if {![is_feed [$iterm getInst]]} {
+          lappend loads $iterm
+        }
+      }
+      set box [[$root getFirstOutput] getBBox]
+      add_delay $root $loads $count [$box xMin] [$box yMin] clock_delay_[incr ::delay_count]
+      utl::info FLW 912 [format "%s: own registers %.1f ps early, %d delay buffers" [$root getName] $early $count]
+      clock_arrivals
+    }
+    set target [dict get [branch_latencies $root] own]
+  }
+
+  foreach pass {1 2} {
+    set latency [branch_latencies $root]
+    set nets [feed_nets [lindex [tree_below $root] 2]]
+    foreach gate $gates {
+      set error [expr {[dict get $latency $gate] - $target}]
+      if {abs($error) <= $tolerance} {
+        continue
+      }
+      set wanted [expr {[arrival [feed_start $gate]] - $error}]
+      lassign [nearest_arrival $nets $wanted] net found
+      set count [expr {max(0, int(round(($wanted - $found) / $::env(DPD_CLOCK_BUFFER_DELAY))))}]
+      feed_pin [$gate findITerm CLK] $net $count
+      utl::info FLW 913 [format "%s: %+.1f ps off, fed from %s at %.1f ps for %.1f ps, %d delay buffers" \
+        [$gate getName] $error [$net getName] $found $wanted $count]
+    }
+    clock_arrivals
+  }
+}
+
+# Root buffers at the clock pins, so that each pin drives one buffer over a short wire
+set roots {}
+foreach port {clk_dpd hclk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set loads [inputs $net]
+  set buffer [odb::dbInst_create $block $buffer_master ${port}_root_buffer]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  place_at $buffer [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  [$buffer findITerm A] connect $net
+  set root [odb::dbNet_create $block ${port}_root]
+  [$buffer findITerm Y] connect $root
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  lappend roots $root
+}
+
+# Branch balancing
+foreach root $roots {
+  balance $root
+}
+clock_arrivals
+foreach root $roots {
+  dict for {branch latency} [branch_latencies $root] {
+    utl::info FLW 914 [format "%s: %s at %.1f ps after the root buffer" [$root getName] \
+      [expr {$branch eq "own" ? "own registers" : [$branch getName]}] $latency]
+  }
+}
+
+# SRAMs onto the register tree of their own clock, each through a branch buffer from a net
+# near it whose arrival lines it up with that clock's registers. An SRAM clock pin loads a
+# net as much as 40 flops do, so none shares a leaf.
+foreach entry $::dpd_sram_clocks {
+  lassign $entry macro net_name
+  lassign [tree_below [$block findNet $net_name]] registers gates nets
+  if {[llength $registers] == 0} {
+    error "no register on $net_name for [$macro getName]"
+  }
+  set wanted [mean [lmap iterm $registers { arrival $iterm }]]
+  set pin [$macro findITerm clk]
+  set box [$pin getBBox]
+  set nets [nets_near [feed_nets $nets] [$box xMin] [$box yMin]]
+  lassign [nearest_arrival $nets [expr {$wanted - $::env(DPD_CLOCK_BUFFER_DELAY)}]] net found
+  $pin connect $net
+  feed_pin $pin $net 0
+  utl::info FLW 911 [format "%s fed from %s at %.1f ps for %.1f ps" [$macro getName] [$net getName] $found $wanted]
+}
+clock_arrivals
+foreach entry $::dpd_sram_clocks {
+  set pin [[lindex $entry 0] findITerm clk]
+  utl::info FLW 915 [format "%s clock at %.1f ps" [[lindex $entry 0] getName] [arrival $pin]]
+}
+
+detailed_placement
+
+# Constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(DPD_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
