@@ -1,5 +1,9 @@
 # Urmia-DPD build
 
+# Tools where they lie on the machine
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 SIGNOFF_CONFIG := signoff/urmia_dpd.toml
 PLACED_DB = build/flow/results/asap7/urmia_dpd/base/3_3_place_gp.odb
 

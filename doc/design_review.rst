@@ -14,12 +14,22 @@ A finding is high when normal operation gives a wrong result or misses a
 target, medium when a corner case or a budget fails, and low when only a
 misuse or a rare sequence is affected. The benches are ``urmia_dpd_tb`` (main)
 and ``urmia_dpd_ctrl_tb`` (control), each run with ``+test=NAME``, and
-``tests/xcheck`` is the four-state reset simulation. No run has been made
-yet.
+``tests/xcheck`` is the four-state reset simulation.
+
+The simulation results below are from runs on the current RTL with
+``TAPS`` = 3, in which the DAC sum is added over two stages. Both benches ran
+in RTL simulation, and the control bench ran both from zero and from a random
+initial state at seeds 1 to 3. The four-state reset simulation ran in Icarus
+Verilog. The flow ran through global placement in runs place-1 and place-2,
+both made before the DAC sum was split, and ``signoff run --early`` and the
+flow's own checks ran on the globally placed database. No gate-level
+simulation, clock tree, routing or full sign-off run has been made yet, so
+every simulation result below is for the RTL and every timing result is with
+ideal clocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 7 27 22 8
+   :widths: 5 27 7 23 21 17
 
    * - ID
      - Failing case
@@ -36,10 +46,11 @@ yet.
      - The feedback capture is offset by the loop delay, and the supply
        capture is correlated with the gain error between feedback and
        output, which moves with the real supply.
-     - ``urmia_dpd_tb`` correlator: PA and modulator model with a known
-       supply lag, delay converges from up to 3 slots off and holds when
-       right
-     - not run yet
+     - ``urmia_dpd_tb`` correlator, a PA and modulator model with a loop delay
+       of 40 cycles and a known supply lag. The delay converges from 3 slots
+       late, from 3 and 4 slots early and from fractional starts, and holds
+       when right
+     - passes
    * - R2
      - Two samples share a clk_half slot. Taken one cycle after the clk_half
        edge, a 2-cycle exception would hide up to 1 ns of violation. Taken
@@ -48,9 +59,12 @@ yet.
      - medium
      - The estimate enters clk_dpd at the first edge after its clk_half edge
        as a single-cycle path, held for both samples, with no exception.
-     - timing report listing the path as single-cycle at SS and FF, and
-       ``urmia_dpd_tb`` workload, bit-exact for both samples of every pair
-     - not run yet
+     - ``urmia_dpd_tb`` workload, bit-exact for both samples of every pair,
+       and a timing report listing the path as single-cycle at SS and FF
+     - partly. The workload passes. The SDC sets no exception on the path, and
+       the exception check of ``signoff run --early`` passes. No run record
+       lists this path, and timing at SS and FF after a clock tree is not run
+       yet
    * - R3
      - The correlator moves the delay from 10.0 to 12.25 on clk_qtr, software
        then reads 10.0 on hclk, and a later software write overwrites the
@@ -61,24 +75,25 @@ yet.
      - ``urmia_dpd_tb`` correlator reads the delay after an update, and
        ``urmia_dpd_ctrl_tb`` update_race writes it while an update is in
        flight
-     - not run yet
+     - passes
    * - R4
      - 7.5 dB PAPR signal with the supply at half scale. Full-width products
        over 512 terms reach about 2\ :sup:`51` and overflow the 48-bit sums.
      - medium
      - Operands cut to 16 bits, so a sum stays below 2\ :sup:`37`.
-     - ``urmia_dpd_tb`` correlator at full-scale feedback and supply, all
-       eight sums against the model
-     - not run yet
+     - ``urmia_dpd_tb`` correlator_limits at full-scale feedback and supply,
+       all eight sums against the model and the largest above 2\ :sup:`35`
+     - passes
    * - R5
      - Software reads the feedback capture as soon as the capture ends, while
        the correlator reads the same single-port macro.
      - low
      - The correlator owns the capture macros during its pass. A capture read
        while its macro is in use gets ERROR, and STATUS shows the pass.
-     - ``urmia_dpd_ctrl_tb`` errors, capture reads during a capture and a
+     - ``urmia_dpd_ctrl_tb`` errors, capture reads during a capture and during
+       a pass, and ``urmia_dpd_tb`` correlator_limits, a capture read during a
        pass
-     - not run yet
+     - passes
    * - R6
      - ``rst_n`` in mid-traffic with a shadow write on the bus, and at
        power-up. With the divider cleared, clk_half and clk_qtr get no edge
@@ -86,9 +101,10 @@ yet.
      - high
      - A sequencer holds the divider cleared, runs it 8 cycles with all
        resets asserted and releases all three domains in a phase-3 cycle.
-     - ``urmia_dpd_ctrl_tb`` reset_dpd, reset_sweep and powerup, and
-       ``tests/xcheck``
-     - not run yet
+     - ``urmia_dpd_ctrl_tb`` reset_dpd (mid-traffic, and with a shadow write
+       in flight), reset_sweep and powerup, and ``tests/xcheck``
+     - passes. The four-state simulation also fails, as it must, on a copy
+       with the data path's reset removed
    * - R7
      - An idle capture gives eight equal sums, and a misalignment of 5 slots
        puts the peak at the edge of the window, where the fit reads a lag
@@ -99,7 +115,7 @@ yet.
        update.
      - ``urmia_dpd_tb`` correlator with an idle capture and with a
        misalignment of 5 slots
-     - not run yet
+     - passes
    * - R8
      - ``hresetn`` alone 1 ns after a shadow write's request rises, and
        ``rst_n`` alone while a capture word's acknowledge is up. The clk_qtr
@@ -109,16 +125,19 @@ yet.
      - Only the request and acknowledge levels and the state machines of a
        crossing are reset. Its fields have no reset, and the interface
        specification gives the outcomes.
-     - ``urmia_dpd_ctrl_tb`` reset_sweep (each reset alone in each cycle of
-       a transfer), reset_dpd and reset_host
-     - not run yet
+     - ``urmia_dpd_ctrl_tb`` reset_sweep (each reset alone at offsets across a
+       register write, a shadow write and a delay update), reset_dpd and
+       reset_host
+     - partly. These runs pass, but no run has a read of a table or capture
+       word in flight at a reset, so the read data returned while the
+       acknowledge is up (the second case) is not exercised
    * - R9
      - Coefficients (1.25, -0.25, 0, 0) on a step from 1,000 to 4,095 give
        4,869, which wraps to 773 (row 3).
      - medium
      - The model's output is saturated to 0 to 4,095.
      - ``urmia_dpd_tb`` limits, overshoot and undershoot on full-scale steps
-     - not run yet
+     - passes
    * - R10
      - I = Q = 32,767 reads detrough entry 63 with a fraction of 255/256 and
        interpolates toward entry 0. I = Q = -32,768 gives 2\ :sup:`31`. A
@@ -128,7 +147,7 @@ yet.
        entry 63, and a delay line of 33 positions.
      - ``urmia_dpd_tb`` limits with full-scale and most-negative samples and
        the largest delay
-     - not run yet
+     - passes
    * - R11
      - The divider register and bypass mux take 116 to 170 ps at SS and a
        tree of this size 260 to 300 ps, so a matching delay on clk_dpd puts
@@ -138,7 +157,7 @@ yet.
        root and the dividers just south of the band at mid-width.
      - clock-tree reports at SS and FF after clock tree synthesis and after
        routing, insertion and crossing-register skew
-     - not run yet
+     - not run yet, since no clock tree has been built
    * - R12
      - With 2 um halos a 16 um tap channel leaves 12 um rows, which get no
        well taps, and a tap's 1,000 to 1,150 um\ :sup:`2` of cells exceeds
@@ -146,9 +165,13 @@ yet.
      - high
      - 26 um tap channels and a 20 um capture channel, a band of 181.6 um in
        a 186 um core, and a four-tap floorplan of about 180 x 195 um.
-     - first placement, utilization per channel and the tap check, with the
-       layout picture
-     - not run yet
+     - first placement (runs place-1 and place-2), utilization per channel and
+       the tap check, with the layout picture
+     - partly. The tap placement check of ``signoff run --early`` and the
+       floorplan check (utilization, halos, orientation) pass at global
+       placement, with 29.9 um tap channels and a 23.9 um capture channel. No
+       run reports utilization per channel, well taps are not checked before
+       legal placement, and the run records hold no layout picture
    * - R13
      - With ``scan_en`` held at 1, static timing passes no edge through a
        clock gate, so the correlator, packers, loader and register record
@@ -158,22 +181,25 @@ yet.
        holds only ``test_mode``.
      - unconstrained-endpoint check of the CI flow, and ``signoff run
        --early`` in scan mode
-     - not run yet
+     - passes on the globally placed database with ideal clocks, in both modes
+       at SS and FF
    * - S1
      - A sub-word write to a table window writes the other byte lanes too,
        because the macros have no write mask.
      - low
      - Every access that is not a whole aligned word gets ERROR.
-     - ``urmia_dpd_ctrl_tb`` errors
-     - not run yet
+     - ``urmia_dpd_ctrl_tb`` registers, byte and halfword writes to a table
+       word and every other size and misaligned address
+     - passes
    * - S2
      - A reset of the clk_dpd family replays the software value of the
        envelope delay over the aligned one.
      - low
      - The record on hclk holds every applied update (R3), so the replay
        keeps the aligned value.
-     - ``urmia_dpd_tb`` correlator, ``rst_n`` after the delay has converged
-     - not run yet
+     - ``urmia_dpd_ctrl_tb`` update_race, ``rst_n`` after an update has
+       landed, and reset_host, ``rst_n`` after a readback
+     - passes
    * - A1
      - With divider flip-flops, clk_half changes in the same simulation step
        as the clk_dpd data it captures, so zero-delay RTL and netlist
@@ -185,7 +211,8 @@ yet.
        phase counter. The gate's test enable is the bypass.
      - ``urmia_dpd_tb`` workload on RTL and netlist, and the clock-tree
        reports
-     - not run yet
+     - partly. The workload passes in RTL simulation. The netlist simulation
+       and the clock-tree reports are not run yet
    * - A2
      - With a latency of 31 cycles the first sample of a slot reaches the DAC
        at an odd offset, so every output word and supply entry of a capture
@@ -194,7 +221,7 @@ yet.
      - One more stage gives a latency of 32 (12 of the 44 cycles remain), and
        added stages keep it even.
      - ``urmia_dpd_tb`` workload (``FIGURE latency_cycles``) and capture
-     - not run yet
+     - passes, with a latency of 32 cycles
    * - A3
      - Taken from the clk_half register, a slot's estimate is captured 14
        cycles before its samples reach the DAC. A stage added in the tap
@@ -203,8 +230,8 @@ yet.
      - medium
      - The estimate travels with its samples to the DAC output stage and is
        captured there.
-     - ``urmia_dpd_tb`` capture, index rules including empty slots
-     - not run yet
+     - ``urmia_dpd_tb`` capture, index rules with lone samples and empty slots
+     - passes
    * - A4
      - With both captures started together and the loop delay applied inside
        the correlator, L = 255 makes the last sums need feedback sample 1,022
@@ -213,9 +240,8 @@ yet.
      - medium
      - The feedback capture starts L cycles after the output capture,
        floor(L / 4) clk_qtr periods plus a register line for L mod 4.
-     - ``urmia_dpd_tb`` capture with a loop delay that is not a multiple
-       of 4
-     - not run yet
+     - ``urmia_dpd_tb`` capture with loop delays of 0, 5, 42 and 255 cycles
+     - passes
    * - B1
      - A reset of hclk alone returned ``TABLE_SELECT`` and ``ENV_DELAY`` in
        the record to their reset values while the clk_dpd side kept running
@@ -225,7 +251,7 @@ yet.
      - After ``hresetn`` alone the record, with the delay's generation, is
        read back from the clk_dpd family before any access completes.
      - ``urmia_dpd_ctrl_tb`` reset_host
-     - not run yet
+     - passes
    * - B2
      - The reset synchronizer's output falls asynchronously, and it reached
        synchronous-reset flip-flops and the divider clear with no clock
@@ -235,16 +261,19 @@ yet.
      - Two plain flip-flops follow each reset synchronizer, and they are
        counted in the minimum reset lengths.
      - ``urmia_dpd_ctrl_tb`` reset_sweep and reset_both
-     - not run yet
+     - passes in RTL simulation. Zero-delay simulation cannot show
+       metastability itself, and the crossing check of the full sign-off run
+       is not run yet
    * - B3
      - A shadow write right after ``rst_n`` reached the clk_dpd side before
        the select was replayed, so it went to the copy that was really live.
      - high
      - ``TABLE_SELECT`` is replayed first, and every access waits during the
        replay.
-     - ``urmia_dpd_ctrl_tb`` reset_dpd, a table write in the first cycle
-       after the reset
-     - not run yet
+     - ``urmia_dpd_ctrl_tb`` reset_dpd, a read, a register write and twelve
+       table writes issued as ``rst_n`` rises, then the swap that makes their
+       copy live
+     - passes
    * - B4
      - With gaps in ``tx_valid`` the plan did not say which samples pair, what
        a slot with one or no sample does, or whether tap history counts
@@ -253,7 +282,7 @@ yet.
      - Pairs by clk_half slot, a lone sample is its own pair, the model
        filter holds in empty slots, and tap history counts accepted samples.
      - ``urmia_dpd_tb`` gaps
-     - not run yet
+     - passes
    * - B5
      - At power-up clk_qtr is stopped while the divider is cleared, so the
        update request and acknowledge on the clk_qtr side hold random
@@ -261,13 +290,16 @@ yet.
      - medium
      - The hclk side ignores the clk_dpd family's request and acknowledge
        while ``alive`` is low and for 4 hclk cycles after.
-     - ``urmia_dpd_ctrl_tb`` powerup
-     - not run yet
+     - ``urmia_dpd_ctrl_tb`` powerup, from zero and from a random initial
+       state
+     - passes, with random initial state at seeds 1 to 3
    * - B6
      - A delay of 1.0 with the peak at +3 gives 64 - 192 = -128 in 1/64
        steps, which wraps in 11 bits to 30.0.
      - medium
      - The new delay is computed with 13 signed bits and saturated to 0 to
        31 63/64, with a status bit.
-     - ``urmia_dpd_tb`` correlator
-     - not run yet
+     - ``urmia_dpd_tb`` correlator_limits, both ends of the delay range from
+       1.0 and 31.0 slots, and ``urmia_dpd_ctrl_tb`` update_race, saturation
+       at 0 and at 31 63/64
+     - passes

@@ -14,8 +14,9 @@ feedback and the supply estimate serve the transceiver DSP, which solves the
 tables, and an on-block correlator, which keeps the envelope delay aligned
 with the RF path.
 
-The block is one flat level, ``urmia_dpd``, in ASAP7 at 1.0 GHz, with about
-50,000 standard cells and 15 SRAM macros. The RTL keeps its module hierarchy
+The block is one flat level, ``urmia_dpd``, in ASAP7 at 1.0 GHz, with 15
+SRAM macros and about 100,000 standard cells, twice the 50,000 first
+estimated (section Outline and utilization). The RTL keeps its module hierarchy
 so that the flow can place by module, but no part of the block is hardened
 separately. The flat timing of the block is therefore the sign-off timing run
 itself, and no separate flat-timing script exists.
@@ -84,12 +85,17 @@ of slot *k*.
    * - c + 26 to c + 28
      - clk_dpd
      - complex multiply
-   * - c + 29, c + 30
+   * - c + 29
      - clk_dpd
-     - sum of the taps
+     - sum stage 1, the tap products and the rounding constant reduced to a
+       sum and a carry word
+   * - c + 30
+     - clk_dpd
+     - sum stage 2, carry-propagate add of the low 18 bits
    * - c + 31
      - clk_dpd
-     - rounding and saturation
+     - sum stage 3, the high 17 bits with the carry, shift by 14 and
+       saturation
    * - c + 32
      - clk_dpd
      - DAC output register
@@ -112,6 +118,11 @@ in cycle *c* is on ``dac_*`` in cycle *c* + 32. The specification's limit is
 closure may add. Such stages must keep the latency even, because the DAC
 slots and the captures assume that a slot's samples reach the DAC in a slot of
 their own (a latency of 31 would put each DAC word across two slots).
+
+The 35-bit carry-propagate add of the DAC sum first had stage *c* + 30 to
+itself and missed setup at SS after placement (run place-2). It is now split
+over stages *c* + 30 and *c* + 31, where only the saturation stood before, so
+the latency stays at 32 cycles.
 
 Number formats
 --------------
@@ -659,8 +670,9 @@ Memories
 
 Each macro sits behind a wrapper of our own (``dpd_ram_256x32``,
 ``dpd_ram_256x128``, ``dpd_ram_256x64``). The tap count is the top-level
-parameter ``TAPS``, 3 as planned. Four taps (16 table macros, 19 in all) are
-allowed if the first synthesis falls well short of 50,000 cells. The kit's
+parameter ``TAPS``, 3 as planned. Four taps (16 table macros, 19 in all) were
+allowed if the first synthesis fell well short of 50,000 cells. It gave
+97,375 cells, about twice that, so ``TAPS`` stays at 3. The kit's
 views of these macros are typical only, so the SDC derates them by 10% and
 every figure that rests on them is an estimate. The macros have no write
 mask, which is why sub-word writes to the tables are refused.
@@ -710,9 +722,10 @@ odd-row macros.
 Outline and utilization
 -----------------------
 
-The core is planned at 186 x 146 um inside a die of about 190 x 150 um, a
-ratio of 1.27. The band lies at about y = 44 to 128 um, which leaves a strip
-of about 18 um of rows to the north and about 40 um to the south.
+The outline is derived backwards from the 52% target, with the macros
+counted. The plan put the core at 186 x 146 um inside a die of about
+190 x 150 um, a ratio of 1.27, with the band at about y = 44 to 128 um. The
+derivation below rests on about 50,000 standard cells, which was an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -732,17 +745,61 @@ of about 18 um of rows to the north and about 40 um to the south.
      - 7,725
    * - standard cells at 52% utilization, macros counted
      - 6,396 (0.128 per cell at 50,000 cells)
-   * - standard cells after the first synthesis
-     - to be filled in from that run
+   * - first synthesis (flat, 97,375 cells), with the macros
+     - 19,542 (standard cells about 11,974 with scan flops)
 
-The outline is derived backwards from the 52% target. The first synthesis
-gives the real cell area, the outline is set from it with that run's record,
-and it is fixed at RTL freeze.
+The first synthesis at ``TAPS`` = 3 gave about twice the estimated cell
+count, so four taps are out and the outline was set from the synthesized area
+at 52%. Later syntheses keep each tap as a module of its own (run place-1
+explains why) and give about 100,500 cells. From them the die comes out at
+204 x 204 um. The core width beyond the planned band went into the channels,
+and the band lies with two thirds of the free height to the south.
 
-With four taps one row of tiles no longer fits the allowed ratio of 1.3. The
-capture tile then moves below the east end of the band beside the supply
-capture, and the die becomes about 180 x 195 um (9,129 um\ :sup:`2` of
-macros).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Planned
+     - Placed (run place-2)
+   * - standard cells
+     - about 50,000
+     - 101,588, of them 9,439 scan flip-flops
+   * - core
+     - 186 x 146 um
+     - 199.6 x 199.8 um
+   * - die
+     - about 190 x 150 um
+     - 204.0 x 204.1 um
+   * - aspect ratio
+     - 1.27
+     - 1.00
+   * - macros in the core
+     - 28%
+     - 19%
+   * - utilization, macros counted
+     - 52%
+     - 52.0% at the floorplan, 51.5% placed
+   * - macro band
+     - y = 44 to 128 um
+     - y = 79.4 to 163.4 um
+   * - rows north and south of the band
+     - about 18 um and 40 um
+     - about 39 um and 77 um
+   * - tap channels
+     - 26 um
+     - 29.9 um
+   * - capture channel
+     - 20 um
+     - 23.9 um
+
+The outline is fixed at RTL freeze, which has not happened yet.
+
+With four taps one row of tiles would no longer fit the allowed ratio of 1.3.
+The capture tile would then move below the east end of the band beside the
+supply capture, and the die would become about 180 x 195 um
+(9,129 um\ :sup:`2` of macros). At the measured cell count this case does
+not arise.
 
 Placement regions
 -----------------
@@ -764,7 +821,9 @@ Signals use M1 to M7 and cross the macros only on M5 to M7. A third of the M7
 tracks is kept free for the other chains' DAC buses, as routing blockages in
 evenly spaced vertical bands. Power uses M1 and M2 rails, M5 and M6 straps
 and a mesh on M8 and M9, with M7 carrying only the vias between them outside
-the reserved bands. M6 and M8 both run east to west, so the M8 straps lie
+the reserved bands. On the placed floorplan the reservation is 6 bands,
+1,062 of about 3,190 M7 tracks (33.3%). M6 and M8 both run east to west, so
+the M8 straps lie
 directly over M6 straps, where M7 can join them, and the macros' M4 supply
 pins are joined by M5 straps. Static IR drop must stay within 3% on each rail
 with the macros at 2.5 mW per 256x32, 3 mW per 256x128 and 2 mW for the
@@ -774,8 +833,68 @@ with the macros at 2.5 mW per 256x32, 3 mW per 256x128 and 2 mW for the
 Status
 ======
 
-The RTL is not frozen yet. The clock and reset unit exists, and the other
-units are being written. No synthesis, placement, clock tree or timing run
-has been made, so the cell area, the outline and every clock and timing
-figure above are planning estimates. The Urmia-DPD design review lists the
-runs that will confirm them, none of which has been run yet.
+The RTL is not frozen. The figures below come from runs on the RTL with
+``TAPS`` = 3. The simulations ran on the RTL with the two-stage DAC sum, and
+runs place-1 and place-2 on the RTL before that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - Result
+   * - main bench ``urmia_dpd_tb``, RTL
+     - workload, tables, limits, gaps, capture, correlator and
+       correlator_limits pass. Throughput is 1,000 MS/s and latency 32
+       cycles.
+   * - control bench ``urmia_dpd_ctrl_tb``, RTL
+     - registers, errors, reset_dpd, reset_host, reset_both, reset_sweep,
+       update_race and powerup pass, from zero and from a random initial
+       state at seeds 1 to 3.
+   * - four-state reset simulation
+     - passes, and fails as it must on a copy with the data path's reset
+       removed
+   * - sign-off function checks
+     - design 14 of 14, bench, mutants and coverage pass. The benches catch
+       26 of 30 mutants (bar 85%) and 19 of 20 control mutants (bar 70%).
+       Line coverage is 96.1% and branch coverage 93.8% with both benches
+       (bar 90%).
+   * - first synthesis, flat
+     - 97,375 cells, 19,542 um\ :sup:`2` with the macros
+   * - place-1, flat synthesis
+     - clk_dpd setup WNS -120.3 ps at SS with ideal clocks, on tap registers
+       that synthesis had merged across the tiles
+   * - place-2, taps kept as modules
+     - clk_dpd setup WNS -55.2 ps and TNS -174.8 ps at SS with ideal clocks,
+       all on the 35-bit add of the DAC sum. 101,588 standard cells and 15
+       macros placed. SLVT 13.9%, LVT 20.8% and RVT 65.3% of the cells.
+   * - ``signoff run --early``, globally placed database
+     - lock, placement of the taps, constrained, exceptions and SDC pass in
+       func and scan mode at SS and FF with ideal clocks
+   * - checks of the CI flow, same database
+     - no unconstrained endpoint, no constraint that matches nothing, macros
+       legal and every supply pin connected. The floorplan and scan check
+       (utilization, halos, pin sides, macro orientation, scan flops, scan
+       exclusion of the reset synchronizers, routing layers, M7 reservation)
+       passes, and fails as it must on a broken copy.
+
+The five surviving mutants were examined. None changes what the
+specification pins down at the ports, and two of them are caught by RTL
+assertions, which the mutant runs leave out.
+
+After place-2 the add of the DAC sum was split over two stages (section
+Pipeline). place-3 gives the placed timing after this change.
+
+The following have not been run yet. Until they are, every clock, hold, IR
+drop and power figure in this document is a planning estimate.
+
+* clock tree synthesis, routing and GDS
+* the clock insertion and skew report
+* the full sign-off run, with timing on parasitics at SS and FF in both
+  modes, clocks, electrical rules, IR drop, DRC, LVS, equivalence,
+  gate-level simulation, crossings, structure and power
+* the scan shift simulation on a stitched netlist
+* the RTL freeze
+
+The Urmia-DPD design review gives the result of each of its cases against
+these runs.

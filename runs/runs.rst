@@ -1,0 +1,62 @@
+=========
+Run table
+=========
+
+Slack is setup at SS and hold at FF on clk_dpd unless noted, in ps, with
+ideal clocks before a tree. Overflow and DRC count need global and detailed
+routing, which no run has reached. Area is the design area that the flow
+reports (cells and macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+     - Record
+   * - place-1
+     - 05bacf0 RTL, flat synthesis, flow not yet committed
+     - detailed placement
+     - -120.3
+     - -10,635
+     - -8.9
+     - not routed
+     - not routed
+     - 20,595
+     - place-1.rst
+   * - place-2
+     - 5d906d3 RTL, taps kept as modules, flow not yet committed
+     - detailed placement
+     - -55.2
+     - -174.8
+     - -7.7 (clk_qtr -10.8)
+     - not routed
+     - not routed
+     - 20,889
+     - place-2.rst
+   * - place-3
+     - e059eee
+     - detailed placement
+     - +1.2
+     - 0
+     - -6.5 (clk_qtr -10.9)
+     - not routed
+     - not routed
+     - 20,645
+     - place-3.rst
+   * - ci-1
+     - e059eee, clean checkout
+     - global placement and CI checks
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not routed
+     - not reported
+     - ci-1.rst
