@@ -31,6 +31,11 @@ create_clock -name hclk -period 5000 [get_ports hclk]
 set_clock_uncertainty -setup 150 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# Functional mode
+# test_mode is low in every functional use, so the divider bypass and the reset bypass muxes
+# are held on their functional inputs.
+set_case_analysis 0 [get_ports test_mode]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -60,3 +60,13 @@ reports (cells and macros).
      - not routed
      - not reported
      - ci-1.rst
+   * - preview-1
+     - e059eee with the next commit's SDC and configuration
+     - signoff structure and crossings on the placed database
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 20,645
+     - preview-1.rst

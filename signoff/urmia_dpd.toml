@@ -56,3 +56,43 @@ name = ["env_clk"]
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between branches of the clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]", "fb_valid"]
+reason = "the slave treats every beat as a single access, ignores protection and tells a transfer from IDLE or BUSY by htrans[1] alone; feedback is captured every cycle, so its valid is registered and unused"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous resets, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["scan"]
+reason = "in scan mode both resets bypass their synchronizers and drive the domain resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.alive", "u_ctrl.u_receiver.cfg_ready", "u_ctrl.u_receiver.cmd_acknowledge", "u_ctrl.u_update_sender.update_request", "u_host.u_sender.cmd_request", "u_host.u_sequencer.update_acknowledge"]
+gated_by = ["u_clock_reset.rst_sync_reg"]
+reason = "four-phase request and acknowledge levels and the state levels between hclk and clk_qtr, each into a two-flop synchronizer that the domain reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_sender.cmd_write", "u_host.u_sender.cmd_address", "u_host.u_sender.cmd_data", "u_host.u_sender.cmd_gen"]
+reason = "command fields held stable from before the request rises until the acknowledge falls, taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_receiver.reply_data", "u_ctrl.u_receiver.reply_error", "u_ctrl.u_update_sender.update_delay", "u_ctrl.u_update_sender.update_gen"]
+reason = "reply and update fields held stable while the acknowledge or the update request is up, taken when the synchronized level rises"
