@@ -1,6 +1,6 @@
-=============================================
+==============================================
 preview-1: structure and crossings when placed
-=============================================
+==============================================
 
 signoff's structure and crossings checks read the final netlist. With no
 routed database yet, we ran them on the placed database of place-3 (commit
