@@ -1,6 +1,6 @@
-==============================================
-preview-1: structure and crossings when placed
-==============================================
+=====================================================
+preview-1: structure, crossings and gates when placed
+=====================================================
 
 signoff's structure and crossings checks read the final netlist. With no
 routed database yet, we ran them on the placed database of place-3 (commit
@@ -33,6 +33,12 @@ After the change::
 
 ``signoff run --early`` on the globally placed database still passes lock,
 placement, constrained, sdc and exceptions with the case analysis in.
+
+The gate-level simulation ran in the same way, on the synthesized netlist
+and on the netlist written from the placed database, each from three random
+starts and from all ones, with both benches::
+
+    PASS  gatesim      14 of 14 items passed, 904 s
 
 These checks must be repeated on the routed database. The scan-mode entry for
 the resets is taken on its reason alone, as signoff notes.

@@ -62,7 +62,7 @@ reports (cells and macros).
      - ci-1.rst
    * - preview-1
      - e059eee with the next commit's SDC and configuration
-     - signoff structure and crossings on the placed database
+     - signoff structure, crossings and gatesim on the placed database
      - not timed
      - not timed
      - not timed

@@ -38,6 +38,8 @@ e059eee and name their run. runs/ has the records.
 | Outline near-square (1:1 to 1.3:1) at 52% starting utilization | 204.0 x 204.1 um die, 1.00, 52.0% at the floorplan | `place-3` |
 | Cells (planned about 50,000) | 102,505 placed, 15 macros, TAPS = 3 | `place-3` |
 | Mutants caught (85% of 30, 70% of 20) | 26 of 30, 19 of 20 | `ci-1` |
+| Gate-level simulation of both benches, synthesized and placed netlists | passes, random starts and all ones | `preview-1` |
+| Clock-domain crossings and netlist structure (placed netlist) | pass | `preview-1` |
 | Coverage of lines and branches (90%) | 96.1% and 93.8% | signoff coverage on e059eee's RTL |
 | Input and output delays (TX 400, feedback 500, DAC 450, envelope 900, AHB 2500 ps) | in both SDCs, judged by `signoff --early` | `ci-1` |
 
@@ -91,7 +93,8 @@ macros, unconnected supplies, and the floorplan and scan targets), and
   The die is therefore 204 x 204 um, not the planned 190 x 150 um.
 - Clock trees, routing, antenna repair, GDS, the extracted timing at SS and
   FF in both modes, the clock insertion and skew report, IR drop, DRC, LVS,
-  gate-level simulation, equivalence, crossings and power have not been run.
+  equivalence and power have not been run. Gate-level simulation, crossings
+  and structure passed on the placed netlist only.
   The scripts for the stages after placement are in flow/ and scripts/ but
   have not produced a routed database.
 - Placed timing leaves 1 to 6 ps on the input squarers and the DAC sum, which
