@@ -9,9 +9,9 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/urmia_dpd/base
 
 # Stage inputs
 # Scan chains are stitched inside global placement.
-PLACE_INPUTS += flow/scan.mk flow/scripts/scan_stitch.tcl
+PLACE_INPUTS += flow/scan.mk flow/scripts/scan_stitch.tcl flow/scripts/netlist_edit.tcl
 CTS_INPUTS = constraints/urmia_dpd_func.sdc flow/cts.mk flow/scripts/cts_prepare.tcl \
-  flow/scripts/cts_finish.tcl
+  flow/scripts/cts_finish.tcl flow/scripts/netlist_edit.tcl
 ROUTE_INPUTS = flow/route.mk flow/scripts/global_route_setup.tcl
 FINISH_INPUTS = flow/finish.mk flow/scripts/final_layer_rc.tcl
 

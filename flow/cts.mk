@@ -11,6 +11,7 @@ export POST_CTS_TCL = $(DPD_FLOW)/scripts/cts_finish.tcl
 # gate from the point of the tree that lines its registers up with the rest, so the builder
 # adds no delay of its own for the gates' subtrees.
 export DPD_CLOCK_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export DPD_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_ARGS = -buf_list $(DPD_CLOCK_BUFFER) -root_buf $(DPD_CLOCK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 80 \
   -repair_clock_nets -no_insertion_delay

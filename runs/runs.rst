@@ -3,8 +3,8 @@ Run table
 =========
 
 Slack is setup at SS and hold at FF on clk_dpd unless noted, in ps, with
-ideal clocks before a tree. Overflow and DRC count need global and detailed
-routing, which no run has reached. Area is the design area that the flow
+ideal clocks before a tree. Overflow comes from global routing, which only
+cts-1 reached, and no run has reached detailed routing, so there is no DRC count. Area is the design area that the flow
 reports (cells and macros).
 
 .. list-table::
@@ -70,3 +70,13 @@ reports (cells and macros).
      - not routed
      - 20,645
      - preview-1.rst
+   * - cts-1
+     - e059eee design with draft back-end scripts
+     - clock tree and global route
+     - -96.3
+     - -25,045
+     - repaired (4,280 hold buffers)
+     - 0
+     - not routed
+     - 21,211
+     - cts-1.rst

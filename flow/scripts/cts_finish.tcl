@@ -2,12 +2,15 @@
 
 source $::env(DPD_FLOW)/scripts/netlist_edit.tcl
 
+# The flow sources this file inside a procedure: the state that the procedures below share
+# is global.
+global block dbu buffer_master tolerance delay_count feed_count arrivals
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(DPD_CLOCK_BUFFER)]
 set tolerance $::env(DPD_CLOCK_TOLERANCE)
 set delay_count 0
-set branch_count 0
+set feed_count 0
 
 proc is_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
@@ -180,35 +183,45 @@ proc add_delay {net loads count x y prefix} {
   }
 }
 
-# Branch buffers and their delay buffers, which feed one gate or SRAM each
+# Branch buffers and delay buffers, which feed one gate or SRAM each
 proc is_feed {inst} {
-  string match clock_branch_* [$inst getName]
+  string match clock_feed_* [$inst getName]
 }
 
-# Feeds a clock pin from a net through a buffer of its own, placed at the pin of the net
-# nearest to it so that any long wire hangs on that buffer alone, and through delay buffers
-# at the pin
-proc feed_pin {pin net count} {
-  global block buffer_master branch_count
-  set name clock_branch_[incr branch_count]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+# Feeds a clock pin from a net, through delay buffers at the pin. A pin that lies beside the
+# net hangs on it directly, unless it is a heavy load that needs a buffer of its own beside
+# it; a pin further away gets a buffer of its own at the net's nearest pin, so that the long
+# wire hangs on that buffer alone.
+proc feed_pin {pin net count {heavy 0}} {
+  global block buffer_master feed_count
+  set name clock_feed_[incr feed_count]
   set target [$pin getBBox]
   set nearest ""
   foreach iterm [$net getITerms] {
+    if {$iterm eq $pin} {
+      continue
+    }
     set box [$iterm getBBox]
     set distance [expr {abs([$box xMin] - [$target xMin]) + abs([$box yMin] - [$target yMin])}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
       set nearest [list $distance [$box xMin] [$box yMin]]
     }
   }
-  place_at $buffer [lindex $nearest 1] [lindex $nearest 2]
-  [$buffer findITerm A] connect $net
-  set out [odb::dbNet_create $block ${name}_y]
-  [$buffer findITerm Y] connect $out
-  move_clock_pin $pin $out
+  set far [expr {[lindex $nearest 0] > $::env(DPD_CLOCK_REACH) * $::dbu}]
+  if {$far || $heavy} {
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    if {$far} {
+      place_at $buffer [lindex $nearest 1] [lindex $nearest 2]
+    } else {
+      place_at $buffer [$target xMin] [$target yMin]
+    }
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_y]
+    [$buffer findITerm Y] connect $net
+  }
+  move_clock_pin $pin $net
   if {$count > 0} {
-    set box [$pin getBBox]
-    add_delay $out [list $pin] $count [$box xMin] [$box yMin] ${name}_delay
+    add_delay $net [list $pin] $count [$target xMin] [$target yMin] ${name}_delay
   }
 }
 
@@ -226,32 +239,49 @@ proc branch_latencies {root} {
   return $latency
 }
 
-# The input of a gate's branch buffer, where the gate's feed starts
-proc feed_start {gate} {
-  set net [[$gate findITerm CLK] getNet]
-  while {[regexp {_delay_\d+$} [[[$net getFirstOutput] getInst] getName]]} {
-    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+# Where a clock pin's feed starts: the input of its branch buffer or of its first delay
+# buffer, or the pin itself
+proc feed_start {pin} {
+  set start $pin
+  while {1} {
+    set driver [[[$start getNet] getFirstOutput] getInst]
+    if {![is_feed $driver]} {
+      return $start
+    }
+    set start [$driver findITerm A]
   }
-  set branch [[$net getFirstOutput] getInst]
-  if {![is_feed $branch]} {
-    error "[$gate getName] is not fed through a branch buffer"
+}
+
+# A gate drives the first level of its subtree itself, sized up for it, in place of the
+# single buffer that the tree builder puts below it
+proc drive_subtree {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [inputs $net]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set buffer [[lindex $loads 0] getInst]
+    foreach iterm [inputs [[$buffer findITerm Y] getNet]] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    remove_unloaded $buffer
   }
-  $branch findITerm A
+  $gate swapMaster [[ord::get_db] findMaster $::env(DPD_CLOCK_GATE_CELL)]
 }
 
 # Aligns every branch below a clock net. Each gate is first fed from the net itself, the
-# earliest point, through a branch buffer. If a gate is then later than the net's own
-# registers, those are delayed at the top of their tree, but no later than the latency cap.
+# earliest point. If a gate is then later than the net's own
+# registers, those are delayed at the top of their tree, but to no later arrival than cap.
 # Every gate is then fed from the point of the tree that lines it up with the own registers,
 # with delay buffers where no point is late enough.
-proc balance {root} {
+proc balance {root cap} {
   global tolerance
   lassign [tree_below $root] registers gates
   if {[llength $gates] == 0} {
     return
   }
   foreach gate $gates {
-    balance [[$gate findITerm GCLK] getNet]
+    drive_subtree $gate
+    balance [[$gate findITerm GCLK] getNet] inf
   }
   foreach gate $gates {
     feed_pin [$gate findITerm CLK] $root 0
@@ -262,7 +292,7 @@ proc balance {root} {
   set target [tcl::mathfunc::max {*}[dict values $latency]]
   if {[dict exists $latency own]} {
     set start [arrival [$root getFirstOutput]]
-    set early [expr {min($target, $::env(DPD_CLOCK_LATENCY_CAP) - $start) - [dict get $latency own]}]
+    set early [expr {min($target, $cap - $start) - [dict get $latency own]}]
     set count [expr {int($early / $::env(DPD_CLOCK_BUFFER_DELAY))}]
     if {$early > $tolerance && $count > 0} {
       set loads {}
@@ -287,7 +317,7 @@ proc balance {root} {
       if {abs($error) <= $tolerance} {
         continue
       }
-      set wanted [expr {[arrival [feed_start $gate]] - $error}]
+      set wanted [expr {[arrival [feed_start [$gate findITerm CLK]]] - $error}]
       lassign [nearest_arrival $nets $wanted] net found
       set count [expr {max(0, int(round(($wanted - $found) / $::env(DPD_CLOCK_BUFFER_DELAY))))}]
       feed_pin [$gate findITerm CLK] $net $count
@@ -321,7 +351,7 @@ foreach port {clk_dpd hclk} {
 
 # Branch balancing
 foreach root $roots {
-  balance $root
+  balance $root $::env(DPD_CLOCK_LATENCY_CAP)
 }
 clock_arrivals
 foreach root $roots {
@@ -331,25 +361,44 @@ foreach root $roots {
   }
 }
 
-# SRAMs onto the register tree of their own clock, each through a branch buffer from a net
-# near it whose arrival lines it up with that clock's registers. An SRAM clock pin loads a
-# net as much as 40 flops do, so none shares a leaf.
+# SRAMs onto the register tree of their own clock, each through a buffer of its own from a
+# net near it whose arrival lines it up with that clock's registers. An SRAM clock pin loads
+# a net as much as 40 flops do, so none hangs on a leaf directly.
+set goals {}
 foreach entry $::dpd_sram_clocks {
   lassign $entry macro net_name
-  lassign [tree_below [$block findNet $net_name]] registers gates nets
+  set registers [lindex [tree_below [$block findNet $net_name]] 0]
+  set registers [lmap iterm $registers { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm} }]
   if {[llength $registers] == 0} {
     error "no register on $net_name for [$macro getName]"
   }
-  set wanted [mean [lmap iterm $registers { arrival $iterm }]]
-  set pin [$macro findITerm clk]
-  set box [$pin getBBox]
-  set nets [nets_near [feed_nets $nets] [$box xMin] [$box yMin]]
-  lassign [nearest_arrival $nets [expr {$wanted - $::env(DPD_CLOCK_BUFFER_DELAY)}]] net found
-  $pin connect $net
-  feed_pin $pin $net 0
-  utl::info FLW 911 [format "%s fed from %s at %.1f ps for %.1f ps" [$macro getName] [$net getName] $found $wanted]
+  dict set goals $macro [mean [lmap iterm $registers { arrival $iterm }]]
 }
-clock_arrivals
+foreach pass {1 2} {
+  foreach entry $::dpd_sram_clocks {
+    lassign $entry macro net_name
+    set pin [$macro findITerm clk]
+    set goal [dict get $goals $macro]
+    if {$pass == 1} {
+      set wanted [expr {$goal - $::env(DPD_CLOCK_BUFFER_DELAY)}]
+    } else {
+      set error [expr {[arrival $pin] - $goal}]
+      if {abs($error) <= $tolerance} {
+        continue
+      }
+      set wanted [expr {[arrival [feed_start $pin]] - $error}]
+    }
+    set box [$pin getBBox]
+    set nets [feed_nets [lindex [tree_below [$block findNet $net_name]] 2]]
+    lassign [nearest_arrival [nets_near $nets [$box xMin] [$box yMin]] $wanted] net found
+    if {[$pin getNet] eq "NULL"} {
+      $pin connect $net
+    }
+    feed_pin $pin $net 0 1
+    utl::info FLW 911 [format "%s fed from %s at %.1f ps for %.1f ps" [$macro getName] [$net getName] $found $goal]
+  }
+  clock_arrivals
+}
 foreach entry $::dpd_sram_clocks {
   set pin [[lindex $entry 0] findITerm clk]
   utl::info FLW 915 [format "%s clock at %.1f ps" [[lindex $entry 0] getName] [arrival $pin]]

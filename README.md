@@ -31,8 +31,8 @@ e059eee and name their run. runs/ has the records.
 | Latency at most 44 clk_dpd cycles | 32 cycles | bench `+test=workload` |
 | Setup at SS, placed with ideal clocks | +1.2 ps on clk_dpd, all groups met | `place-3` |
 | Setup and hold at SS and FF in both modes, after routing | not run | open |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | not measured | open |
-| Skew at most 80 ps in each domain and at crossing registers | not measured | open |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 431 ps (miss), clk_half 355, clk_qtr 413 at SS, draft tree | `cts-1` |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 126 ps (miss), others 30 to 58, crossings 41 and 75 at SS | `cts-1` |
 | SLVT at most 35% of cells | 16.2% | `place-3` |
 | Static IR drop at most 3% per rail | not measured | open |
 | Outline near-square (1:1 to 1.3:1) at 52% starting utilization | 204.0 x 204.1 um die, 1.00, 52.0% at the floorplan | `place-3` |
@@ -85,18 +85,24 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-floorplan-broken` | the same check on a damaged copy, which must fail |
 | `make xcheck` | four-state reset simulation in Icarus |
+| `make cts`, `grt`, `route`, `final` | stages after placement (not yet run to the end) |
+| `make clock-report`, `scan-shift` | own clock insertion and skew report, scan shift simulation |
+| `make signoff` | the whole flow to GDS, then the sign-off command and our own scripts |
 
 ## Open items
 
 - The design is about twice its planned size (102,505 cells placed against
   about 50,000 planned) at TAPS = 3, with every unit at its specified size.
   The die is therefore 204 x 204 um, not the planned 190 x 150 um.
-- Clock trees, routing, antenna repair, GDS, the extracted timing at SS and
-  FF in both modes, the clock insertion and skew report, IR drop, DRC, LVS,
+- A first clock tree and global route (cts-1, draft scripts) missed clk_dpd's
+  insertion and skew targets and left setup at -96 ps after global route,
+  worst on scan enable pins. Detailed routing, GDS, the extracted timing at SS
+  and FF in both modes, IR drop, DRC, LVS,
   equivalence and power have not been run. Gate-level simulation, crossings
   and structure passed on the placed netlist only.
   The scripts for the stages after placement are in flow/ and scripts/ but
-  have not produced a routed database.
+  have not produced a routed database. `make signoff` (route, GDS, the
+  sign-off command and our own scripts) has not been run.
 - Placed timing leaves 1 to 6 ps on the input squarers and the DAC sum, which
   the clock tree will likely use up.
 - Hold misses of up to 11 ps on macro inputs and ports at placement wait for
