@@ -157,7 +157,9 @@ ideal clocks.
        root and the dividers just south of the band at mid-width.
      - clock-tree reports at SS and FF after clock tree synthesis and after
        routing, insertion and crossing-register skew
-     - not run yet, since no clock tree has been built
+     - partly: after a first tree (run cts-1) the divided clocks meet 420 ps
+       and every clk_dpd crossing meets 80 ps at SS and FF, but clk_dpd
+       reaches 431 ps and 126 ps of skew at SS. Not run after routing
    * - R12
      - With 2 um halos a 16 um tap channel leaves 12 um rows, which get no
        well taps, and a tap's 1,000 to 1,150 um\ :sup:`2` of cells exceeds

@@ -883,17 +883,30 @@ specification pins down at the ports, and two of them are caught by RTL
 assertions, which the mutant runs leave out.
 
 After place-2 the add of the DAC sum was split over two stages (section
-Pipeline). place-3 gives the placed timing after this change.
+Pipeline). In place-3 setup is then met at SS with ideal clocks in every clock
+group, clk_dpd by 1.2 ps on the input squarers, with 102,505 standard cells
+and SLVT at 16.2% of them.
 
-The following have not been run yet. Until they are, every clock, hold, IR
-drop and power figure in this document is a planning estimate.
+On the placed database of place-3 (run preview-1), signoff's structure and
+crossing checks pass once the functional SDC holds ``test_mode`` at 0, and
+both benches pass on the synthesized and the placed netlists from random
+starts and from all ones.
 
-* clock tree synthesis, routing and GDS
-* the clock insertion and skew report
+A first clock tree and global route (run cts-1, with drafts of the back-end
+scripts) met the insertion and skew targets of clk_half and clk_qtr and at
+every crossing between clk_dpd and a divided clock, at SS and FF. clk_dpd
+missed at SS with 431 ps of insertion at its latest sink and 126 ps of skew.
+Global routing had no overflow, and setup after its repair was -96.3 ps over
+601 endpoints, the worst on scan enable pins.
+
+The following have not been run yet. Until they are, every hold, IR drop and
+power figure in this document is a planning estimate.
+
+* detailed routing and GDS
 * the full sign-off run, with timing on parasitics at SS and FF in both
-  modes, clocks, electrical rules, IR drop, DRC, LVS, equivalence,
-  gate-level simulation, crossings, structure and power
-* the scan shift simulation on a stitched netlist
+  modes, clocks, electrical rules, IR drop, DRC, LVS, equivalence and power,
+  and gate-level simulation, crossings and structure on the routed netlist
+* the scan shift simulation on the routed netlist
 * the RTL freeze
 
 The Urmia-DPD design review gives the result of each of its cases against
