@@ -32,3 +32,7 @@ the ports that the specification pins down (examined with a two-copy
 comparison bench over all runs and extra seeds). Two of them, the reset
 release phase and the tap 0 shadow bus gate, are caught by the RTL's own
 assertions, which signoff's mutant runs leave out.
+
+The same command on a clean clone of commit 2e5d3c5, with HOME, FLOW_HOME
+and PDK_ROOT unset, passed every step again in 18 min 28 s (mutants 198 s,
+the early checks on the placed database 96 s).
