@@ -35,6 +35,9 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # test_mode is low in every functional use, so the divider bypass and the reset bypass muxes
 # are held on their functional inputs.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is low in every functional use too. Shift paths keep the scan flops' unconditioned
+# SI checks, so the flow still repairs their hold.
+set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -4,7 +4,7 @@
 # it has produced a new database.
 
 # The thread count is fixed, so that detailed routing gives the same result on every run.
-BACKEND_ORFS = $(ORFS) NUM_CORES=6
+BACKEND_ORFS = $(ORFS) NUM_CORES=8
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/urmia_dpd/base
 
 # Stage inputs

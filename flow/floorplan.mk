@@ -29,6 +29,10 @@ export DPD_TAP_CHANNEL = 26
 export DPD_CAPTURE_CHANNEL = 20
 export DPD_MACRO_GAP = 0.5
 
+# The two copies of a table bank stand one above the other. The gap between them leaves the
+# router M4 tracks to reach the upper copy's lowest pins, which are on its edge.
+export DPD_MACRO_STACK_GAP = 0.96
+
 # Power grid and the M7 reservation
 export PRE_PDN_TCL = $(DPD_FLOW)/scripts/m7_reserve.tcl
 export PDN_TCL = $(DPD_FLOW)/scripts/pdn.tcl

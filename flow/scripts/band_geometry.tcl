@@ -43,9 +43,10 @@ proc band_geometry {} {
     set capture_channel [expr {$::env(DPD_CAPTURE_CHANNEL) + $spare}]
     set tile_width [expr {2 * $table_width + $tap_channel + $gap}]
     set band_length [expr {$taps * $tile_width + 2 * $capture_width + $capture_channel}]
-    set band_height [expr {2 * $table_height}]
+    set stack_pitch [expr {$table_height + $::env(DPD_MACRO_STACK_GAP)}]
+    set band_height [expr {$table_height + $stack_pitch}]
   }
-  foreach key {tap_channel capture_channel tile_width band_length band_height} {
+  foreach key {tap_channel capture_channel tile_width band_length stack_pitch band_height} {
     dict set geometry $key [set $key]
   }
 

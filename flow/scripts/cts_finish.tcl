@@ -141,6 +141,20 @@ proc nets_near {nets x y} {
   return {}
 }
 
+# Of some nets, the latest that is not later than a wanted arrival, or else the earliest,
+# with its arrival
+proc arrival_at_most {nets wanted} {
+  set best ""
+  foreach net $nets {
+    set time [net_arrival $net]
+    if {$best eq "" || ($time <= $wanted && ($time > [lindex $best 1] || [lindex $best 1] > $wanted))
+        || ($time > $wanted && [lindex $best 1] > $wanted && $time < [lindex $best 1])} {
+      set best [list $net $time]
+    }
+  }
+  return $best
+}
+
 # Of some nets, the one whose arrival is nearest a wanted one, with that arrival
 proc nearest_arrival {nets wanted} {
   set best ""
@@ -183,16 +197,15 @@ proc add_delay {net loads count x y prefix} {
   }
 }
 
-# Branch buffers and delay buffers, which feed one gate or SRAM each
+# Feed buffers and their delay buffers, which serve one gate or SRAM each
 proc is_feed {inst} {
   string match clock_feed_* [$inst getName]
 }
 
-# Feeds a clock pin from a net, through delay buffers at the pin. A pin that lies beside the
-# net hangs on it directly, unless it is a heavy load that needs a buffer of its own beside
-# it; a pin further away gets a buffer of its own at the net's nearest pin, so that the long
-# wire hangs on that buffer alone.
-proc feed_pin {pin net count {heavy 0}} {
+# Feeds a gate or SRAM clock pin from a net through a buffer of its own, and through delay
+# buffers at the pin. The buffer stands beside the pin where the net passes near it, and else
+# at the net's nearest pin, so that the long wire hangs on that buffer alone.
+proc feed_pin {pin net count} {
   global block buffer_master feed_count
   set name clock_feed_[incr feed_count]
   set target [$pin getBBox]
@@ -207,21 +220,18 @@ proc feed_pin {pin net count {heavy 0}} {
       set nearest [list $distance [$box xMin] [$box yMin]]
     }
   }
-  set far [expr {[lindex $nearest 0] > $::env(DPD_CLOCK_REACH) * $::dbu}]
-  if {$far || $heavy} {
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    if {$far} {
-      place_at $buffer [lindex $nearest 1] [lindex $nearest 2]
-    } else {
-      place_at $buffer [$target xMin] [$target yMin]
-    }
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_y]
-    [$buffer findITerm Y] connect $net
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  if {[lindex $nearest 0] > $::env(DPD_CLOCK_REACH) * $::dbu} {
+    place_at $buffer [lindex $nearest 1] [lindex $nearest 2]
+  } else {
+    place_at $buffer [$target xMin] [$target yMin]
   }
-  move_clock_pin $pin $net
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${name}_y]
+  [$buffer findITerm Y] connect $out
+  move_clock_pin $pin $out
   if {$count > 0} {
-    add_delay $net [list $pin] $count [$target xMin] [$target yMin] ${name}_delay
+    add_delay $out [list $pin] $count [$target xMin] [$target yMin] ${name}_delay
   }
 }
 
@@ -252,6 +262,18 @@ proc feed_start {pin} {
   }
 }
 
+# The tree net that feeds a clock pin, and the number of delay buffers on the way
+proc current_feed {pin} {
+  set start [feed_start $pin]
+  set count 0
+  set net [$pin getNet]
+  while {[$net getFirstOutput] ne "NULL" && [regexp {_delay_\d+$} [[[$net getFirstOutput] getInst] getName]]} {
+    incr count
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  list [$start getNet] $count
+}
+
 # A gate drives the first level of its subtree itself, sized up for it, in place of the
 # single buffer that the tree builder puts below it
 proc drive_subtree {gate} {
@@ -269,10 +291,11 @@ proc drive_subtree {gate} {
 }
 
 # Aligns every branch below a clock net. Each gate is first fed from the net itself, the
-# earliest point. If a gate is then later than the net's own
-# registers, those are delayed at the top of their tree, but to no later arrival than cap.
-# Every gate is then fed from the point of the tree that lines it up with the own registers,
-# with delay buffers where no point is late enough.
+# earliest point. If a gate is then later than the net's own registers, those are delayed at
+# the top of their tree, but to no later arrival than cap.
+# Every gate is then fed from the point of the tree that lines it up with the own registers:
+# a late gate from wherever that point lies, an early one from a point near it, with delay
+# buffers where no point is late enough. Each gate ends on the best feed that it was given.
 proc balance {root cap} {
   global tolerance
   lassign [tree_below $root] registers gates
@@ -309,18 +332,37 @@ proc balance {root cap} {
     set target [dict get [branch_latencies $root] own]
   }
 
-  foreach pass {1 2} {
+  set best {}
+  foreach pass {1 2 3 4 5 6} {
     set latency [branch_latencies $root]
     set nets [feed_nets [lindex [tree_below $root] 2]]
     foreach gate $gates {
       set error [expr {[dict get $latency $gate] - $target}]
+      set pin [$gate findITerm CLK]
+      if {![dict exists $best $gate] || abs($error) < abs([lindex [dict get $best $gate] 0])} {
+        dict set best $gate [list $error {*}[current_feed $pin]]
+      }
+      if {$pass == 6} {
+        lassign [dict get $best $gate] best_error net count
+        if {abs($error) > abs($best_error) + 2.0} {
+          feed_pin $pin $net $count
+          utl::info FLW 913 [format "%s: %+.1f ps off, back to its feed from %s with %d delay buffers" \
+            [$gate getName] $error [$net getName] $count]
+        }
+        continue
+      }
       if {abs($error) <= $tolerance} {
         continue
       }
-      set wanted [expr {[arrival [feed_start [$gate findITerm CLK]]] - $error}]
-      lassign [nearest_arrival $nets $wanted] net found
+      set wanted [expr {[arrival [feed_start $pin]] - $error}]
+      set candidates $nets
+      if {$error < 0} {
+        set box [$pin getBBox]
+        set candidates [nets_near $nets [$box xMin] [$box yMin]]
+      }
+      lassign [arrival_at_most $candidates $wanted] net found
       set count [expr {max(0, int(round(($wanted - $found) / $::env(DPD_CLOCK_BUFFER_DELAY))))}]
-      feed_pin [$gate findITerm CLK] $net $count
+      feed_pin $pin $net $count
       utl::info FLW 913 [format "%s: %+.1f ps off, fed from %s at %.1f ps for %.1f ps, %d delay buffers" \
         [$gate getName] $error [$net getName] $found $wanted $count]
     }
@@ -394,7 +436,7 @@ foreach pass {1 2} {
     if {[$pin getNet] eq "NULL"} {
       $pin connect $net
     }
-    feed_pin $pin $net 0 1
+    feed_pin $pin $net 0
     utl::info FLW 911 [format "%s fed from %s at %.1f ps for %.1f ps" [$macro getName] [$net getName] $found $goal]
   }
   clock_arrivals

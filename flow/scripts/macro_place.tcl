@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
       error "table macro $name is not named for a tap, parity and copy"
     }
     set x [expr {$band_x0 + $tap * $tile_width}]
-    set y [expr {$band_y0 + $copy * $table_height}]
+    set y [expr {$band_y0 + $copy * $stack_pitch}]
     if {$parity eq "even"} {
       place_fixed $inst $x $y MY
     } else {

@@ -1,4 +1,4 @@
-# Netlist edits shared by the scan and clock tree hooks
+# Netlist edits used by the scan and clock tree hooks
 
 proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]

@@ -116,7 +116,7 @@ if {$flop_count == 0} {
 # A synchronizer's first stage is always followed by its second, so that it feeds only that
 # flop and never the scan output gate.
 proc sync_partner {name} {
-  if {[regsub {(_sync\.stage\\?\[)0(\\?\])} $name {\11\2} partner]} {
+  if {[regsub {(_sync[./]stage\\?\[)0(\\?\])} $name {\11\2} partner]} {
     return $partner
   }
   return ""
