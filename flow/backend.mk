@@ -106,11 +106,43 @@ scan-shift-broken: $(FLOW_RESULTS)/6_final.odb
 	  echo "scan shift failed on an intact chain"; exit 1; fi
 	@echo "scan shift failed on the broken chain alone, as it must"
 
-# Sign-off: the command, then our own checks, each run whatever the others gave
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, parasitics and both SDCs.
+# The timing models are written from a copy of the functional SDC without the port driving
+# cell, which the model would otherwise count into every arc.
+VIEWS := $(FLOW_WORK)/views
+VIEW_FILES = DPD_VIEWS=$(VIEWS) DPD_VIEW_DB=$(FLOW_RESULTS)/6_final.odb DPD_VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+  DPD_VIEW_SDC=$(VIEWS)/urmia_dpd_model.sdc
+
+.PHONY: views
+views: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' constraints/urmia_dpd_func.sdc > $(VIEWS)/urmia_dpd_model.sdc
+	for corner in slow fast; do \
+	  $(VIEW_FILES) DPD_VIEW_CORNER=$$corner $(call FLOW_CHECK,write_views_$$corner,$(CURDIR)/flow/scripts/write_views.tcl) || exit 1; \
+	  test -s $(VIEWS)/urmia_dpd_$$corner.lib || { echo "views: no Liberty model at $$corner"; exit 1; }; \
+	done
+	test -s $(VIEWS)/urmia_dpd.lef || { echo "views: no abstract LEF"; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/urmia_dpd.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/urmia_dpd.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/urmia_dpd.spef
+	cp constraints/urmia_dpd_func.sdc constraints/urmia_dpd_scan.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
+# Final database against the floorplan, Vt and routing-layer targets
+.PHONY: check-final
+check-final: $(FLOW_RESULTS)/6_final.odb
+	DPD_CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(call FLOW_CHECK,check_final,$(CURDIR)/scripts/check_floorplan.tcl)
+
+# Sign-off: the command, then our own checks and their runs on broken inputs, each run
+# whatever the others gave
+SIGNOFF_OWN_CHECKS = clock-report clock-report-tight scan-shift scan-shift-broken check-final \
+  check-floorplan-broken xcheck
+
 .PHONY: signoff
 signoff: $(FLOW_RESULTS)/6_final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status

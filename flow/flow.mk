@@ -95,6 +95,9 @@ ci-place-broken: $(FLOW_RESULTS)/3_3_place_gp.odb
 	    { echo "ci_place_checks missed the broken $$check"; exit 1; }; done
 	@echo "ci_place_checks failed on every fault of the broken copy, as it must"
 
+# SLVT cells at most this share (%) of the standard cells
+export DPD_SLVT_MAX = 35
+
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	DPD_CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(call FLOW_CHECK,check_floorplan,$(CURDIR)/scripts/check_floorplan.tcl)
 
@@ -105,7 +108,7 @@ check-floorplan-broken: $(FLOW_RESULTS)/3_place.odb
 	@if DPD_CHECK_DB=$(FLOW_WORK)/broken.odb $(call FLOW_CHECK,check_floorplan_broken,$(CURDIR)/scripts/check_floorplan.tcl) \
 	    > $(FLOW_WORK)/check_floorplan_broken.log 2>&1; then \
 	  echo "check_floorplan passed a broken database"; exit 1; fi
-	@for check in utilization halo pin_side macro_orientation scan_flops scan_exclusion routing_layers m7_reservation; do \
+	@for check in utilization slvt_share halo pin_side macro_orientation scan_flops scan_exclusion routing_layers m7_reservation; do \
 	  grep -q "^FAIL $$check" $(FLOW_WORK)/check_floorplan_broken.log || \
 	    { echo "check_floorplan missed the broken $$check"; exit 1; }; done
 	@echo "check_floorplan failed on every fault of the broken copy, as it must"

@@ -36,6 +36,18 @@ $taller_core init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] + 1
 $block setCoreArea $taller_core
 puts "broken: core area 100 um taller"
 
+# slvt_share: every cell that has an SLVT twin swapped to it
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin_name]} {
+    set twin [$db findMaster $twin_name]
+    if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+      incr swapped
+    }
+  }
+}
+puts "broken: $swapped cells swapped to SLVT"
+
 # halo: a standard cell on the edge of a table macro
 set macros {}
 set cell ""

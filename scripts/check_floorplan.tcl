@@ -44,9 +44,17 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization and aspect ratio
+# Filler and decap cells of the routed layout are not counted.
+proc is_fill {master} {
+  regexp {^(FILLER|DECAP)} [$master getName]
+}
+
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[is_fill $master]} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -63,6 +71,30 @@ if {$aspect < $::env(DPD_ASPECT_MIN) || $aspect > $::env(DPD_ASPECT_MAX)} {
 }
 verdict utilization $problems [format "%.1f%% of a %.2f x %.2f um core, die aspect %.3f" \
   $utilization [um [$core dx]] [um [$core dy]] $aspect]
+
+# SLVT share of the standard cells other than fill and taps
+set counted 0
+set slvt 0
+foreach cell $cells {
+  set master [$cell getMaster]
+  if {[is_fill $master] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr counted
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set problems {}
+if {$counted == 0} {
+  lappend problems "no standard cells"
+} else {
+  set share [expr {100.0 * $slvt / $counted}]
+  if {$share > $::env(DPD_SLVT_MAX)} {
+    lappend problems [format "SLVT share %.1f%% over %s%%" $share $::env(DPD_SLVT_MAX)]
+  }
+}
+verdict slvt_share $problems [format "%d of %d cells SLVT" $slvt $counted]
 
 # Keep-outs: no row, and no legalized cell, within the halo of a macro. After global
 # placement (DPD_CHECK_STAGE global) cells are not legal yet, so only the rows are judged.
