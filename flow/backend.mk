@@ -128,6 +128,15 @@ views: $(FLOW_RESULTS)/6_final.gds
 	cp constraints/urmia_dpd_func.sdc constraints/urmia_dpd_scan.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
+# Worst paths at each corner and mode, on the extracted final layout
+.PHONY: path-report
+path-report: $(FLOW_RESULTS)/6_final.odb
+	@for corner in slow fast; do for mode in func scan; do \
+	  DPD_PATH_DB=$(FLOW_RESULTS)/6_final.odb DPD_PATH_SPEF=$(FLOW_RESULTS)/6_final.spef DPD_PATH_CORNER=$$corner \
+	    DPD_PATH_SDC=$(CURDIR)/constraints/urmia_dpd_$$mode.sdc \
+	    $(call FLOW_CHECK,path_report_$${mode}_$$corner,$(CURDIR)/scripts/path_report.tcl) || exit 1; \
+	done; done
+
 # Final database against the floorplan, Vt and routing-layer targets
 .PHONY: check-final
 check-final: $(FLOW_RESULTS)/6_final.odb

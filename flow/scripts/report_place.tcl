@@ -85,3 +85,47 @@ puts "Standard cells $cells, macros [expr {[llength [$block getInsts]] - $cells}
 dict for {vt count} $by_vt {
   puts [format "  %-3s %7d  %5.1f%%" ${vt}VT $count [expr {100.0 * $count / $cells}]]
 }
+
+# Utilization of each channel in the macro band
+source $::env(DPD_FLOW)/scripts/band_geometry.tcl
+set geometry [band_geometry]
+dict with geometry {}
+set channels {}
+for {set tap 0} {$tap < $taps} {incr tap} {
+  set x0 [expr {$band_x0 + $tap * $tile_width + $table_width}]
+  lappend channels "tap $tap" $x0 [expr {$x0 + $tap_channel}]
+}
+set x0 [expr {$capture_x0 + $capture_width}]
+lappend channels capture $x0 [expr {$x0 + $capture_channel}]
+set y0 $band_y0
+set y1 [expr {$band_y0 + $band_height}]
+
+puts "\nBand channels (cells with their centre inside; filler and decap left out)"
+puts [format "  %-8s %8s %8s %10s %10s %6s" channel x0 width "row um2" "cell um2" util]
+foreach {name x0 x1} $channels {
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {max($x0, double([$box xMin]) / $dbu)}]
+    set right [expr {min($x1, double([$box xMax]) / $dbu)}]
+    set bottom [expr {double([$box yMin]) / $dbu}]
+    if {$right > $left && $bottom >= $y0 && $bottom < $y1} {
+      set row_area [expr {$row_area + ($right - $left) * double([$box dy]) / $dbu}]
+    }
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+  }
+  set share [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
+  puts [format "  %-8s %8.1f %8.1f %10.0f %10.0f %5.1f%%" $name $x0 [expr {$x1 - $x0}] $row_area $cell_area $share]
+}
