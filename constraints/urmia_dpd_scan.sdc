@@ -77,3 +77,34 @@ set_input_delay {*}[at_mean_arrival hclk] -max 2000 $ahb_inputs
 set_input_delay {*}[at_mean_arrival hclk] -min 0 $ahb_inputs
 set_output_delay {*}[at_mean_arrival hclk] -max 2000 $ahb_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0 $ahb_outputs
+
+# hclk crossings
+# hclk and clk_dpd come from separate ports in scan mode too, and capture crosses between them
+# only through the synchronized request and acknowledge levels, as in functional mode. Each
+# path is bounded to one 10 ns period of the receiving clock, and none has a hold check.
+set to_qtr_levels [get_cells {u_host.u_sender.cmd_request* u_host.u_sequencer.update_acknowledge*}]
+set to_qtr_sync [get_cells {u_ctrl.u_request_sync.stage* u_ctrl.u_acknowledge_sync.stage*}]
+set to_qtr_fields [get_cells {u_host.u_sender.cmd_write* u_host.u_sender.cmd_address* \
+  u_host.u_sender.cmd_data* u_host.u_sender.cmd_gen*}]
+set to_hclk_levels [get_cells {u_ctrl.u_receiver.cmd_acknowledge* u_ctrl.u_receiver.cfg_ready* \
+  u_ctrl.u_update_sender.update_request* u_clock_reset.alive*}]
+set to_hclk_sync [get_cells {u_host.u_acknowledge_sync.stage* u_host.u_cfg_ready_sync.stage* \
+  u_host.u_update_request_sync.stage* u_host.u_alive_sync.stage*}]
+set to_hclk_fields [get_cells {u_ctrl.u_receiver.reply_data* u_ctrl.u_receiver.reply_error* \
+  u_ctrl.u_update_sender.update_delay* u_ctrl.u_update_sender.update_gen*}]
+# Levels into the clk_qtr synchronizers
+set_max_delay 10000 -ignore_clock_latency -from $to_qtr_levels -to $to_qtr_sync
+# No hold check on them
+set_false_path -hold -from $to_qtr_levels -to $to_qtr_sync
+# Held command fields into clk_qtr
+set_max_delay 10000 -ignore_clock_latency -from $to_qtr_fields -to [get_clocks clk_qtr]
+# No hold check on them
+set_false_path -hold -from $to_qtr_fields -to [get_clocks clk_qtr]
+# Levels into the hclk synchronizers
+set_max_delay 10000 -ignore_clock_latency -from $to_hclk_levels -to $to_hclk_sync
+# No hold check on them
+set_false_path -hold -from $to_hclk_levels -to $to_hclk_sync
+# Held reply and update fields into hclk
+set_max_delay 10000 -ignore_clock_latency -from $to_hclk_fields -to [get_clocks hclk]
+# No hold check on them
+set_false_path -hold -from $to_hclk_fields -to [get_clocks hclk]

@@ -10,7 +10,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/urmia_dpd/base
 # Stage inputs
 # Scan chains are stitched inside global placement.
 PLACE_INPUTS += flow/scan.mk flow/scripts/scan_stitch.tcl flow/scripts/netlist_edit.tcl
-CTS_INPUTS = constraints/urmia_dpd_func.sdc flow/cts.mk flow/scripts/cts_prepare.tcl \
+CTS_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc flow/cts.mk flow/scripts/cts_prepare.tcl \
   flow/scripts/cts_finish.tcl flow/scripts/netlist_edit.tcl
 ROUTE_INPUTS = flow/route.mk flow/scripts/global_route_setup.tcl
 FINISH_INPUTS = flow/finish.mk flow/scripts/final_layer_rc.tcl
@@ -155,3 +155,4 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+include flow/eco.mk

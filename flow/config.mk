@@ -10,7 +10,7 @@ DPD_FLOW := $(DPD_ROOT)/flow
 export DPD_ROOT DPD_FLOW
 
 export VERILOG_FILES = $(sort $(wildcard $(DPD_ROOT)/rtl/*.sv))
-export SDC_FILE = $(DPD_ROOT)/constraints/urmia_dpd_func.sdc
+export SDC_FILE = $(DPD_ROOT)/constraints/urmia_dpd_flow.sdc
 
 export NUM_CORES = 8
 

@@ -24,7 +24,7 @@ export TMPDIR := /tmp
 SYNTH_INPUTS = $(wildcard rtl/*.sv) flow/config.mk flow/synth.mk $(wildcard flow/synth/*) \
   flow/scripts/synth_extras.tcl
 SYNTH_SETTINGS = $(shell grep -m1 -e -period constraints/urmia_dpd_func.sdc)
-FLOORPLAN_INPUTS = constraints/urmia_dpd_func.sdc flow/floorplan.mk flow/scripts/floorplan_outline.tcl \
+FLOORPLAN_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc flow/floorplan.mk flow/scripts/floorplan_outline.tcl \
   flow/scripts/band_geometry.tcl flow/scripts/pins.tcl flow/scripts/scan_flops.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/macro_place.tcl flow/scripts/m7_reserve.tcl \
   flow/scripts/pdn.tcl flow/scripts/pdn_m7_pads.tcl
@@ -55,7 +55,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sum
 	$(ORFS) synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sum
-	cp constraints/urmia_dpd_func.sdc $(FLOW_RESULTS)/1_synth.sdc
+	cp constraints/urmia_dpd_flow.sdc $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sum

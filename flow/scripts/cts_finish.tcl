@@ -1,16 +1,18 @@
-# Clock tree completion: root buffers, branch balancing, SRAM clocks, then timing repair
+# Clock tree completion: root buffers, divider gates, levels, balancing, SRAM clocks, repair
 
 source $::env(DPD_FLOW)/scripts/netlist_edit.tcl
 
 # The flow sources this file inside a procedure: the state that the procedures below share
 # is global.
-global block dbu buffer_master tolerance delay_count feed_count arrivals
+global block dbu buffer_master tolerance delay_count feed_count arrivals direct_gates gate_targets
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(DPD_CLOCK_BUFFER)]
 set tolerance $::env(DPD_CLOCK_TOLERANCE)
 set delay_count 0
 set feed_count 0
+set direct_gates {}
+set gate_targets {}
 
 proc is_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
@@ -119,9 +121,11 @@ proc feed_nets {nets} {
   }
 }
 
-# Nets whose pins come within reach of a point. The reach doubles until some do.
-proc nets_near {nets x y} {
+# Nets whose pins come within reach of a point, of those whose arrival is no later than
+# latest. The reach doubles until some do.
+proc nets_near {nets x y {latest inf}} {
   set reach [expr {$::env(DPD_CLOCK_REACH) * $::dbu}]
+  set nets [lmap net $nets { expr {[net_arrival $net] <= $latest ? $net : [continue]} }]
   while {[llength $nets] > 0} {
     set near {}
     foreach net $nets {
@@ -155,16 +159,19 @@ proc arrival_at_most {nets wanted} {
   return $best
 }
 
-# Of some nets, the one whose arrival is nearest a wanted one, with that arrival
-proc nearest_arrival {nets wanted} {
+# Of some nets, the one and the count of delay buffers that come nearest a wanted arrival,
+# where a buffer costs a few ps more than a net that needs none
+proc best_feed {nets wanted} {
   set best ""
   foreach net $nets {
     set time [net_arrival $net]
-    if {$best eq "" || abs($time - $wanted) < abs([lindex $best 1] - $wanted)} {
-      set best [list $net $time]
+    set count [expr {max(0, int(round(($wanted - $time) / $::env(DPD_CLOCK_BUFFER_DELAY))))}]
+    set cost [expr {abs($time + $count * $::env(DPD_CLOCK_BUFFER_DELAY) - $wanted) + 3.0 * $count}]
+    if {$best eq "" || $cost < [lindex $best 3]} {
+      set best [list $net $time $count $cost]
     }
   }
-  return $best
+  lrange $best 0 2
 }
 
 proc move_clock_pin {iterm net} {
@@ -211,7 +218,7 @@ proc feed_pin {pin net count} {
   set target [$pin getBBox]
   set nearest ""
   foreach iterm [$net getITerms] {
-    if {$iterm eq $pin} {
+    if {$iterm eq $pin || [is_feed [$iterm getInst]]} {
       continue
     }
     set box [$iterm getBBox]
@@ -233,6 +240,40 @@ proc feed_pin {pin net count} {
   if {$count > 0} {
     add_delay $out [list $pin] $count [$target xMin] [$target yMin] ${name}_delay
   }
+}
+
+# Feeds a clock pin, or with a count of -1 hangs it on the net itself
+proc feed_gate {pin net count} {
+  if {$count < 0} {
+    move_clock_pin $pin $net
+    return
+  }
+  feed_pin $pin $net $count
+}
+
+# Moves a feed by the delay buffers that an error (ps) asks for, on the same tree net while
+# the count stays at least minimum, and else from the latest of some nets that is early enough
+proc adjust_feed {pin error nets minimum} {
+  lassign [current_feed $pin] net count
+  set new [expr {$count - int(round($error / $::env(DPD_CLOCK_BUFFER_DELAY)))}]
+  if {$new >= $minimum} {
+    if {$new != $count} {
+      feed_gate $pin $net $new
+    }
+    return [list $net $new]
+  }
+  if {$count == $minimum} {
+    set wanted [expr {[arrival [feed_start $pin]] - $error}]
+    lassign [arrival_at_most $nets $wanted] earlier found
+    if {$found < [net_arrival $net]} {
+      set new [expr {max($minimum, int(round(($wanted - $found) / $::env(DPD_CLOCK_BUFFER_DELAY))))}]
+      feed_gate $pin $earlier $new
+      return [list $earlier $new]
+    }
+    return [list $net $count]
+  }
+  feed_gate $pin $net $minimum
+  return [list $net $minimum]
 }
 
 proc branch_latencies {root} {
@@ -262,9 +303,13 @@ proc feed_start {pin} {
   }
 }
 
-# The tree net that feeds a clock pin, and the number of delay buffers on the way
+# The tree net that feeds a clock pin, and the number of delay buffers on the way, or -1
+# where the pin hangs on the tree net itself
 proc current_feed {pin} {
   set start [feed_start $pin]
+  if {$start eq $pin} {
+    return [list [$pin getNet] -1]
+  }
   set count 0
   set net [$pin getNet]
   while {[$net getFirstOutput] ne "NULL" && [regexp {_delay_\d+$} [[[$net getFirstOutput] getInst] getName]]} {
@@ -290,12 +335,143 @@ proc drive_subtree {gate} {
   $gate swapMaster [[ord::get_db] findMaster $::env(DPD_CLOCK_GATE_CELL)]
 }
 
+# The tree builder leaves some registers a level above or below the rest of their tree, and
+# a scan lockup latch may hang on a gate output beside the gate's first buffer. Each register
+# more than twice the tolerance off its tree's median moves to the nearest leaf net within
+# reach that is in line with the median.
+proc level_registers {net} {
+  global tolerance
+  lassign [tree_below $net] registers gates nets
+  foreach gate $gates {
+    level_registers [[$gate findITerm GCLK] getNet]
+  }
+  if {[llength $registers] < 4} {
+    return
+  }
+  set times [lsort -real [lmap iterm $registers { arrival $iterm }]]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+
+  set leaves {}
+  foreach leaf $nets {
+    set sinks {}
+    foreach iterm [inputs $leaf] {
+      if {[is_buffer [$iterm getInst]] || [is_gate [$iterm getInst]]} {
+        set sinks {}
+        break
+      }
+      if {[is_clock_sink $iterm]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] > 0 && abs([mean [lmap iterm $sinks { arrival $iterm }]] - $median) <= $tolerance} {
+      lappend leaves $leaf
+    }
+  }
+
+  set moved 0
+  foreach iterm $registers {
+    if {abs([arrival $iterm] - $median) <= 2 * $tolerance} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set best ""
+    foreach leaf $leaves {
+      foreach load [inputs $leaf] {
+        if {![is_clock_sink $load]} {
+          continue
+        }
+        set other [$load getBBox]
+        set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+        if {$distance <= $::env(DPD_CLOCK_REACH) * $::dbu && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $leaf]
+        }
+      }
+    }
+    if {$best ne "" && [lindex $best 1] ne [$iterm getNet]} {
+      move_clock_pin $iterm [lindex $best 1]
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    utl::info FLW 917 [format "%s: %d of %d registers moved to a leaf within %.0f ps of the median %.1f ps" \
+      [$net getName] $moved [llength $registers] $tolerance $median]
+  }
+}
+
+# Leaf buffers whose registers are more than twice the tolerance off their tree's median,
+# where the tree builder ran a long wire to a far group of registers. A late one is fed from
+# the nearest earlier net of the tree, an early one through delay buffers from its own net.
+proc level_leaves {net} {
+  global tolerance
+  lassign [tree_below $net] registers gates nets
+  foreach gate $gates {
+    level_leaves [[$gate findITerm GCLK] getNet]
+  }
+  if {[llength $registers] < 4} {
+    return
+  }
+  set times [lsort -real [lmap iterm $registers { arrival $iterm }]]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  set candidates [feed_nets $nets]
+
+  foreach leaf $nets {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [is_feed [$driver getInst]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [inputs $leaf] {
+      if {[is_buffer [$iterm getInst]] || [is_gate [$iterm getInst]]} {
+        set sinks {}
+        break
+      }
+      if {[is_clock_sink $iterm]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set error [expr {[mean [lmap iterm $sinks { arrival $iterm }]] - $median}]
+    if {abs($error) <= 2 * $tolerance} {
+      continue
+    }
+    set pin [[$driver getInst] findITerm A]
+    set input [$pin getNet]
+    if {$error > 0} {
+      set wanted [expr {[arrival $pin] - $error - $::env(DPD_CLOCK_BUFFER_DELAY)}]
+      set box [$pin getBBox]
+      set near [nets_near $candidates [$box xMin] [$box yMin] $wanted]
+      if {[llength $near] == 0} {
+        continue
+      }
+      lassign [arrival_at_most $near $wanted] source found
+      if {$found >= [net_arrival $input]} {
+        continue
+      }
+      set count [expr {max(0, int(round(($wanted - $found) / $::env(DPD_CLOCK_BUFFER_DELAY))))}]
+    } else {
+      set source $input
+      set count [expr {int(round(-$error / $::env(DPD_CLOCK_BUFFER_DELAY))) - 1}]
+      if {$count < 0} {
+        continue
+      }
+    }
+    feed_pin $pin $source $count
+    utl::info FLW 919 [format "%s: %+.1f ps off the median, fed from %s with %d delay buffers" \
+      [[$driver getInst] getName] $error [$source getName] $count]
+  }
+}
+
 # Aligns every branch below a clock net. Each gate is first fed from the net itself, the
-# earliest point. If a gate is then later than the net's own registers, those are delayed at
-# the top of their tree, but to no later arrival than cap.
-# Every gate is then fed from the point of the tree that lines it up with the own registers:
-# a late gate from wherever that point lies, an early one from a point near it, with delay
-# buffers where no point is late enough. Each gate ends on the best feed that it was given.
+# earliest point, and a divider gate hangs on it without a buffer. If a gate is then later
+# than the net's own registers, those are delayed at the top of their tree, but to no later
+# arrival than cap.
+# An early gate then moves once to the point near it that lines it up with the own
+# registers. After that every gate only gains or loses delay buffers on its feed, and a late
+# one with none left moves further up the tree. Each gate ends on the best feed that it was
+# given. Moving feeds around the tree shifts the loads of its nets, so the passes settle
+# better in small steps than in jumps.
 proc balance {root cap} {
   global tolerance
   lassign [tree_below $root] registers gates
@@ -307,7 +483,9 @@ proc balance {root cap} {
     balance [[$gate findITerm GCLK] getNet] inf
   }
   foreach gate $gates {
-    feed_pin [$gate findITerm CLK] $root 0
+    if {$gate ni $::direct_gates} {
+      feed_pin [$gate findITerm CLK] $root 0
+    }
   }
 
   clock_arrivals
@@ -320,7 +498,7 @@ proc balance {root cap} {
     if {$early > $tolerance && $count > 0} {
       set loads {}
       foreach iterm [inputs $root] {
-        if {![is_feed [$iterm getInst]]} {
+        if {![is_feed [$iterm getInst]] && ![is_gate [$iterm getInst]]} {
           lappend loads $iterm
         }
       }
@@ -335,6 +513,9 @@ proc balance {root cap} {
   set best {}
   foreach pass {1 2 3 4 5 6} {
     set latency [branch_latencies $root]
+    if {[dict exists $latency own]} {
+      set target [dict get $latency own]
+    }
     set nets [feed_nets [lindex [tree_below $root] 2]]
     foreach gate $gates {
       set error [expr {[dict get $latency $gate] - $target}]
@@ -345,7 +526,7 @@ proc balance {root cap} {
       if {$pass == 6} {
         lassign [dict get $best $gate] best_error net count
         if {abs($error) > abs($best_error) + 2.0} {
-          feed_pin $pin $net $count
+          feed_gate $pin $net $count
           utl::info FLW 913 [format "%s: %+.1f ps off, back to its feed from %s with %d delay buffers" \
             [$gate getName] $error [$net getName] $count]
         }
@@ -354,19 +535,37 @@ proc balance {root cap} {
       if {abs($error) <= $tolerance} {
         continue
       }
-      set wanted [expr {[arrival [feed_start $pin]] - $error}]
-      set candidates $nets
-      if {$error < 0} {
+
+      # An early gate first moves to the point near it that its own subtree and one feed
+      # buffer line up, and from then on every gate only gains or loses delay buffers,
+      # unless a late one must start further up.
+      if {$pass == 1 && $error < 0 && $gate ni $::direct_gates} {
+        set below [all_registers_below [[$gate findITerm GCLK] getNet]]
+        set subtree [expr {[mean [lmap iterm $below { arrival $iterm }]] - [arrival $pin]}]
+        set wanted [expr {[arrival [$root getFirstOutput]] + $target - $subtree - $::env(DPD_CLOCK_BUFFER_DELAY)}]
         set box [$pin getBBox]
-        set candidates [nets_near $nets [$box xMin] [$box yMin]]
+        set candidates [nets_near $nets [$box xMin] [$box yMin] [expr {$wanted + 2 * $tolerance}]]
+        if {[llength $candidates] == 0} {
+          set candidates $nets
+        }
+        lassign [best_feed $candidates $wanted] net found count
+        feed_gate $pin $net $count
+      } else {
+        set minimum [expr {$gate in $::direct_gates ? -1 : 0}]
+        if {$minimum < 0} {
+          set nets_for_gate [list $root]
+        } else {
+          set nets_for_gate $nets
+        }
+        lassign [adjust_feed $pin $error $nets_for_gate $minimum] net count
       }
-      lassign [arrival_at_most $candidates $wanted] net found
-      set count [expr {max(0, int(round(($wanted - $found) / $::env(DPD_CLOCK_BUFFER_DELAY))))}]
-      feed_pin $pin $net $count
-      utl::info FLW 913 [format "%s: %+.1f ps off, fed from %s at %.1f ps for %.1f ps, %d delay buffers" \
-        [$gate getName] $error [$net getName] $found $wanted $count]
+      utl::info FLW 913 [format "%s: %+.1f ps off, now fed from %s with %d delay buffers" \
+        [$gate getName] $error [$net getName] $count]
     }
     clock_arrivals
+  }
+  foreach gate $gates {
+    dict set ::gate_targets $gate [list $root $target]
   }
 }
 
@@ -391,16 +590,48 @@ foreach port {clk_dpd hclk} {
   lappend roots $root
 }
 
-# Branch balancing
+# Divider gates beside the first buffer of their master's tree, on its input net
+# Their branches hold a second level of gates and are the deepest of the tree, so they take
+# the root net itself. A feed buffer would add its delay to every divided-clock register.
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    set source_pin [sta::sta_to_db_pin $source]
+    if {$source_pin eq "NULL" || ![is_gate [$source_pin getInst]]} {
+      continue
+    }
+    set gate [$source_pin getInst]
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ni $roots} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    foreach iterm [inputs $net] {
+      if {[is_buffer [$iterm getInst]]} {
+        set first [$iterm getInst]
+      }
+    }
+    lassign [$first getLocation] x y
+    place_at $gate [expr {$x + [[$first getMaster] getWidth]}] $y
+    move_clock_pin [$gate findITerm CLK] $net
+    lappend direct_gates $gate
+    utl::info FLW 918 [format "%s for %s beside %s on %s" [$gate getName] [get_property $clock name] \
+      [$first getName] [$net getName]]
+  }
+}
+
+# Register levels, then branch balancing
+clock_arrivals
 foreach root $roots {
-  balance $root $::env(DPD_CLOCK_LATENCY_CAP)
+  level_registers $root
 }
 clock_arrivals
 foreach root $roots {
-  dict for {branch latency} [branch_latencies $root] {
-    utl::info FLW 914 [format "%s: %s at %.1f ps after the root buffer" [$root getName] \
-      [expr {$branch eq "own" ? "own registers" : [$branch getName]}] $latency]
-  }
+  level_leaves $root
+}
+foreach root $roots {
+  balance $root $::env(DPD_CLOCK_LATENCY_CAP)
 }
 
 # SRAMs onto the register tree of their own clock, each through a buffer of its own from a
@@ -416,30 +647,79 @@ foreach entry $::dpd_sram_clocks {
   }
   dict set goals $macro [mean [lmap iterm $registers { arrival $iterm }]]
 }
-foreach pass {1 2} {
+
+# The feed buffer drives the wire to a buffer of its own at the SRAM pin, so that the
+# pin's load does not slow the long wire.
+foreach pass {1 2 3} {
   foreach entry $::dpd_sram_clocks {
     lassign $entry macro net_name
     set pin [$macro findITerm clk]
     set goal [dict get $goals $macro]
+    set nets [feed_nets [lindex [tree_below [$block findNet $net_name]] 2]]
     if {$pass == 1} {
-      set wanted [expr {$goal - $::env(DPD_CLOCK_BUFFER_DELAY)}]
+      set wanted [expr {$goal - 2 * $::env(DPD_CLOCK_BUFFER_DELAY)}]
+      set box [$pin getBBox]
+      set candidates [nets_near $nets [$box xMin] [$box yMin] [expr {$wanted + $tolerance}]]
+      if {[llength $candidates] == 0} {
+        set candidates [nets_near $nets [$box xMin] [$box yMin]]
+      }
+      lassign [best_feed $candidates $wanted] net found count
+      incr count
+      $pin connect $net
+      feed_pin $pin $net $count
     } else {
       set error [expr {[arrival $pin] - $goal}]
       if {abs($error) <= $tolerance} {
         continue
       }
-      set wanted [expr {[arrival [feed_start $pin]] - $error}]
+      lassign [adjust_feed $pin $error $nets 1] net count
     }
-    set box [$pin getBBox]
-    set nets [feed_nets [lindex [tree_below [$block findNet $net_name]] 2]]
-    lassign [nearest_arrival [nets_near $nets [$box xMin] [$box yMin]] $wanted] net found
-    if {[$pin getNet] eq "NULL"} {
-      $pin connect $net
-    }
-    feed_pin $pin $net 0
-    utl::info FLW 911 [format "%s fed from %s at %.1f ps for %.1f ps" [$macro getName] [$net getName] $found $goal]
+    utl::info FLW 911 [format "%s fed from %s for %.1f ps, %d delay buffers" [$macro getName] \
+      [$net getName] $goal $count]
   }
   clock_arrivals
+}
+
+# Correction on the legal placement
+# Legalization spreads the delay buffers that were placed on one spot, so every gate and
+# SRAM is measured once more and gains or loses delay buffers where it is now off.
+detailed_placement
+clock_arrivals
+dict for {gate entry} $gate_targets {
+  lassign $entry root target
+  set latency [branch_latencies $root]
+  if {[dict exists $latency own]} {
+    set target [dict get $latency own]
+  }
+  set below [all_registers_below [[$gate findITerm GCLK] getNet]]
+  set error [expr {[mean [lmap iterm $below { arrival $iterm }]] - [arrival [$root getFirstOutput]] - $target}]
+  if {abs($error) <= $tolerance} {
+    continue
+  }
+  if {$gate in $direct_gates} {
+    lassign [adjust_feed [$gate findITerm CLK] $error [list $root] -1] net count
+  } else {
+    lassign [adjust_feed [$gate findITerm CLK] $error [feed_nets [lindex [tree_below $root] 2]] 0] net count
+  }
+  utl::info FLW 913 [format "%s: %+.1f ps off after legalization, now fed from %s with %d delay buffers" \
+    [$gate getName] $error [$net getName] $count]
+}
+foreach entry $::dpd_sram_clocks {
+  lassign $entry macro net_name
+  set pin [$macro findITerm clk]
+  set error [expr {[arrival $pin] - [dict get $goals $macro]}]
+  if {abs($error) > $tolerance} {
+    lassign [adjust_feed $pin $error [feed_nets [lindex [tree_below [$block findNet $net_name]] 2]] 1] net count
+    utl::info FLW 911 [format "%s: %+.1f ps off after legalization, now fed from %s with %d delay buffers" \
+      [$macro getName] $error [$net getName] $count]
+  }
+}
+clock_arrivals
+foreach root $roots {
+  dict for {branch latency} [branch_latencies $root] {
+    utl::info FLW 914 [format "%s: %s at %.1f ps after the root buffer" [$root getName] \
+      [expr {$branch eq "own" ? "own registers" : [$branch getName]}] $latency]
+  }
 }
 foreach entry $::dpd_sram_clocks {
   set pin [[lindex $entry 0] findITerm clk]

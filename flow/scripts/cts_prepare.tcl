@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 910 "Took [llength $::dpd_sram_clocks] SRAM clock pins off the tree."
 
 # Divider gates to the middle of their master's registers, where the master's tree starts,
-# so that they are fed from its first levels over a short wire
+# so that the tree builder starts their subtrees there. cts_finish.tcl puts each gate beside
+# the first buffer of the master's tree.
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} {
     continue

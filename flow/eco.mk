@@ -1,0 +1,90 @@
+# Timing ECO on the routed database
+#
+# The ECO reads the final database and parasitics of the base variant and writes the flow
+# variant eco, whose final report, netlist, parasitics and GDS come from the flow's own steps.
+
+ECO_VARIANT = eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/urmia_dpd/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/urmia_dpd/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/urmia_dpd/$(ECO_VARIANT)
+
+# The thread count is fixed, so that detailed routing gives the same result on every run.
+ECO_ORFS = $(ORFS) NUM_CORES=8 FLOW_VARIANT=$(ECO_VARIANT)
+ECO_STA = $(ORFS) NUM_CORES=1 FLOW_VARIANT=$(ECO_VARIANT)
+
+# Margins (ps)
+# New nets are timed from global routes until they are extracted, and a detailed route
+# adds a few ps to a short net, so setup keeps 1% of the clk_dpd period. Hold keeps the
+# margin of the clock tree stage.
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN = 10
+
+ECO_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc flow/eco.mk flow/scripts/eco_repair.tcl \
+  flow/scripts/eco_route.tcl
+
+$(FLOW_STAMPS)/$(ECO_VARIANT).sum: FORCE
+	$(call write_stamp,$(ECO_INPUTS),setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN))
+
+# Repair, legalization and incremental global route
+$(ECO_RESULTS)/6_0_eco_repair.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/$(ECO_VARIANT).sum
+	DPD_ECO_SOURCE=$(FLOW_RESULTS) DPD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  DPD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ECO_ORFS) run RUN_LOG_NAME_STEM=eco_repair RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl
+
+# Detailed route and fill
+# The router leaves nets with wires alone, but it still builds its grid over the whole die:
+# on this block it passed 15 GB early in its first pass, as a full route does.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_repair.odb
+	rm -f $(ECO_RESULTS)/eco_route_check.txt
+	$(ECO_ORFS) run RUN_LOG_NAME_STEM=eco_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
+
+# The router's own check: no marker may remain.
+$(ECO_RESULTS)/eco_route_check.txt: $(ECO_RESULTS)/6_1_fill.odb
+	@if [ ! -s $(ECO_RESULTS)/eco_reroute_nets.txt ]; then \
+	  echo "eco route check: no net was changed, so none was routed" | tee $@; exit 0; fi; \
+	test -f $(ECO_REPORTS)/eco_route_drc.rpt || { echo "eco route check: no $(ECO_REPORTS)/eco_route_drc.rpt"; exit 1; }; \
+	markers=$$(grep -c '^violation type' $(ECO_REPORTS)/eco_route_drc.rpt); \
+	if [ $$markers -ne 0 ]; then echo "eco route check: $$markers markers in $(ECO_REPORTS)/eco_route_drc.rpt"; exit 1; fi; \
+	echo "eco route check: no markers on $$(grep -c . $(ECO_RESULTS)/eco_reroute_nets.txt) rerouted nets" | tee $@
+
+# Final database, netlist, parasitics and GDS
+# The variant has no routing stage of its own, so its final SDC is the one that the ECO wrote.
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_route_check.txt
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+# Slack before and after, one mode and corner a session
+ECO_CASES = func_slow func_fast scan_slow scan_fast
+
+define eco_timing
+	@mkdir -p $(ECO_REPORTS)
+	DPD_ECO_LABEL=$(1) DPD_ECO_DB=$(2)/6_final.odb DPD_ECO_SPEF=$(2)/6_final.spef \
+	  DPD_ECO_MODE=$(word 1,$(subst _, ,$(3))) DPD_ECO_CORNER=$(word 2,$(subst _, ,$(3))) \
+	  DPD_ECO_SDC=$(CURDIR)/constraints/urmia_dpd_$(word 1,$(subst _, ,$(3))).sdc \
+	  DPD_ECO_REPORT=$(ECO_REPORTS)/eco_timing_$(1)_$(3).rpt \
+	  $(ECO_STA) run RUN_LOG_NAME_STEM=eco_timing_$(1)_$(3) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl
+	grep '^ECO TIMING' $(ECO_LOGS)/eco_timing_$(1)_$(3).log > $@
+endef
+
+$(ECO_REPORTS)/eco_timing_before_%.txt: $(FLOW_RESULTS)/6_final.odb
+	$(call eco_timing,before,$(FLOW_RESULTS),$*)
+
+$(ECO_REPORTS)/eco_timing_after_%.txt: $(ECO_RESULTS)/6_final.odb
+	$(call eco_timing,after,$(ECO_RESULTS),$*)
+
+ECO_TIMING = $(foreach case,$(ECO_CASES),$(ECO_REPORTS)/eco_timing_before_$(case).txt \
+  $(ECO_REPORTS)/eco_timing_after_$(case).txt)
+
+# The table fails where a slack after the ECO is negative.
+$(ECO_REPORTS)/eco_timing.txt: $(ECO_TIMING)
+	@cat $^ | tee $@
+	@awk '$$3 == "after" && ($$7 < 0 || $$13 < 0) { print "eco timing: " $$4 " " $$5 " misses after the ECO"; failed = 1 } \
+	  END { exit failed }' $@
+
+.PHONY: eco eco-timing
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco_timing.txt
+eco-timing: $(ECO_REPORTS)/eco_timing.txt

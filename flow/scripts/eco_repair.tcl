@@ -1,0 +1,200 @@
+# Timing ECO on the routed database: repair, legalize and route globally what changed
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Both corners, the routed database and its extracted parasitics
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DPD_ECO_SOURCE)/6_final.odb
+set spef $::env(DPD_ECO_SOURCE)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# The SDC measures the port budgets from the built tree, and the parasitics are read again
+# after it because the timer keeps the reduced nets that it built for that measurement.
+set ::clock_tree_built 1
+source $::env(DPD_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Repair settings as in the flow
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+proc report_slack {when} {
+  foreach corner $::env(CORNERS) {
+    set setup [worst_slack -corner $corner -max]
+    set hold [worst_slack -corner $corner -min]
+    puts [format "eco: %s, %s corner, worst setup %.1f ps, worst hold %.1f ps" \
+      $when $corner $setup $hold]
+  }
+}
+
+proc report_vt {when block} {
+  set counts {R 0 L 0 SL 0}
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[regexp {_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set line "eco: $when, $cells cells"
+  dict for {vt count} $counts {
+    append line [format ", %s %d (%.1f%%)" $vt $count [expr {100.0 * $count / $cells}]]
+  }
+  puts $line
+}
+
+proc instance_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set box [$mterm getBBox]
+    lappend shapes [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $shapes
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+report_slack "before repair"
+report_vt "before repair" $block
+
+# Fillers make room for new and resized cells, and are placed again at the end.
+remove_fillers
+set before_state [instance_state $block]
+set before_pins [net_pins $block]
+
+# Setup, then hold
+# Setup is repaired by Vt swap and sizing only, with the incremental global route started
+# first. On the routed database the resizer's buffer removal stopped with RSZ-0074 (no
+# global route of the whole net), and without that start its pin swap and sizing crashed in
+# the global router's callbacks. Rebuffering and cloning would move more wires than an ECO
+# should.
+set setup_margin $::env(DPD_ECO_SETUP_MARGIN)
+set hold_margin $::env(DPD_ECO_HOLD_MARGIN)
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+report_slack "after setup repair, new nets estimated"
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+report_slack "after repair, new nets estimated"
+report_vt "after repair" $block
+
+# New cells, and cells whose new master has another footprint
+# A Vt swap keeps the layout of the cell, so its wires stay.
+set changed {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_state $name]} {
+    dict set changed $name 1
+    continue
+  }
+  set before [$db findMaster [lindex [dict get $before_state $name] 0]]
+  if {$before eq [$inst getMaster]} {
+    continue
+  }
+  if {[footprint $before] eq [footprint [$inst getMaster]]} {
+    incr swapped
+  } else {
+    dict set changed $name 1
+  }
+}
+puts "eco: $swapped cells swapped in place, [dict size $changed] new or resized cells"
+
+# Legalization
+# Every other cell is locked, so that only new and resized cells move.
+set unlocked {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {[dict exists $changed [$inst getName]] || $status ne "PLACED"} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend unlocked $inst
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# A locked cell that moved would leave its wires behind.
+set after_state [instance_state $block]
+dict for {name state} $after_state {
+  if {[dict exists $changed $name]} {
+    continue
+  }
+  if {[lrange [dict get $before_state $name] 1 2] ne [lrange $state 1 2]} {
+    error "eco: $name moved although it was locked"
+  }
+}
+
+# Nets to reroute: those of new and resized cells, and those whose pins changed
+set after_pins [net_pins $block]
+set reroute {}
+dict for {name pins} $after_pins {
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+    dict set reroute $name 1
+  }
+}
+dict for {name ignored} $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+puts "eco: [dict size $reroute] nets to reroute"
+set list [open $::env(RESULTS_DIR)/eco_reroute_nets.txt w]
+puts -nonewline $list [join [dict keys $reroute] \n]
+close $list
+
+# Incremental global route
+dict for {name ignored} $reroute {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
