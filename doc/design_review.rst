@@ -61,10 +61,12 @@ ideal clocks.
        as a single-cycle path, held for both samples, with no exception.
      - ``urmia_dpd_tb`` workload, bit-exact for both samples of every pair,
        and a timing report listing the path as single-cycle at SS and FF
-     - partly. The workload passes. The SDC sets no exception on the path, and
-       the exception check of ``signoff run --early`` passes. No run record
-       lists this path, and timing at SS and FF after a clock tree is not run
-       yet
+     - passes. The workload passes, and the SDC sets no exception on the
+       path. On the extracted layout of run full-1 (``make path-report``) the
+       path from ``u_supply.supply_est`` to ``u_datapath.supply`` is timed
+       against the next clk_dpd edge, 1,000 ps, with 712.3 ps of setup slack
+       at SS and 839.9 ps at FF, and hold slack of 69.0 ps at SS and 21.2 ps
+       at FF
    * - R3
      - The correlator moves the delay from 10.0 to 12.25 on clk_qtr, software
        then reads 10.0 on hclk, and a later software write overwrites the
@@ -157,9 +159,12 @@ ideal clocks.
        root and the dividers just south of the band at mid-width.
      - clock-tree reports at SS and FF after clock tree synthesis and after
        routing, insertion and crossing-register skew
-     - partly: after a first tree (run cts-1) the divided clocks meet 420 ps
-       and every clk_dpd crossing meets 80 ps at SS and FF, but clk_dpd
-       reaches 431 ps and 126 ps of skew at SS. Not run after routing
+     - partly. On the extracted layout of run full-1 every insertion target
+       is met at SS (clk_dpd up to 332.7 ps, clk_half 289.4 ps, clk_qtr
+       396.5 ps) and everything is met at FF, but at SS clk_dpd skew is
+       82.2 ps, clk_qtr skew 87.8 ps and the clk_dpd to clk_qtr crossing
+       101.0 ps. The tree of run cts-2 brings clk_dpd skew to 64 ps with
+       placement parasitics and is not yet routed
    * - R12
      - With 2 um halos a 16 um tap channel leaves 12 um rows, which get no
        well taps, and a tap's 1,000 to 1,150 um\ :sup:`2` of cells exceeds
@@ -169,11 +174,10 @@ ideal clocks.
        a 186 um core, and a four-tap floorplan of about 180 x 195 um.
      - first placement (runs place-1 and place-2), utilization per channel and
        the tap check, with the layout picture
-     - partly. The tap placement check of ``signoff run --early`` and the
-       floorplan check (utilization, halos, orientation) pass at global
-       placement, with 29.9 um tap channels and a 23.9 um capture channel. No
-       run reports utilization per channel, well taps are not checked before
-       legal placement, and the run records hold no layout picture
+     - passes. In run full-1 the tap channels are 30.0 um wide and 53.1 to
+       56.8% full, the capture channel 24.0 um and 30.9% full (placement
+       report), sign-off's placement check passes the taps on the routed
+       layout, and runs/full-1.rst has the layout picture
    * - R13
      - With ``scan_en`` held at 1, static timing passes no edge through a
        clock gate, so the correlator, packers, loader and register record
@@ -184,7 +188,9 @@ ideal clocks.
      - unconstrained-endpoint check of the CI flow, and ``signoff run
        --early`` in scan mode
      - passes on the globally placed database with ideal clocks, in both modes
-       at SS and FF
+       at SS and FF, and sign-off's constrained check passes on the routed
+       layout of run full-1. Its scan-mode timing failed there for another
+       reason, an unbuffered ``scan_en`` net (runs/full-1.rst)
    * - S1
      - A sub-word write to a table window writes the other byte lanes too,
        because the macros have no write mask.

@@ -639,6 +639,10 @@ and holds only ``test_mode``. With ``scan_en`` held at 1, static timing would
 pass no clock edge through a gate and every gated register would go untimed.
 Shift and capture paths are then both timed at 100 MHz.
 
+The flow reads a third SDC, the functional one with ``scan_en`` free. A net
+held constant is neither buffered nor repaired, so with ``scan_en`` at 0 its
+9,500 scan enable pins would hang on the bare port (run full-1).
+
 
 Memories
 ========
@@ -684,8 +688,9 @@ Floorplan
 Macro band
 ----------
 
-The 12 table macros form a band 84 um high (two 42 um macros stacked) across
-the die. Each tap has a tile of its own. Its even-row copies stand on the
+The 12 table macros form a band 85 um high across the die, two 42 um macros
+stacked 0.96 um apart, which leaves the router M4 tracks to the upper copy's
+lowest pins. Each tap has a tile of its own. Its even-row copies stand on the
 west, mirrored so that their pins face east, its odd-row copies stand on the
 east facing west, and the tap's arithmetic sits in the channel between them.
 
@@ -793,7 +798,8 @@ and the band lies with two thirds of the free height to the south.
      - 20 um
      - 23.9 um
 
-The outline is fixed at RTL freeze, which has not happened yet.
+The outline was fixed at RTL freeze (section Status): a die of 204.498 x
+204.660 um around a core of 200.178 x 200.340 um.
 
 With four taps one row of tiles would no longer fit the allowed ratio of 1.3.
 The capture tile would then move below the east end of the band beside the
@@ -830,12 +836,62 @@ with the macros at 2.5 mW per 256x32, 3 mW per 256x128 and 2 mW for the
 256x64, 38 mW in all.
 
 
+Sign-off
+========
+
+The block is one flat level, so its flat timing is the sign-off run itself.
+``signoff run`` times the extracted final layout in both modes at SS and FF
+with 5% OCV, and there is no hierarchy to time across. ``make signoff``
+builds the layout from the checkout to GDS and then runs the sign-off command
+and the checks below, which cover the targets that the command does not
+measure. Each of our checks is also run on a broken input, on which it must
+fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Judges
+     - Broken input
+   * - clock report (``scripts/clock_report.tcl``)
+     - insertion delay per clock, skew per domain and at crossing registers,
+       at SS and FF
+     - targets no tree can meet
+   * - scan shift simulation (``tests/scan``)
+     - patterns through every chain of the final netlist in scan mode
+     - one scan input tied low
+   * - four-state reset simulation (``tests/xcheck``)
+     - no control output unknown after reset
+     - the data path's reset removed
+   * - floorplan check (``scripts/check_floorplan.tcl``) on the final
+       database
+     - utilization, outline, SLVT share, halos, pin sides, macro
+       orientation, scan flops, routing layers, M7 reservation
+     - a placed copy with one fault of each kind
+
+``make views`` writes the hand-off views from the final layout: GDS, abstract
+LEF, Liberty models at SS and FF, netlist, parasitics and both SDCs.
+
 Status
 ======
 
-The RTL is not frozen. The figures below come from runs on the RTL with
-``TAPS`` = 3. The simulations ran on the RTL with the two-stage DAC sum, and
-runs place-1 and place-2 on the RTL before that change.
+RTL freeze
+----------
+
+The RTL is frozen at commit e059eee, whose RTL is unchanged through the
+commits that followed it. ``TAPS`` is 3. Synthesis gives 101,477 cells, about
+twice the planned 50,000 with every unit at its specified size, and run full-1
+placed 102,285 standard cells and 15 macros. The outline is a die of 204.498 x
+204.660 um (ratio 1.001) around a core of 200.178 x 200.340 um, at 51.4%
+utilization after placement with the macros counted. A later RTL change needs a
+reason from a report, a review case or a failing test.
+
+Results
+-------
+
+The block is not signed off. The figures below come from the runs named in
+the table, and runs/ has their records.
 
 .. list-table::
    :header-rows: 1
@@ -854,60 +910,31 @@ runs place-1 and place-2 on the RTL before that change.
    * - four-state reset simulation
      - passes, and fails as it must on a copy with the data path's reset
        removed
-   * - sign-off function checks
-     - design 14 of 14, bench, mutants and coverage pass. The benches catch
-       26 of 30 mutants (bar 85%) and 19 of 20 control mutants (bar 70%).
-       Line coverage is 96.1% and branch coverage 93.8% with both benches
-       (bar 90%).
-   * - first synthesis, flat
-     - 97,375 cells, 19,542 um\ :sup:`2` with the macros
-   * - place-1, flat synthesis
-     - clk_dpd setup WNS -120.3 ps at SS with ideal clocks, on tap registers
-       that synthesis had merged across the tiles
-   * - place-2, taps kept as modules
-     - clk_dpd setup WNS -55.2 ps and TNS -174.8 ps at SS with ideal clocks,
-       all on the 35-bit add of the DAC sum. 101,588 standard cells and 15
-       macros placed. SLVT 13.9%, LVT 20.8% and RVT 65.3% of the cells.
-   * - ``signoff run --early``, globally placed database
-     - lock, placement of the taps, constrained, exceptions and SDC pass in
-       func and scan mode at SS and FF with ideal clocks
-   * - checks of the CI flow, same database
-     - no unconstrained endpoint, no constraint that matches nothing, macros
-       legal and every supply pin connected. The floorplan and scan check
-       (utilization, halos, pin sides, macro orientation, scan flops, scan
-       exclusion of the reset synchronizers, routing layers, M7 reservation)
-       passes, and fails as it must on a broken copy.
+   * - full-1, ``make signoff`` from a clean checkout of 9e57d36
+     - GDS reached. Sign-off passes design, bench, coverage (96.1% lines,
+       93.8% branches by the main bench), mutants (26 of 30, 19 of 20),
+       gate-level simulation, equivalence, structure, crossings, macros,
+       grid, placement, routing, DRC, LVS, power (85.7 mW) and IR drop
+       (2.72%). It fails slack, electrical and clocks (signoff/pending has
+       each item). Functional setup is met at SS by 22.2 ps and functional
+       hold misses by 3.2 ps at FF on four shift paths. Scan mode misses
+       because the ``scan_en`` net was left unbuffered.
+   * - full-1, clock report on the extracted layout
+     - clk_dpd 250.5 to 332.7 ps at SS (skew 82.2 ps), clk_half up to
+       289.4 ps, clk_qtr up to 396.5 ps (skew 87.8 ps), crossing skew 64.4 ps
+       to clk_half and 101.0 ps to clk_qtr. Every target is met at FF.
+   * - cts-2, clock tree alone on the full-1 placement
+     - clk_dpd skew 64 ps and clk_qtr 389 ps at SS with placement parasitics,
+       clk_dpd insertion 357 ps against 350
 
 The five surviving mutants were examined. None changes what the
 specification pins down at the ports, and two of them are caught by RTL
 assertions, which the mutant runs leave out.
 
-After place-2 the add of the DAC sum was split over two stages (section
-Pipeline). In place-3 setup is then met at SS with ideal clocks in every clock
-group, clk_dpd by 1.2 ps on the input squarers, with 102,505 standard cells
-and SLVT at 16.2% of them.
-
-On the placed database of place-3 (run preview-1), signoff's structure and
-crossing checks pass once the functional SDC holds ``test_mode`` at 0, and
-both benches pass on the synthesized and the placed netlists from random
-starts and from all ones.
-
-A first clock tree and global route (run cts-1, with drafts of the back-end
-scripts) met the insertion and skew targets of clk_half and clk_qtr and at
-every crossing between clk_dpd and a divided clock, at SS and FF. clk_dpd
-missed at SS with 431 ps of insertion at its latest sink and 126 ps of skew.
-Global routing had no overflow, and setup after its repair was -96.3 ps over
-601 endpoints, the worst on scan enable pins.
-
-The following have not been run yet. Until they are, every hold, IR drop and
-power figure in this document is a planning estimate.
-
-* detailed routing and GDS
-* the full sign-off run, with timing on parasitics at SS and FF in both
-  modes, clocks, electrical rules, IR drop, DRC, LVS, equivalence and power,
-  and gate-level simulation, crossings and structure on the routed netlist
-* the scan shift simulation on the routed netlist
-* the RTL freeze
+Run full-2 rebuilds the layout with the flow's own SDC (``scan_en`` free in
+the flow only), the scan SDC's bounds on the hclk crossings and the clock
+tree of cts-2. The removal check on the hresetn synchronizer in scan mode and
+clk_dpd's insertion at SS with placement parasitics are still open.
 
 The Urmia-DPD design review gives the result of each of its cases against
 these runs.

@@ -3,9 +3,10 @@ Run table
 =========
 
 Slack is setup at SS and hold at FF on clk_dpd unless noted, in ps, with
-ideal clocks before a tree. Overflow comes from global routing, which only
-cts-1 reached, and no run has reached detailed routing, so there is no DRC count. Area is the design area that the flow
-reports (cells and macros).
+ideal clocks before a tree. Overflow comes from global routing. For a routed
+run, slack is sign-off's worst functional slack and DRC is the router's
+marker count. Area is the design area that the flow reports (cells and
+macros).
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +81,23 @@ reports (cells and macros).
      - not routed
      - 21,211
      - cts-1.rst
+   * - cts-2
+     - 9e57d36 placement, clock tree scripts of 1f1ffc4
+     - clock tree with repair
+     - -0.2
+     - -0.2
+     - +9.8 (5,661 hold buffers)
+     - not routed
+     - not routed
+     - not reported
+     - cts-2.rst
+   * - full-1
+     - 9e57d36, clean checkout
+     - GDS and sign-off (SIGNOFF FAIL)
+     - +22.2 (scan mode -97.5 ns)
+     - 0 (func)
+     - -3.2 at FF (scan mode -98.6)
+     - 0
+     - 0
+     - 21,180
+     - full-1.rst

@@ -11,37 +11,43 @@ supply estimate serve the transceiver DSP, and an on-block correlator keeps the
 envelope delay aligned. The block is one flat level in ASAP7 with 15 SRAM
 macros, four clocks and two modes (func, scan).
 
-![placed layout](runs/layout_place.png)
+![routed layout](runs/layout_full-1.png)
 
-The picture is the placed database of run `place-3`: die 204 x 204 um, the
+The picture is the routed layout of run `full-1`: die 204.5 x 204.7 um, the
 twelve table macros and the two capture macros in a band across the middle,
 the supply capture at the bottom.
 
 ## Status
 
-The block is **not signed off**. It has been taken to a placed database with
-scan flops, stitched chains and clock gates in, and setup is met there at SS
-with ideal clocks. Clock trees, routing, GDS and the full sign-off run have not
-been run, and the RTL is not frozen. The figures below come from commit
-e059eee and name their run. runs/ has the records.
+The block is **not signed off**. Run `full-1`, `make signoff` on a clean
+checkout of commit 9e57d36, reached GDS and ended in SIGNOFF FAIL: functional
+setup is met at SS, but scan-mode timing, the electrical rules and the clock
+slew at TT miss, mostly because the flow left the `scan_en` net unbuffered.
+The RTL is frozen at commit e059eee's RTL (TAPS = 3, 101,477 synthesized
+cells, die 204.498 x 204.660 um). The figures below name their run, and runs/
+has the records.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Throughput at least 983.04 MS/s | 1000 MS/s | bench `+test=workload` |
-| Latency at most 44 clk_dpd cycles | 32 cycles | bench `+test=workload` |
-| Setup at SS, placed with ideal clocks | +1.2 ps on clk_dpd, all groups met | `place-3` |
-| Setup and hold at SS and FF in both modes, after routing | not run | open |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 431 ps (miss), clk_half 355, clk_qtr 413 at SS, draft tree | `cts-1` |
-| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 126 ps (miss), others 30 to 58, crossings 41 and 75 at SS | `cts-1` |
-| SLVT at most 35% of cells | 16.2% | `place-3` |
-| Static IR drop at most 3% per rail | not measured | open |
-| Outline near-square (1:1 to 1.3:1) at 52% starting utilization | 204.0 x 204.1 um die, 1.00, 52.0% at the floorplan | `place-3` |
-| Cells (planned about 50,000) | 102,505 placed, 15 macros, TAPS = 3 | `place-3` |
-| Mutants caught (85% of 30, 70% of 20) | 26 of 30, 19 of 20 | `ci-1` |
-| Gate-level simulation of both benches, synthesized and placed netlists | passes, random starts and all ones | `preview-1` |
-| Clock-domain crossings and netlist structure (placed netlist) | pass | `preview-1` |
-| Coverage of lines and branches (90%) | 96.1% and 93.8% | signoff coverage on e059eee's RTL |
-| Input and output delays (TX 400, feedback 500, DAC 450, envelope 900, AHB 2500 ps) | in both SDCs, judged by `signoff --early` | `ci-1` |
+| Throughput at least 983.04 MS/s | 1000 MS/s | `full-1` (signoff bench) |
+| Latency at most 44 clk_dpd cycles | 32 cycles | `full-1` (signoff bench) |
+| Setup and hold at SS and FF, func mode | setup +22.2 ps at SS, hold -3.2 ps at FF on 4 shift paths (miss) | `full-1` |
+| Setup and hold at SS and FF, scan mode | setup -97.5 ns (unbuffered `scan_en`), hold -98.6 ps on hclk crossings, removal -7.8 ps (misses) | `full-1` |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 332.7, clk_half 289.4, clk_qtr 396.5 ps at SS, extracted | `full-1` |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 82.2, clk_qtr 87.8, crossing to clk_qtr 101.0 ps at SS (misses); all met at FF | `full-1` |
+| Clock slew at register clock pins (sign-off, 60 ps at TT) | 88.9 ps, 65 of 9,501 pins over (miss) | `full-1` |
+| SLVT at most 35% of cells | 16.2% placed | `full-1` |
+| Static IR drop at most 3% per rail | 2.72% | `full-1` |
+| Outline near-square (1:1 to 1.3:1) at 52% starting utilization | 204.498 x 204.660 um die, 1.001, 51.4% placed with macros | `full-1` |
+| Cells (planned about 50,000) | 101,477 synthesized, 102,285 placed, 15 macros, TAPS = 3 | `full-1` |
+| DRC, LVS, routing | pass (router 0 markers; DRC on 89 of 441 windows) | `full-1` |
+| Mutants caught (85% of 30, 70% of 20) | 26 of 30, 19 of 20 | `full-1` |
+| Coverage of lines and branches (90%) | 96.1% and 93.8% by the main bench | `full-1` |
+| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-1` |
+
+Run `full-2` (commit 1f1ffc4: the flow's own SDC with `scan_en` free, scan
+SDC bounds on the hclk crossings, the clock tree of run `cts-2`) was started
+to rebuild the layout. Its results are not in this table.
 
 ## Layout of the repository
 
@@ -85,28 +91,28 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-floorplan-broken` | the same check on a damaged copy, which must fail |
 | `make xcheck` | four-state reset simulation in Icarus |
-| `make cts`, `grt`, `route`, `final` | stages after placement (not yet run to the end) |
-| `make clock-report`, `scan-shift` | own clock insertion and skew report, scan shift simulation |
-| `make signoff` | the whole flow to GDS, then the sign-off command and our own scripts |
+| `make cts`, `grt`, `route`, `final` | stages after placement, to the final database and GDS |
+| `make eco` | timing repair on the routed database, written as the flow variant `eco` |
+| `make clock-report`, `scan-shift`, `check-final`, `path-report` | own clock, scan shift, final-database and worst-path reports |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, both SDCs |
+| `make signoff` | the whole flow to GDS, then the sign-off command and our own checks, each also run on a broken input |
 
 ## Open items
 
-- The design is about twice its planned size (102,505 cells placed against
-  about 50,000 planned) at TAPS = 3, with every unit at its specified size.
-  The die is therefore 204 x 204 um, not the planned 190 x 150 um.
-- A first clock tree and global route (cts-1, draft scripts) missed clk_dpd's
-  insertion and skew targets and left setup at -96 ps after global route,
-  worst on scan enable pins. Detailed routing, GDS, the extracted timing at SS
-  and FF in both modes, IR drop, DRC, LVS,
-  equivalence and power have not been run. Gate-level simulation, crossings
-  and structure passed on the placed netlist only.
-  The scripts for the stages after placement are in flow/ and scripts/ but
-  have not produced a routed database. `make signoff` (route, GDS, the
-  sign-off command and our own scripts) has not been run.
-- Placed timing leaves 1 to 6 ps on the input squarers and the DAC sum, which
-  the clock tree will likely use up.
-- Hold misses of up to 11 ps on macro inputs and ports at placement wait for
-  hold repair after the clock tree.
+- The design is about twice its planned size (101,477 synthesized cells
+  against about 50,000 planned) at TAPS = 3, with every unit at its
+  specified size. The die is therefore 204.5 x 204.7 um, not the planned
+  190 x 150 um.
+- Run `full-1` misses are listed in signoff/pending with their figures: scan
+  mode setup, output setup and electrical rules (unbuffered `scan_en`), scan
+  hold on the hclk to clk_qtr crossings, scan removal on the bypassed hresetn
+  synchronizer (not addressed yet), functional hold at FF by 3.2 ps on four
+  shift paths, and the clock slew at TT.
+- Our clock report misses clk_dpd and clk_qtr skew and the clk_dpd to clk_qtr
+  crossing at SS on the `full-1` layout. In scan mode it reads the divided
+  clocks without the tree ahead of their gates, so its scan-mode crossing
+  figures carry no target.
+- The `make eco` stage ran end to end only on a scratch layout with nothing
+  to repair. Its detailed route needs about 30 GB.
 - Five mutants survive (see `runs/ci-1.rst`). Each was examined and changes
   nothing at the ports that the specification pins down.
-- The RTL is not frozen.
