@@ -78,6 +78,13 @@ set_input_delay {*}[at_mean_arrival hclk] -min 0 $ahb_inputs
 set_output_delay {*}[at_mean_arrival hclk] -max 2000 $ahb_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0 $ahb_outputs
 
+# Reset synchronizers
+# The synchronizers take the reset ports asynchronously in this mode too, and their two
+# stages absorb a release near the clock edge, so their clears have no removal check, as in
+# functional mode. The ports' paths through the test_mode bypass keep their hold checks.
+set reset_sync [get_cells {u_clock_reset.u_rst_sync.* u_clock_reset.u_hrst_sync.*}]
+set_false_path -hold -from [get_ports {rst_n hresetn}] -to $reset_sync
+
 # hclk crossings
 # hclk and clk_dpd come from separate ports in scan mode too, and capture crosses between them
 # only through the synchronized request and acknowledge levels, as in functional mode. Each

@@ -101,3 +101,6 @@ macros).
      - 0
      - 21,180
      - full-1.rst
+
+runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
+for run full-1, against which sign-off's record check compares later runs.
