@@ -159,12 +159,12 @@ ideal clocks.
        root and the dividers just south of the band at mid-width.
      - clock-tree reports at SS and FF after clock tree synthesis and after
        routing, insertion and crossing-register skew
-     - partly. On the extracted layout of run full-1 every insertion target
-       is met at SS (clk_dpd up to 332.7 ps, clk_half 289.4 ps, clk_qtr
-       396.5 ps) and everything is met at FF, but at SS clk_dpd skew is
-       82.2 ps, clk_qtr skew 87.8 ps and the clk_dpd to clk_qtr crossing
-       101.0 ps. The tree of run cts-2 brings clk_dpd skew to 64 ps with
-       placement parasitics and is not yet routed
+     - passes. On the extracted layout of run full-2 (``make clock-report``)
+       clk_dpd reaches 288.5 ps, clk_half 272.3 ps and clk_qtr 322.9 ps at
+       SS, skew is at most 74.4 ps in a domain and 76.3 ps at the crossing
+       registers, and every target is also met at FF. After the tree, with
+       placement parasitics, clk_dpd reached 342.1 ps at SS. Run full-1,
+       with the earlier tree, missed skew at SS
    * - R12
      - With 2 um halos a 16 um tap channel leaves 12 um rows, which get no
        well taps, and a tap's 1,000 to 1,150 um\ :sup:`2` of cells exceeds
@@ -189,8 +189,9 @@ ideal clocks.
        --early`` in scan mode
      - passes on the globally placed database with ideal clocks, in both modes
        at SS and FF, and sign-off's constrained check passes on the routed
-       layout of run full-1. Its scan-mode timing failed there for another
-       reason, an unbuffered ``scan_en`` net (runs/full-1.rst)
+       layout of runs full-1 and full-2. In full-2 setup is met in scan mode
+       at SS and FF, after full-1 had failed it for another reason, an
+       unbuffered ``scan_en`` net
    * - S1
      - A sub-word write to a table window writes the other byte lanes too,
        because the macros have no write mask.

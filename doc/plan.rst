@@ -910,31 +910,32 @@ the table, and runs/ has their records.
    * - four-state reset simulation
      - passes, and fails as it must on a copy with the data path's reset
        removed
-   * - full-1, ``make signoff`` from a clean checkout of 9e57d36
+   * - full-2, ``make signoff`` from a clean checkout (flow of 1f1ffc4)
      - GDS reached. Sign-off passes design, bench, coverage (96.1% lines,
        93.8% branches by the main bench), mutants (26 of 30, 19 of 20),
        gate-level simulation, equivalence, structure, crossings, macros,
-       grid, placement, routing, DRC, LVS, power (85.7 mW) and IR drop
-       (2.72%). It fails slack, electrical and clocks (signoff/pending has
-       each item). Functional setup is met at SS by 22.2 ps and functional
-       hold misses by 3.2 ps at FF on four shift paths. Scan mode misses
-       because the ``scan_en`` net was left unbuffered.
-   * - full-1, clock report on the extracted layout
-     - clk_dpd 250.5 to 332.7 ps at SS (skew 82.2 ps), clk_half up to
-       289.4 ps, clk_qtr up to 396.5 ps (skew 87.8 ps), crossing skew 64.4 ps
-       to clk_half and 101.0 ps to clk_qtr. Every target is met at FF.
-   * - cts-2, clock tree alone on the full-1 placement
-     - clk_dpd skew 64 ps and clk_qtr 389 ps at SS with placement parasitics,
-       clk_dpd insertion 357 ps against 350
+       grid, placement, routing, DRC, LVS, clocks, power (87.8 mW) and IR
+       drop (2.75%). Setup is met in both modes at SS and FF by 28.6 ps.
+       Hold misses by 2.7 ps at FF on one scan input path, and 47 data pins
+       exceed the slew limit at SS (signoff/pending).
+   * - full-2, clock report on the extracted layout
+     - every target met at SS and FF. At SS clk_dpd 228.5 to 288.5 ps (skew
+       59.9 ps), clk_half up to 272.3 ps, clk_qtr up to 322.9 ps (skew
+       74.4 ps), crossing skew 13.8 ps to clk_half and 76.3 ps to clk_qtr.
+   * - full-2, own checks
+     - scan shift through all 8 chains, four-state reset simulation and the
+       final-database check (53.1% utilization, SLVT 16.2%, M7 reservation
+       33.2%) pass, and each fails on its broken input
+   * - full-1, the first pass (9e57d36)
+     - GDS reached, with the ``scan_en`` net unbuffered, scan-mode misses and
+       clock skew over 80 ps at SS (runs/full-1.rst)
 
 The five surviving mutants were examined. None changes what the
 specification pins down at the ports, and two of them are caught by RTL
 assertions, which the mutant runs leave out.
 
-Run full-2 rebuilds the layout with the flow's own SDC (``scan_en`` free in
-the flow only), the scan SDC's bounds on the hclk crossings and the clock
-tree of cts-2. The removal check on the hresetn synchronizer in scan mode and
-clk_dpd's insertion at SS with placement parasitics are still open.
+The hold miss is left to the ECO stage, which has not been run on a
+routed layout of this design yet.
 
 The Urmia-DPD design review gives the result of each of its cases against
 these runs.

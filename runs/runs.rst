@@ -101,6 +101,16 @@ macros).
      - 0
      - 21,180
      - full-1.rst
+   * - full-2
+     - 1f1ffc4, clean checkout (scan SDC of 12eb437 at sign-off)
+     - GDS and sign-off (SIGNOFF FAIL)
+     - +28.6 (both modes)
+     - 0
+     - -2.7 at FF, one endpoint
+     - 0
+     - 0
+     - 21,297
+     - full-2.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
-for run full-1, against which sign-off's record check compares later runs.
+for the latest recorded run, against which sign-off's record check compares later runs.

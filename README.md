@@ -11,43 +11,42 @@ supply estimate serve the transceiver DSP, and an on-block correlator keeps the
 envelope delay aligned. The block is one flat level in ASAP7 with 15 SRAM
 macros, four clocks and two modes (func, scan).
 
-![routed layout](runs/layout_full-1.png)
+![routed layout](runs/layout_full-2.png)
 
-The picture is the routed layout of run `full-1`: die 204.5 x 204.7 um, the
+The picture is the routed layout of run `full-2`: die 204.5 x 204.7 um, the
 twelve table macros and the two capture macros in a band across the middle,
 the supply capture at the bottom.
 
 ## Status
 
-The block is **not signed off**. Run `full-1`, `make signoff` on a clean
-checkout of commit 9e57d36, reached GDS and ended in SIGNOFF FAIL: functional
-setup is met at SS, but scan-mode timing, the electrical rules and the clock
-slew at TT miss, mostly because the flow left the `scan_en` net unbuffered.
-The RTL is frozen at commit e059eee's RTL (TAPS = 3, 101,477 synthesized
-cells, die 204.498 x 204.660 um). The figures below name their run, and runs/
-has the records.
+The block is **not signed off**. Run `full-2`, `make signoff` on a clean
+checkout (flow of commit 1f1ffc4, sign-off files of 12eb437), reached GDS and
+ended in SIGNOFF FAIL with few misses left: hold by 2.7 ps on one scan input
+path at FF, and the slew limit on 47 data pins at SS. Setup is met in both
+modes at SS and FF, and every clock target of our own report is met. The RTL
+is frozen at commit e059eee's RTL (TAPS = 3, 101,477 synthesized cells, die
+204.498 x 204.660 um). The figures below name their run, and runs/ has the
+records.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Throughput at least 983.04 MS/s | 1000 MS/s | `full-1` (signoff bench) |
-| Latency at most 44 clk_dpd cycles | 32 cycles | `full-1` (signoff bench) |
-| Setup and hold at SS and FF, func mode | setup +22.2 ps at SS, hold -3.2 ps at FF on 4 shift paths (miss) | `full-1` |
-| Setup and hold at SS and FF, scan mode | setup -97.5 ns (unbuffered `scan_en`), hold -98.6 ps on hclk crossings, removal -7.8 ps (misses) | `full-1` |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 332.7, clk_half 289.4, clk_qtr 396.5 ps at SS, extracted | `full-1` |
-| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 82.2, clk_qtr 87.8, crossing to clk_qtr 101.0 ps at SS (misses); all met at FF | `full-1` |
-| Clock slew at register clock pins (sign-off, 60 ps at TT) | 88.9 ps, 65 of 9,501 pins over (miss) | `full-1` |
-| SLVT at most 35% of cells | 16.2% placed | `full-1` |
-| Static IR drop at most 3% per rail | 2.72% | `full-1` |
-| Outline near-square (1:1 to 1.3:1) at 52% starting utilization | 204.498 x 204.660 um die, 1.001, 51.4% placed with macros | `full-1` |
-| Cells (planned about 50,000) | 101,477 synthesized, 102,285 placed, 15 macros, TAPS = 3 | `full-1` |
-| DRC, LVS, routing | pass (router 0 markers; DRC on 89 of 441 windows) | `full-1` |
-| Mutants caught (85% of 30, 70% of 20) | 26 of 30, 19 of 20 | `full-1` |
-| Coverage of lines and branches (90%) | 96.1% and 93.8% by the main bench | `full-1` |
-| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-1` |
-
-Run `full-2` (commit 1f1ffc4: the flow's own SDC with `scan_en` free, scan
-SDC bounds on the hclk crossings, the clock tree of run `cts-2`) was started
-to rebuild the layout. Its results are not in this table.
+| Throughput at least 983.04 MS/s | 1000 MS/s | `full-2` (signoff bench) |
+| Latency at most 44 clk_dpd cycles | 32 cycles | `full-2` (signoff bench) |
+| Setup at SS and FF, both modes, with OCV | +28.6 ps worst | `full-2` |
+| Hold at SS and FF, both modes | -2.7 ps at FF on one endpoint, `scan_in[2]` to an SI pin (miss) | `full-2` |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 288.5, clk_half 272.3, clk_qtr 322.9 ps at SS, extracted | `full-2` |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 59.9, clk_half 23.6, clk_qtr 74.4, hclk 35.2; crossings 13.8 and 76.3 ps at SS | `full-2` |
+| Clock slew at register clock pins (sign-off, 60 ps at TT) | met | `full-2` |
+| Slew, capacitance and fanout (sign-off) | 47 data pins over the slew limit at SS (miss) | `full-2` |
+| SLVT at most 35% of cells | 16.2% (16,747 of 103,209) | `full-2` |
+| Static IR drop at most 3% per rail | 2.75% | `full-2` |
+| Outline near-square (1:1 to 1.3:1) at 52% starting utilization | 204.498 x 204.660 um die, 1.001; 51.4% placed in `full-1` | `full-2`, `full-1` |
+| Cells (planned about 50,000) | 101,477 synthesized, 103,209 routed without fill, 15 macros, TAPS = 3 | `full-2` |
+| DRC, LVS, routing | pass (router 0 markers; DRC on a sample of windows) | `full-2` |
+| Mutants caught (85% of 30, 70% of 20) | 26 of 30, 19 of 20 | `full-2` |
+| Coverage of lines and branches (90%) | 96.1% and 93.8% by the main bench | `full-2` |
+| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-2` |
+| Scan shift through every chain, four-state reset simulation | pass, 8 chains; each fails on its broken input | `full-2` |
 
 ## Layout of the repository
 
@@ -103,16 +102,16 @@ macros, unconnected supplies, and the floorplan and scan targets), and
   against about 50,000 planned) at TAPS = 3, with every unit at its
   specified size. The die is therefore 204.5 x 204.7 um, not the planned
   190 x 150 um.
-- Run `full-1` misses are listed in signoff/pending with their figures: scan
-  mode setup, output setup and electrical rules (unbuffered `scan_en`), scan
-  hold on the hclk to clk_qtr crossings, scan removal on the bypassed hresetn
-  synchronizer (not addressed yet), functional hold at FF by 3.2 ps on four
-  shift paths, and the clock slew at TT.
-- Our clock report misses clk_dpd and clk_qtr skew and the clk_dpd to clk_qtr
-  crossing at SS on the `full-1` layout. In scan mode it reads the divided
-  clocks without the tree ahead of their gates, so its scan-mode crossing
-  figures carry no target.
+- signoff/pending lists the misses of run `full-2` with their figures: hold
+  by 2.7 ps at FF (and 0.011 ps at SS) on one scan input path, the slew limit
+  on 47 data pins at SS, and the record of sign-off's figures, which was being
+  rewritten for `full-2`.
 - The `make eco` stage ran end to end only on a scratch layout with nothing
-  to repair. Its detailed route needs about 30 GB.
+  to repair. Its detailed route needs about 30 GB, and it was not run on
+  `full-2`.
+- In scan mode our clock report reads the divided clocks without the tree
+  ahead of their gates, so its scan-mode crossing figures carry no target.
+  Sign-off's timer traces the clock through the held gates.
+- The clk_dpd to clk_qtr crossing has 3.7 ps of margin at SS.
 - Five mutants survive (see `runs/ci-1.rst`). Each was examined and changes
   nothing at the ports that the specification pins down.
