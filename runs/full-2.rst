@@ -51,7 +51,8 @@ Sign-off
 The verdict was SIGNOFF FAIL, with slack, clocks, record and electrical
 failed. Clocks failed only because the pending row for the clock slew at TT
 no longer had anything under it (the slew limit is now met), and record
-because the recorded figures were full-1's. Design, bench, coverage (96.1%
+because the recorded figures were full-1's. runs/signoff.csv was then
+written again from this layout with ``signoff run --record``. Design, bench, coverage (96.1%
 lines and 93.8% branches by the main bench), mutants (26 of 30, 19 of 20),
 gate-level simulation, equivalence, the RTL check, structure, crossings,
 macros, grid, placement, routing, DRC, LVS, constrained, exceptions, SDC,

@@ -104,8 +104,8 @@ macros, unconnected supplies, and the floorplan and scan targets), and
   190 x 150 um.
 - signoff/pending lists the misses of run `full-2` with their figures: hold
   by 2.7 ps at FF (and 0.011 ps at SS) on one scan input path, the slew limit
-  on 47 data pins at SS, and the record of sign-off's figures, which was being
-  rewritten for `full-2`.
+  on 47 data pins at SS. runs/signoff.csv holds sign-off's record of
+  `full-2`.
 - The `make eco` stage ran end to end only on a scratch layout with nothing
   to repair. Its detailed route needs about 30 GB, and it was not run on
   `full-2`.
