@@ -109,3 +109,8 @@ min = 983.04
 [[goal]]
 figure = "bench_latency_cycles"
 max = 44
+
+# outline fixed at RTL freeze: die 204.498 x 204.660 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41853
