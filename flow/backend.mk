@@ -65,13 +65,17 @@ grt: $(FLOW_RESULTS)/5_1_grt_gate.txt
 route: $(FLOW_RESULTS)/5_route_check.txt
 final: $(FLOW_RESULTS)/6_final.gds
 
+# Timing ECO on the routed database. Sign-off and every later report read what it wrote.
+include flow/eco.mk
+FINAL_RESULTS := $(ECO_RESULTS)
+
 # Clock report against the specification's targets (ps), one corner a session. The scan
 # mode has no insertion or skew target, and is read for its clock-path slew limit.
 CLOCK_TARGETS = clk_dpd=350 clk_half=420 clk_qtr=420 skew=80
-CLOCK_REPORT = DPD_CLOCK_DB=$(FLOW_RESULTS)/6_final.odb DPD_CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
+CLOCK_REPORT = DPD_CLOCK_DB=$(FINAL_RESULTS)/6_final.odb DPD_CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef
 
 .PHONY: clock-report clock-report-tight
-clock-report: $(FLOW_RESULTS)/6_final.odb
+clock-report: $(FINAL_RESULTS)/6_final.odb
 	@status=0; for corner in slow fast; do \
 	  $(CLOCK_REPORT) DPD_CLOCK_CORNER=$$corner DPD_CLOCK_LIMITS='$(CLOCK_TARGETS)' \
 	    DPD_CLOCK_SDC=$(CURDIR)/constraints/urmia_dpd_func.sdc \
@@ -81,7 +85,7 @@ clock-report: $(FLOW_RESULTS)/6_final.odb
 	done; exit $$status
 
 # The report must fail on targets that no tree meets.
-clock-report-tight: $(FLOW_RESULTS)/6_final.odb
+clock-report-tight: $(FINAL_RESULTS)/6_final.odb
 	@if $(CLOCK_REPORT) DPD_CLOCK_CORNER=slow DPD_CLOCK_LIMITS='clk_dpd=100 clk_half=100 clk_qtr=100 skew=5' \
 	    DPD_CLOCK_SDC=$(CURDIR)/constraints/urmia_dpd_func.sdc \
 	    $(call FLOW_CHECK,clock_report_tight,$(CURDIR)/scripts/clock_report.tcl) > $(FLOW_WORK)/clock_report_tight.log 2>&1; then \
@@ -92,12 +96,12 @@ clock-report-tight: $(FLOW_RESULTS)/6_final.odb
 
 # Scan shift simulation of the final netlist
 .PHONY: scan-shift scan-shift-broken
-scan-shift: $(FLOW_RESULTS)/6_final.odb
-	tests/scan/run.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
+scan-shift: $(FINAL_RESULTS)/6_final.odb
+	tests/scan/run.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt
 
 # The simulation must fail on chain 3, and only there, with one scan input tied low.
-scan-shift-broken: $(FLOW_RESULTS)/6_final.odb
-	@if tests/scan/run.sh --break-chain $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt \
+scan-shift-broken: $(FINAL_RESULTS)/6_final.odb
+	@if tests/scan/run.sh --break-chain $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt \
 	    > $(FLOW_WORK)/scan_shift_broken.log 2>&1; then \
 	  echo "scan shift passed a broken chain"; exit 1; fi
 	@grep -q '^chain 3: .* [1-9][0-9]* mismatches' $(FLOW_WORK)/scan_shift_broken.log || \
@@ -110,11 +114,11 @@ scan-shift-broken: $(FLOW_RESULTS)/6_final.odb
 # The timing models are written from a copy of the functional SDC without the port driving
 # cell, which the model would otherwise count into every arc.
 VIEWS := $(FLOW_WORK)/views
-VIEW_FILES = DPD_VIEWS=$(VIEWS) DPD_VIEW_DB=$(FLOW_RESULTS)/6_final.odb DPD_VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+VIEW_FILES = DPD_VIEWS=$(VIEWS) DPD_VIEW_DB=$(FINAL_RESULTS)/6_final.odb DPD_VIEW_SPEF=$(FINAL_RESULTS)/6_final.spef \
   DPD_VIEW_SDC=$(VIEWS)/urmia_dpd_model.sdc
 
 .PHONY: views
-views: $(FLOW_RESULTS)/6_final.gds
+views: $(FINAL_RESULTS)/6_final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' constraints/urmia_dpd_func.sdc > $(VIEWS)/urmia_dpd_model.sdc
 	for corner in slow fast; do \
@@ -122,37 +126,36 @@ views: $(FLOW_RESULTS)/6_final.gds
 	  test -s $(VIEWS)/urmia_dpd_$$corner.lib || { echo "views: no Liberty model at $$corner"; exit 1; }; \
 	done
 	test -s $(VIEWS)/urmia_dpd.lef || { echo "views: no abstract LEF"; exit 1; }
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/urmia_dpd.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/urmia_dpd.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/urmia_dpd.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/urmia_dpd.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/urmia_dpd.v
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/urmia_dpd.spef
 	cp constraints/urmia_dpd_func.sdc constraints/urmia_dpd_scan.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
 # Worst paths at each corner and mode, on the extracted final layout
 .PHONY: path-report
-path-report: $(FLOW_RESULTS)/6_final.odb
+path-report: $(FINAL_RESULTS)/6_final.odb
 	@for corner in slow fast; do for mode in func scan; do \
-	  DPD_PATH_DB=$(FLOW_RESULTS)/6_final.odb DPD_PATH_SPEF=$(FLOW_RESULTS)/6_final.spef DPD_PATH_CORNER=$$corner \
+	  DPD_PATH_DB=$(FINAL_RESULTS)/6_final.odb DPD_PATH_SPEF=$(FINAL_RESULTS)/6_final.spef DPD_PATH_CORNER=$$corner \
 	    DPD_PATH_SDC=$(CURDIR)/constraints/urmia_dpd_$$mode.sdc \
 	    $(call FLOW_CHECK,path_report_$${mode}_$$corner,$(CURDIR)/scripts/path_report.tcl) || exit 1; \
 	done; done
 
 # Final database against the floorplan, Vt and routing-layer targets
 .PHONY: check-final
-check-final: $(FLOW_RESULTS)/6_final.odb
-	DPD_CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(call FLOW_CHECK,check_final,$(CURDIR)/scripts/check_floorplan.tcl)
+check-final: $(FINAL_RESULTS)/6_final.odb
+	DPD_CHECK_DB=$(FINAL_RESULTS)/6_final.odb $(call FLOW_CHECK,check_final,$(CURDIR)/scripts/check_floorplan.tcl)
 
 # Sign-off: the command, then our own checks and their runs on broken inputs, each run
 # whatever the others gave
-SIGNOFF_OWN_CHECKS = clock-report clock-report-tight scan-shift scan-shift-broken check-final \
+SIGNOFF_OWN_CHECKS = eco-timing clock-report clock-report-tight scan-shift scan-shift-broken check-final \
   check-floorplan-broken xcheck
 
 .PHONY: signoff
-signoff: $(FLOW_RESULTS)/6_final.gds
+signoff: $(FINAL_RESULTS)/6_final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
-include flow/eco.mk

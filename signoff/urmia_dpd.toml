@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/urmia_dpd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/urmia_dpd/base/6_final.odb"
-gds = "build/flow/results/asap7/urmia_dpd/base/6_final.gds"
+odb = "build/flow/results/asap7/urmia_dpd/eco/6_final.odb"
+gds = "build/flow/results/asap7/urmia_dpd/eco/6_final.gds"
 
 # modes
 [[mode]]
