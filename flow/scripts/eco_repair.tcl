@@ -112,6 +112,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 report_slack "after setup repair, new nets estimated"
+
+# Slew and capacitance left over from detailed routing
+repair_design -verbose
+report_slack "after design repair, new nets estimated"
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 report_slack "after repair, new nets estimated"
 report_vt "after repair" $block
