@@ -113,9 +113,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 report_slack "after setup repair, new nets estimated"
 
-# Slew and capacitance left over from detailed routing
-repair_design -verbose
-report_slack "after design repair, new nets estimated"
+# Slew is repaired in the tree and global route stages, not here: on run full-2's routed
+# database repair_design stopped with RSZ-0074 (no global route of a whole net), as buffer
+# removal does.
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 report_slack "after repair, new nets estimated"
