@@ -16,7 +16,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 xcheck:
-	tests/xcheck/run.sh
+	tests/cases/xcheck/run.sh
 
 # CI: sign-off's function checks, the four-state simulation, the flow through global
 # placement with its own checks, and sign-off's early checks on the placed database

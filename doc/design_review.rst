@@ -14,7 +14,7 @@ A finding is high when normal operation gives a wrong result or misses a
 target, medium when a corner case or a budget fails, and low when only a
 misuse or a rare sequence is affected. The benches are ``urmia_dpd_tb`` (main)
 and ``urmia_dpd_ctrl_tb`` (control), each run with ``+test=NAME``, and
-``tests/xcheck`` is the four-state reset simulation.
+``tests/cases/xcheck`` is the four-state reset simulation.
 
 The simulation results below are from runs on the current RTL with
 ``TAPS`` = 3, in which the DAC sum is added over two stages. Both benches ran
@@ -104,7 +104,7 @@ ideal clocks.
      - A sequencer holds the divider cleared, runs it 8 cycles with all
        resets asserted and releases all three domains in a phase-3 cycle.
      - ``urmia_dpd_ctrl_tb`` reset_dpd (mid-traffic, and with a shadow write
-       in flight), reset_sweep and powerup, and ``tests/xcheck``
+       in flight), reset_sweep and powerup, and ``tests/cases/xcheck``
      - passes. The four-state simulation also fails, as it must, on a copy
        with the data path's reset removed
    * - R7

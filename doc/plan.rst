@@ -858,10 +858,10 @@ fail.
      - insertion delay per clock, skew per domain and at crossing registers,
        at SS and FF
      - targets no tree can meet
-   * - scan shift simulation (``tests/scan``)
+   * - scan shift simulation (``tests/cases/scan``)
      - patterns through every chain of the final netlist in scan mode
      - one scan input tied low
-   * - four-state reset simulation (``tests/xcheck``)
+   * - four-state reset simulation (``tests/cases/xcheck``)
      - no control output unknown after reset
      - the data path's reset removed
    * - floorplan check (``scripts/check_floorplan.tcl``) on the final

@@ -97,11 +97,11 @@ clock-report-tight: $(FINAL_RESULTS)/6_final.odb
 # Scan shift simulation of the final netlist
 .PHONY: scan-shift scan-shift-broken
 scan-shift: $(FINAL_RESULTS)/6_final.odb
-	tests/scan/run.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt
+	tests/cases/scan/run.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt
 
 # The simulation must fail on chain 3, and only there, with one scan input tied low.
 scan-shift-broken: $(FINAL_RESULTS)/6_final.odb
-	@if tests/scan/run.sh --break-chain $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt \
+	@if tests/cases/scan/run.sh --break-chain $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt \
 	    > $(FLOW_WORK)/scan_shift_broken.log 2>&1; then \
 	  echo "scan shift passed a broken chain"; exit 1; fi
 	@grep -q '^chain 3: .* [1-9][0-9]* mismatches' $(FLOW_WORK)/scan_shift_broken.log || \

@@ -1,13 +1,13 @@
 #!/bin/bash
 # Scan shift simulation of the stitched netlist in Verilator
 #
-# usage: tests/scan/run.sh [--break-chain] [NETLIST [CHAINS]]
+# usage: tests/cases/scan/run.sh [--break-chain] [NETLIST [CHAINS]]
 #
 # NETLIST defaults to the final netlist and CHAINS to the stitching record beside it.
 # --break-chain simulates a copy of the netlist in which one flop in the middle of chain 3
 # has its scan input tied low. The simulation must then fail on chain 3 alone.
 set -euo pipefail
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/../../.."
 
 variant=clean
 if [ "${1:-}" = "--break-chain" ]; then
@@ -69,9 +69,9 @@ TMPDIR=/tmp yosys -q -l "$work/cells.log" \
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
     -Mdir "$work/obj" -o scan_shift \
-    "$work/cells.v" tests/scan/asap7_clock_gates.v tb/models/fakeram7_256x32.v \
+    "$work/cells.v" tests/cases/scan/asap7_clock_gates.v tb/models/fakeram7_256x32.v \
     tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v "$netlist" \
-    tests/scan/scan_shift_tb.sv > "$work/build.log" 2>&1 || {
+    tests/cases/scan/scan_shift_tb.sv > "$work/build.log" 2>&1 || {
     tail -n 20 "$work/build.log"
     echo "scan: FAIL, the simulation did not build" >&2
     exit 1

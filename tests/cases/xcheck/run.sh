@@ -1,14 +1,14 @@
 #!/bin/bash
 # Four-state reset simulation of urmia_dpd in Icarus Verilog
 #
-# usage: tests/xcheck/run.sh [--drop-reset]
+# usage: tests/cases/xcheck/run.sh [--drop-reset]
 #
-# Simulates rtl/ with tests/xcheck/urmia_dpd_xcheck_tb.sv and fails when an output is X or Z
+# Simulates rtl/ with tests/cases/xcheck/urmia_dpd_xcheck_tb.sv and fails when an output is X or Z
 # after the resets have acted, or when the simulation cannot be built or run.
 # --drop-reset simulates a copy in build/xcheck/ whose data path gets no rst_sync. The check
 # fails on that copy (tx_ready and dac_valid stay X), which shows that it can fail.
 set -euo pipefail
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/../../.."
 
 variant=clean
 if [ "${1:-}" = "--drop-reset" ]; then
@@ -44,7 +44,7 @@ fi
 packages=$(ls "$work"/rtl/*_pkg.sv 2>/dev/null || true)
 modules=$(ls "$work"/rtl/*.sv | grep -v '_pkg\.sv$')
 iverilog -g2012 -o "$work/sim" -s urmia_dpd_xcheck_tb $packages $modules tb/models/*.v \
-    tests/xcheck/urmia_dpd_xcheck_tb.sv 2>&1 | tee "$work/build.log"
+    tests/cases/xcheck/urmia_dpd_xcheck_tb.sv 2>&1 | tee "$work/build.log"
 if [ ! -x "$work/sim" ]; then
     echo "xcheck: FAIL, the simulation did not build" >&2
     exit 1

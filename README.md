@@ -55,7 +55,7 @@ records.
 | rtl/ | SystemVerilog RTL, one module per file, top `urmia_dpd` |
 | model/ | bit-exact reference model used by the benches |
 | tb/ | main bench `urmia_dpd_tb`, control bench `urmia_dpd_ctrl_tb`, AHB master, SRAM models |
-| tests/ | four-state reset simulation (xcheck) and scan shift simulation (scan) |
+| tests/ | cases/: four-state reset simulation (xcheck) and scan shift simulation (scan); no fixture is taken from elsewhere |
 | constraints/ | SDC for the func and scan modes |
 | flow/ | Tcl flow on OpenROAD-flow-scripts, one make file per stage |
 | scripts/ | own checks: floorplan and scan targets, clock insertion and skew |
