@@ -35,6 +35,10 @@ if {$parasitics eq ""} {
   read_spef $parasitics
 }
 
+# Divided clocks through their gates
+source [file join [file dirname [info script]] divided_clocks.tcl]
+set released [trace_divided_clocks]
+
 set failures 0
 proc verdict {passed line} {
   global failures
@@ -50,6 +54,9 @@ proc ps {seconds} {
 
 puts "Clock report: corner $corner, [file tail $::env(DPD_CLOCK_SDC)], parasitics from $parasitics"
 puts "Arrivals are late (max) arrivals of the rising edge at each register's clock pin, in ps."
+foreach pin $released {
+  puts "info $pin held at 0 in the timer, so that its gate passes the rising edge"
+}
 
 # Arrival and clock of every register and macro clock pin
 sta::worst_slack_cmd max
@@ -78,6 +85,24 @@ foreach pin [all_registers -clock_pins] {
 if {[dict size $arrival] == 0} {
   puts "CLOCK REPORT FAIL: no register has a propagated clock arrival"
   exit 1
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $arrival [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+verdict [expr {[llength $unclocked] == 0}] "clocked   [llength $unclocked] register clock pins without a rising clock arrival"
+foreach pin [lrange $unclocked 0 9] {
+  puts "  $pin"
+}
+
+# Each gated clock must start from the port, with the tree ahead of its gate.
+dict for {clock entry} [gated_clock_latencies] {
+  lassign $entry source latency
+  verdict [expr {$latency ne "" && $latency > 0}] \
+    [format "source    %-8s rises at %s %s ps after the port edge" $clock $source \
+      [expr {$latency eq "" ? "never" : [format %.1f $latency]}]]
 }
 
 proc limit {name} {
@@ -189,24 +214,49 @@ dict for {name clock} $domain {
     }
   }
 }
+# Skew at the crossing registers, also written as a report of its own where
+# DPD_CLOCK_SKEW names a file. The specification sets no target between the two
+# divided clocks.
+set skew_lines [list \
+  "Crossing-register skew: [file tail $::env(DPD_CLOCK_SDC)], corner $corner, parasitics from $parasitics" \
+  "Skew is the difference of the late rising arrivals at the launch and capture clock pins, in ps." \
+  "" \
+  [format "%-17s %6s %7s %7s  %-7s %s" pair pairs skew target verdict "worst pair (arrival)"]]
 foreach key {clk_dpd-clk_half clk_dpd-clk_qtr clk_half-clk_qtr} {
+  set target [expr {$key eq "clk_half-clk_qtr" ? "" : [limit skew]}]
   if {![dict exists $worst $key]} {
     if {$key eq "clk_half-clk_qtr"} {
       puts "info crossing $key: no register pairs"
+      lappend skew_lines [format "%-17s %6d %7s %7s  %-7s" $key 0 - - none]
     } else {
       verdict 0 "crossing $key: no register pairs found"
+      lappend skew_lines [format "%-17s %6d %7s %7s  %-7s" $key 0 - $target FAIL]
     }
     continue
   }
   lassign [dict get $worst $key] skew launcher capture
-  set line [format "crossing  %-17s %6d register pairs, worst skew %s (%s to %s)" $key \
-    [dict get $pairs $key] [ps $skew] $launcher $capture]
-  set target [limit skew]
-  if {$key eq "clk_half-clk_qtr" || $target eq ""} {
+  set launcher_name [string map {\\ {}} $launcher]
+  set capture_name [string map {\\ {}} $capture]
+  set line [format "crossing  %-17s %6d register pairs, worst skew %s (%s at %s to %s at %s)" $key \
+    [dict get $pairs $key] [ps $skew] $launcher_name [ps [dict get $arrival $launcher]] \
+    $capture_name [ps [dict get $arrival $capture]]]
+  if {$target eq ""} {
     puts "info $line, no target"
+    set result info
   } else {
-    verdict [expr {[ps $skew] <= $target}] "$line, target $target"
+    set passed [expr {[ps $skew] <= $target}]
+    verdict $passed "$line, target $target"
+    set result [expr {$passed ? "PASS" : "FAIL"}]
   }
+  lappend skew_lines \
+    [format "%-17s %6d %7s %7s  %-7s launch  %s (%s)" $key [dict get $pairs $key] [ps $skew] \
+      [expr {$target eq "" ? "-" : $target}] $result $launcher_name [ps [dict get $arrival $launcher]]] \
+    [format "%-17s %6s %7s %7s  %-7s capture %s (%s)" "" "" "" "" "" $capture_name [ps [dict get $arrival $capture]]]
+}
+if {[info exists ::env(DPD_CLOCK_SKEW)] && $::env(DPD_CLOCK_SKEW) ne ""} {
+  set skew_file [open $::env(DPD_CLOCK_SKEW) w]
+  puts $skew_file [join $skew_lines "\n"]
+  close $skew_file
 }
 
 # Clock-path slew, where the SDC limits it
