@@ -1,0 +1,71 @@
+# Hand-off timing reports of the final layout: clocks in both modes, skew at the crossing
+# registers, and every path among clk_dpd, clk_half and clk_qtr
+
+# The reports read the database that sign-off reads. A trial on another run names that
+# run's results folder on the command line (REPORT_RESULTS=...).
+REPORT_RESULTS ?= $(FINAL_RESULTS)
+REPORT_LAYOUT = $(REPORT_RESULTS)/6_final.odb
+CROSSINGS := $(FLOW_WORK)/crossings
+
+# One corner a session, on four threads
+REPORT_CHECK = $(ORFS) NUM_CORES=4 run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(2)
+
+.PHONY: skew-report crossing-report crossing-report-broken
+
+# Clock report of each mode and corner against CLOCK_TARGETS. The scan mode traces the
+# divided clocks from the port through their held gates, so it gets the same targets. The
+# crossing-register sections are collected into one report.
+skew-report: $(REPORT_LAYOUT)
+	@mkdir -p $(CROSSINGS)
+	@rm -f $(CROSSINGS)/skew_*.txt $(CROSSINGS)/crossing_skew.rpt
+	@status=0; for mode in func scan; do for corner in slow fast; do \
+	  section=$(CROSSINGS)/skew_$${mode}_$$corner.txt; \
+	  DPD_CLOCK_DB=$(REPORT_LAYOUT) DPD_CLOCK_SPEF=$(REPORT_RESULTS)/6_final.spef DPD_CLOCK_CORNER=$$corner \
+	    DPD_CLOCK_LIMITS='$(CLOCK_TARGETS)' DPD_CLOCK_SDC=$(CURDIR)/constraints/urmia_dpd_$$mode.sdc \
+	    DPD_CLOCK_SKEW=$$section \
+	    $(call REPORT_CHECK,skew_report_$${mode}_$$corner,$(CURDIR)/scripts/clock_report.tcl) || status=1; \
+	  if [ -s $$section ]; then { cat $$section; echo; } >> $(CROSSINGS)/crossing_skew.rpt; \
+	  else echo "skew report: no crossing-register section for $$mode at $$corner"; status=1; fi; \
+	done; done; \
+	echo "skew report: $(CROSSINGS)/crossing_skew.rpt"; exit $$status
+
+# Paths among the synchronous clocks in each mode and corner, with the full lists and one
+# summary under $(CROSSINGS)
+CROSSING_LAYOUT = DPD_CROSSING_DB=$(REPORT_LAYOUT) DPD_CROSSING_SPEF=$(REPORT_RESULTS)/6_final.spef
+
+crossing-report: $(REPORT_LAYOUT)
+	@mkdir -p $(CROSSINGS)
+	@rm -f $(CROSSINGS)/crossings_*.txt $(CROSSINGS)/crossing_summary*.txt
+	@status=0; for mode in func scan; do for corner in slow fast; do \
+	  summary=$(CROSSINGS)/crossing_summary_$${mode}_$$corner.txt; \
+	  $(CROSSING_LAYOUT) DPD_CROSSING_CORNER=$$corner DPD_CROSSING_SDC=$(CURDIR)/constraints/urmia_dpd_$$mode.sdc \
+	    DPD_CROSSING_LIST=$(CROSSINGS)/crossings_$${mode}_$$corner.txt DPD_CROSSING_SUMMARY=$$summary \
+	    $(call REPORT_CHECK,crossing_report_$${mode}_$$corner,$(CURDIR)/scripts/crossing_report.tcl) || status=1; \
+	  if [ -s $$summary ]; then { cat $$summary; echo; } >> $(CROSSINGS)/crossing_summary.txt; \
+	  else echo "crossing report: no summary for $$mode at $$corner"; status=1; fi; \
+	done; done; \
+	echo "crossing report: $(CROSSINGS)/crossing_summary.txt"; exit $$status
+
+# The report must fail on a copy of the functional SDC with a multicycle path from clk_dpd
+# to clk_qtr that gives no reason, and a false path from clk_qtr to clk_half.
+crossing-report-broken: $(REPORT_LAYOUT)
+	@mkdir -p $(CROSSINGS)
+	cp constraints/urmia_dpd_func.sdc $(CROSSINGS)/broken_func.sdc
+	printf '%s\n' 'set_multicycle_path 2 -setup -from [get_clocks clk_dpd] -to [get_clocks clk_qtr]' '' \
+	  '# Coefficient and table copies left untimed' \
+	  'set_false_path -from [get_clocks clk_qtr] -to [get_clocks clk_half]' >> $(CROSSINGS)/broken_func.sdc
+	@if $(CROSSING_LAYOUT) DPD_CROSSING_CORNER=slow DPD_CROSSING_SDC=$(CROSSINGS)/broken_func.sdc \
+	    DPD_CROSSING_LIST=$(CROSSINGS)/broken_crossings.txt \
+	    $(call REPORT_CHECK,crossing_report_broken,$(CURDIR)/scripts/crossing_report.tcl) \
+	    > $(CROSSINGS)/crossing_report_broken.log 2>&1; then \
+	  echo "crossing report passed a broken SDC"; exit 1; fi
+	@grep -q '^CROSSING REPORT FAIL' $(CROSSINGS)/crossing_report_broken.log || \
+	  { echo "crossing report did not run"; exit 1; }
+	@grep -q '^FAIL reason: .*set_multicycle_path 2 -setup -from \[get_clocks clk_dpd\]' \
+	  $(CROSSINGS)/crossing_report_broken.log || { echo "crossing report missed the multicycle path without a reason"; exit 1; }
+	@grep -q '^FAIL false: clk_qtr to clk_half' $(CROSSINGS)/crossing_report_broken.log || \
+	  { echo "crossing report missed the false path"; exit 1; }
+	@grep -m 3 '^FAIL' $(CROSSINGS)/crossing_report_broken.log
+	@echo "crossing report failed on the broken SDC, as it must"
+
+SIGNOFF_OWN_CHECKS += skew-report crossing-report crossing-report-broken
