@@ -154,12 +154,16 @@ foreach entry $exceptions {
     set_max_delay {max delay} set_min_delay {min delay}} $command] value "" from {} to {} \
     place "[file tail $file]:$first" text $text reason $reason]
   set checks {max min}
+  set edge_shift ""
+  set reference end
   for {set i 0} {$i < [llength $arguments]} {incr i} {
     set word [lindex $arguments $i]
     switch -regexp -- $word {
-      {^-setup$} { set checks max }
-      {^-hold$} { set checks min }
-      {^-(start|end|ignore_clock_latency|reset_path|rise|fall)$} {}
+      {^-setup$} { set checks max; set edge_shift setup }
+      {^-hold$} { set checks min; set edge_shift hold }
+      {^-start$} { set reference start }
+      {^-end$} { set reference end }
+      {^-(ignore_clock_latency|reset_path|rise|fall)$} {}
       {^-comment$} { incr i }
       {^-(rise_|fall_)?from$} { dict set rule from [dict merge [dict get $rule from] [object_keys [lindex $arguments [incr i]]]] }
       {^-(rise_|fall_)?to$} { dict set rule to [dict merge [dict get $rule to] [object_keys [lindex $arguments [incr i]]]] }
@@ -178,16 +182,22 @@ foreach entry $exceptions {
     set checks max
   } elseif {$command eq "set_min_delay"} {
     set checks min
+  } elseif {$command eq "set_multicycle_path" && $edge_shift eq "setup"} {
+    # A setup multiplier moves the hold check with it, unless a hold multiplier is given.
+    set checks {max min}
   }
   dict set rule checks $checks
+  dict set rule edge_shift $edge_shift
+  dict set rule reference $reference
   lappend rules $rule
   if {$reason eq ""} {
     failure reason "[dict get $rule place] has no comment above it: [dict get $rule text]"
   }
 }
 
-# Exception that applies to one launch and capture register: the strongest type, then
-# the most specific match, then the later line, as the timer ranks them
+# Exception that applies to one launch and capture register, ranked as SDC ranks them:
+# a false path over a delay over a multicycle path, then a register or pin over a clock.
+# Between equals the later line is taken.
 proc match_score {keys clock instance pins} {
   if {[dict size $keys] == 0} {
     return 0
@@ -217,6 +227,9 @@ proc applied_rule {check launch start_instance start_pins capture end_instance e
       set to [match_score [dict get $rule to] $capture $end_instance [list $end_pin]]
       if {$from >= 0 && $to >= 0} {
         set strength [dict get {false 3 {max delay} 2 {min delay} 2 multicycle 1} [dict get $rule type]]
+        if {$check eq "min" && [dict get $rule edge_shift] eq "setup"} {
+          set strength 0
+        }
         set rank [expr {$strength * 1000000 + ($from + $to) * 100000 + $index}]
         if {$rank > $best_rank} {
           set best $index
@@ -240,7 +253,7 @@ proc rule_class {index check} {
     return false
   }
   if {$type eq "multicycle"} {
-    return "multicycle [dict get $rule value] [expr {$check eq "max" ? "setup" : "hold"}]"
+    return [string trim "multicycle [dict get $rule value] [dict get $rule edge_shift]"]
   }
   return "$type [dict get $rule value]"
 }
@@ -281,13 +294,16 @@ proc start_pins {instance} {
   return [dict get $instance_pins $name]
 }
 
+# Connections are traced through arcs that the SDC disables, so that a disabled crossing
+# shows as unconstrained, and not through logic that a constant blocks.
+
 # Registers of one clock that reach an endpoint, grouped by the exception that applies
 set fanin_starts {}
 proc register_starts {end_pin check launch capture} {
   global fanin_starts
   set end_name [get_full_name $end_pin]
   if {![dict exists $fanin_starts $end_name]} {
-    dict set fanin_starts $end_name [get_fanin -to $end_pin -startpoints_only -flat]
+    dict set fanin_starts $end_name [sta::find_fanin_pins [list $end_pin] 1 1 0 0 1 0]
   }
   set end_instance [get_full_name [$end_pin instance]]
   set groups {}
@@ -331,7 +347,12 @@ dict for {clock entry} [gated_clock_latencies] {
 # A path end is read at once, since the next search of the timer frees it.
 proc path_record {end} {
   set start [get_property $end startpoint]
+  sta::redirect_string_begin
+  sta::report_path_end $end
+  set text [sta::redirect_string_end]
+  set edges [regexp -all -inline -line {^[ \t]*\S+[ \t]+(-?[0-9.]+)[ \t]+clock \S+ \((rise|fall) edge\)} $text]
   dict create slack [$end slack] path_delay [$end is_path_delay] unconstrained [$end is_unconstrained] \
+    edges [lmap {line time edge} $edges { list $time $edge }] \
     launch [get_name [get_property $end startpoint_clock]] capture [get_name [$end target_clk]] \
     start [expr {[$start is_top_level_port] ? [get_full_name $start] : [get_full_name [$start instance]]}] \
     start_pin $start end_pin [get_property $end endpoint]
@@ -408,7 +429,7 @@ foreach launch $synchronous {
     failure figure "no register launches on $launch"
     continue
   }
-  foreach end_pin [get_fanout -from [dict get $launched_by $launch] -endpoints_only -flat] {
+  foreach end_pin [sta::find_fanout_pins [dict get $launched_by $launch] 1 1 0 0 1 0] {
     set end_name [get_full_name $end_pin]
     if {![dict exists $captured_by $end_name]} {
       continue
@@ -437,10 +458,73 @@ foreach launch $synchronous {
   }
 }
 
+# Single-cycle relation of two clocks, in ps: the closest capture edge after each launch
+# edge at setup, and at hold the later of the edge before that capture edge and the
+# capture edge against the next launch edge
+proc edge_times {clock edge span} {
+  set period [sta::time_sta_ui [$clock period]]
+  set first [sta::time_sta_ui [$clock time $edge]]
+  set times {}
+  for {set time [expr {$first - $period}]} {$time <= $span + $period} {set time [expr {$time + $period}]} {
+    lappend times $time
+  }
+  return $times
+}
+
+proc default_relation {launch launch_edge capture capture_edge} {
+  set launch_clock [sta::find_clock $launch]
+  set capture_clock [sta::find_clock $capture]
+  set launch_period [sta::time_sta_ui [$launch_clock period]]
+  set capture_period [sta::time_sta_ui [$capture_clock period]]
+  set span [expr {max($launch_period, $capture_period) * 4}]
+  set setup ""
+  foreach launch_time [edge_times $launch_clock $launch_edge $span] {
+    if {$launch_time < 0 || $launch_time >= $span / 2} {
+      continue
+    }
+    foreach capture_time [edge_times $capture_clock $capture_edge $span] {
+      if {$capture_time > $launch_time + 0.001} {
+        set gap [expr {$capture_time - $launch_time}]
+        if {$setup eq "" || $gap < $setup} {
+          set setup $gap
+        }
+        break
+      }
+    }
+  }
+  set hold [expr {max($setup - $capture_period, $setup - $launch_period)}]
+  return [list $setup $hold]
+}
+
+# Each path's clock edges against its class: a single-cycle path at the default relation,
+# a setup multiplier N at N - 1 periods of its reference clock more
+proc edges_agree {record check class rule} {
+  global rules
+  set edges [dict get $record edges]
+  if {[llength $edges] != 2} {
+    return [string match {* delay *} "$class "]
+  }
+  lassign $edges launch_edge capture_edge
+  set relation [expr {[lindex $capture_edge 0] - [lindex $launch_edge 0]}]
+  lassign [default_relation [dict get $record launch] [lindex $launch_edge 1] \
+    [dict get $record capture] [lindex $capture_edge 1]] setup hold
+  if {$class eq "single-cycle"} {
+    return [expr {abs($relation - ($check eq "max" ? $setup : $hold)) < 0.05}]
+  }
+  if {[string match multicycle* $class] && $check eq "max"} {
+    set reference [dict get $record [dict get {start launch end capture} [dict get [lindex $rules $rule] reference]]]
+    set period [sta::time_sta_ui [[sta::find_clock $reference] period]]
+    return [expr {abs($relation - $setup - ([dict get [lindex $rules $rule] value] - 1) * $period) < 0.05}]
+  }
+  # A hold multiplier is taken as the timer applies it.
+  return 1
+}
+
 # Full list, worst slack first within each pair
 set list_lines [list \
   "# Timing paths among the synchronous clocks: [file tail $sdc], corner $corner, parasitics from $::env(DPD_CROSSING_SPEF)" \
   "# One line for each endpoint, launching clock and class, with the worst path of that class; slack in ps" \
+  "# Paths that start or end at a port are left to the port budgets." \
   "# check launch capture slack class pairs startpoint endpoint exception"]
 set summary {}
 set sorted {}
@@ -455,8 +539,8 @@ dict for {key value} $rows {
   }
   set class [rule_class $rule $check]
   set delay_type [expr {[string match {* delay *} "$class "] ? 1 : 0}]
-  if {[dict get $value path_delay] != $delay_type} {
-    failure timer "the timer and the SDC disagree on $launch to $capture at $end_name ($class)"
+  if {[dict get $value path_delay] != $delay_type || ![edges_agree $value $check $class $rule]} {
+    failure timer "the timer's clock edges do not fit the class of $launch to $capture at $end_name ($class, [dict get $value edges])"
   }
   lappend sorted [list $launch $capture $check [ps $slack] $class $pairs $start_name $end_name [rule_place $rule]]
   set family [lindex $class 0]
