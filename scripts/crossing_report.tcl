@@ -516,7 +516,7 @@ proc edges_agree {record check class rule} {
     set period [sta::time_sta_ui [[sta::find_clock $reference] period]]
     return [expr {abs($relation - $setup - ([dict get [lindex $rules $rule] value] - 1) * $period) < 0.05}]
   }
-  # A hold multiplier is taken as the timer applies it.
+  # The edges of a hold multiplier are not checked.
   return 1
 }
 
@@ -578,7 +578,7 @@ close $stream
 
 # Summary by pair and class
 set summary_lines [list "Crossing paths: [file tail $sdc], corner $corner, slack in ps" \
-  [format "%-8s %-8s %-14s %9s %9s %11s %9s %11s  %s" launch capture class endpoints registers worst_setup endpoints worst_hold exceptions]]
+  [format "%-8s %-8s %-14s %9s %9s %11s %9s %11s  %s" launch capture class endpoints reg_pairs worst_setup endpoints worst_hold exceptions]]
 foreach group [lsort [dict keys $summary]] {
   lassign $group launch capture family
   set values [dict get $summary $group]
