@@ -69,8 +69,9 @@ final: $(FLOW_RESULTS)/6_final.gds
 include flow/eco.mk
 FINAL_RESULTS := $(ECO_RESULTS)
 
-# Clock report against the specification's targets (ps), one corner a session. The scan
-# mode has no insertion or skew target, and is read for its clock-path slew limit.
+# Clock report against the specification's targets (ps), one corner a session. This target
+# reads the scan mode without targets. The skew report (flow/reports.mk) reads both modes
+# against them and is the one that make signoff runs.
 CLOCK_TARGETS = clk_dpd=350 clk_half=420 clk_qtr=420 skew=80
 CLOCK_REPORT = DPD_CLOCK_DB=$(FINAL_RESULTS)/6_final.odb DPD_CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef
 
