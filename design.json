@@ -78,7 +78,9 @@
       "+test=gaps +seed=4",
       "+test=capture +seed=5",
       "+test=correlator +seed=6",
-      "+test=correlator_limits +seed=7"
+      "+test=correlator_limits +seed=7",
+      "+test=reset_dpd +seed=8",
+      "+test=reset_host +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -207,6 +207,18 @@ module urmia_dpd_tb;
     bit env_first_valid;
     realtime last_env_clk_edge;
 
+    // Reset of the clk_dpd family in mid-run
+    bit mid_run_reset;
+    int reset_cycles;
+    realtime reset_quiet_time;
+    realtime release_time;
+    logic [11:0] env_held_data;
+    logic env_held_valid;
+
+    // Registers of record, as the bench wrote them or the correlator updated them
+    logic [31:0] expected_record [logic [15:0]];
+    logic [15:0] record_addresses [$];
+
     // Stimulus
     typedef struct {
         bit valid;
@@ -819,7 +831,29 @@ module urmia_dpd_tb;
         end else if (!rst_n) begin
             tx_valid = 1'b0;
             fb_valid = 1'b0;
+
+            // Four cycles into a reset the outputs are quiet, env_clk stops low and the envelope holds
+            reset_cycles++;
+            if (mid_run_reset && reset_cycles == 5) begin
+                reset_quiet_time = $realtime;
+                env_held_data = env_data;
+                env_held_valid = env_valid;
+            end
+            if (mid_run_reset && reset_cycles > 5) begin
+                count("cycles checked in reset");
+                if (tx_ready !== 1'b0 || dac_valid !== 1'b0 || {dac_q, dac_i} !== 32'h0) begin
+                    mismatch($sformatf("%0d cycles into rst_n: tx_ready %b, dac_valid %b, DAC 0x%08h", reset_cycles, tx_ready,
+                                       dac_valid, {dac_q, dac_i}));
+                end
+                if (last_env_clk_edge > reset_quiet_time) begin
+                    mismatch($sformatf("env_clk rose %0d cycles into rst_n", reset_cycles));
+                end
+                if (env_data !== env_held_data || env_valid !== env_held_valid) begin
+                    mismatch("envelope output changed in reset");
+                end
+            end
         end else begin
+            reset_cycles = 0;
             seen_dac[n] = {dac_q, dac_i};
             seen_env[n] = env_data;
             driven_feedback[n] = '0;
@@ -829,6 +863,10 @@ module urmia_dpd_tb;
                 if (dac_valid !== 1'b0 || {dac_q, dac_i} !== 32'h0) begin
                     mismatch($sformatf("DAC output valid %b data 0x%08h before the first ready cycle", dac_valid,
                                        {dac_q, dac_i}));
+                end
+                if (mid_run_reset && last_env_clk_edge > release_time && (env_valid !== 1'b0 || env_data !== 12'h0)) begin
+                    mismatch($sformatf("envelope output %0d valid %b after the first env_clk pulse out of rst_n", env_data,
+                                       env_valid));
                 end
                 if (tx_ready === 1'b1) begin
                     started = 1'b1;
@@ -933,6 +971,41 @@ module urmia_dpd_tb;
         end
     end
 
+    // Registers of record: reset values and the bits that each one keeps
+    function automatic logic [31:0] record_mask(logic [15:0] address);
+        case (address)
+            ADDR_CTRL: return 32'h0000_0003;
+            ADDR_TABLE_SELECT: return 32'h0000_0001;
+            ADDR_ENV_DELAY: return 32'h0000_07FF;
+            ADDR_LOOP_DELAY: return 32'h0000_00FF;
+            ADDR_CORR_FLOOR: return 32'hFFFF_FFFF;
+            default: return address < ADDR_DETROUGH ? 32'h0000_FFFF : 32'h0000_0FFF;
+        endcase
+    endfunction
+
+    function automatic void record_reset();
+        record_addresses = {ADDR_CTRL, ADDR_TABLE_SELECT, ADDR_ENV_DELAY, ADDR_LOOP_DELAY, ADDR_CORR_FLOOR};
+        for (int k = 0; k < FIR_TAPS; k++) begin
+            record_addresses.push_back(ADDR_FIR_COEF + 16'(4 * k));
+        end
+        for (int i = 0; i < DETROUGH_ENTRIES; i++) begin
+            record_addresses.push_back(ADDR_DETROUGH + 16'(4 * i));
+        end
+        foreach (record_addresses[n]) begin
+            expected_record[record_addresses[n]] = '0;
+        end
+        expected_record[ADDR_FIR_COEF] = 32'h0000_4000;
+        for (int i = 0; i < DETROUGH_ENTRIES; i++) begin
+            expected_record[ADDR_DETROUGH + 16'(4 * i)] = 32'(64 * i);
+        end
+    endfunction
+
+    function automatic void record_store(logic [15:0] address, logic [31:0] data);
+        if (expected_record.exists(address)) begin
+            expected_record[address] = data & record_mask(address);
+        end
+    endfunction
+
     // AHB-Lite access
     task automatic reg_write(logic [15:0] address, logic [31:0] data);
         logic [1:0] resp;
@@ -940,6 +1013,8 @@ module urmia_dpd_tb;
         count("AHB writes");
         if (resp != RESP_OKAY) begin
             mismatch($sformatf("write of 0x%08h to 0x%04h got response %0d", data, address, resp));
+        end else begin
+            record_store(address, data);
         end
     endtask
 
@@ -968,6 +1043,19 @@ module urmia_dpd_tb;
 
     task automatic wait_cycles(int cycles);
         repeat (cycles) @(negedge clk_dpd);
+    endtask
+
+    // Every register of record reads back as written, or as the last correlator update left ENV_DELAY
+    task automatic check_record(string when);
+        foreach (record_addresses[n]) begin
+            logic [31:0] data;
+            reg_read(record_addresses[n], data);
+            count("record read-backs");
+            if (data !== expected_record[record_addresses[n]]) begin
+                mismatch($sformatf("register 0x%04h reads 0x%08h %s, expected 0x%08h", record_addresses[n], data, when,
+                                   expected_record[record_addresses[n]]));
+            end
+        end
     endtask
 
     // Traffic control
@@ -1132,6 +1220,68 @@ module urmia_dpd_tb;
                 mismatch("tx_ready never rose after reset");
                 return;
             end
+        end
+    endtask
+
+    // rst_n in mid-run. The models restart from their reset state, while the tables, the record and the
+    // live copy stay as they are.
+    task automatic family_reset_begin();
+        rst_n = 1'b0;
+        started = 1'b0;
+        reset_released = 1'b0;
+        mid_run_reset = 1'b1;
+        dac_queue.delete();
+        slot_count = 0;
+        datapath.reset();
+        supply.reset();
+        envelope.reset();
+        env_deferred.delete();
+        env_hold = 1'b0;
+        swap_pending = 1'b0;
+    endtask
+
+    // The STATUS reads wait through the replay, so the replay runs while a read is pending
+    task automatic family_reset_end();
+        logic [31:0] status;
+        realtime start;
+        rst_n = 1'b1;
+        release_time = $realtime;
+        @(negedge clk_dpd);
+        reset_released = 1'b1;
+        wait_status(STATUS_READY, 1'b1, 20000.0, status);
+        start = $realtime;
+        while (!started) begin
+            @(negedge clk_dpd);
+            if ($realtime - start > 2000.0 * time_scale) begin
+                mismatch("tx_ready did not rise after STATUS.ready");
+                return;
+            end
+        end
+        count("resets in mid-run");
+    endtask
+
+    // hresetn alone. A read whose address phase comes in the first cycle after the release waits for the
+    // readback and returns the record.
+    task automatic host_reset(logic [15:0] address, output logic [31:0] data);
+        logic [1:0] resp;
+        logic [31:0] status;
+        int id;
+        u_ahb.ahb_wait_idle();
+        @(posedge hclk);
+        #1.0;
+        hresetn = 1'b0;
+        repeat (6) @(posedge hclk);
+        #1.0;
+        u_ahb.ahb_post(1'b1, 2'b10, 1'b0, 3'd2, address, 32'h0, id);
+        hresetn = 1'b1;
+        u_ahb.ahb_collect(id, data, resp);
+        count("hresetn pulses");
+        if (resp != RESP_OKAY) begin
+            mismatch($sformatf("read of 0x%04h in the first cycle after hresetn got response %0d", address, resp));
+        end
+        reg_read(ADDR_STATUS, status);
+        if (status[STATUS_READY] !== 1'b1 || status[6] !== 1'b0) begin
+            mismatch($sformatf("STATUS 0x%08h after hresetn, expected ready and no dropped update", status));
         end
     endtask
 
@@ -1387,6 +1537,7 @@ module urmia_dpd_tb;
         if (record !== 32'(expected_delay)) begin
             mismatch($sformatf("ENV_DELAY 0x%08h after the pass, expected %0d/64", record, expected_delay));
         end
+        expected_record[ADDR_ENV_DELAY] = 32'(expected_delay);
         wait_cycles(300);
         if (env_alt_active) begin
             env_delay_now = env_delay_alt;
@@ -1786,6 +1937,170 @@ module urmia_dpd_tb;
         end
     endtask
 
+    // rst_n falls offset_ns after an ENV_DELAY write's address phase. The hclk side sees the reset within
+    // 16 cycles, so the write ends in ERROR unless it was answered by then. Either way the record keeps
+    // the new value and the replay delivers it.
+    task automatic cut_by_reset(real offset_ns);
+        logic [31:0] data;
+        logic [31:0] status;
+        logic [1:0] resp;
+        logic [10:0] written_delay;
+        realtime fall_time;
+        realtime done_time;
+        bit done;
+        int id;
+        written_delay = 11'($urandom_range(0, 2047));
+        u_ahb.ahb_wait_idle();
+        u_ahb.ahb_post(1'b1, 2'b10, 1'b1, 3'd2, ADDR_ENV_DELAY, 32'(written_delay), id);
+        @(posedge hclk);
+        @(posedge hclk);
+        #(offset_ns);
+        env_delay_alt = written_delay;
+        env_alt_active = written_delay != env_delay_now;
+        fall_time = $realtime;
+        family_reset_begin();
+        done = 1'b0;
+        fork
+            begin
+                u_ahb.ahb_collect(id, data, resp);
+                done_time = $realtime;
+                done = 1'b1;
+            end
+        join_none
+        wait_cycles(40);
+        count("accesses cut by rst_n");
+        if (!done) begin
+            mismatch($sformatf("ENV_DELAY write cut by rst_n at +%0.1f ns still waits 40 cycles into the reset", offset_ns));
+        end else if (resp == RESP_OKAY && done_time > fall_time + 16.0 * period_ns + 10.0) begin
+            mismatch($sformatf("ENV_DELAY write cut by rst_n at +%0.1f ns ended OKAY %0.1f ns after rst_n fell", offset_ns,
+                               done_time - fall_time));
+        end else if (resp != RESP_OKAY && resp != RESP_ERROR) begin
+            mismatch($sformatf("ENV_DELAY write cut by rst_n at +%0.1f ns got response %0d", offset_ns, resp));
+        end
+        if (done) begin
+            $display("rst_n at +%0.1f ns into an ENV_DELAY write: response %0d, %0.1f ns after rst_n fell", offset_ns, resp,
+                     done_time - fall_time);
+        end
+        expected_record[ADDR_ENV_DELAY] = 32'(written_delay);
+
+        // Answers while the family is in reset
+        expect_error(1'b0, table_window_address(1, 5, 9));
+        expect_error(1'b1, table_window_address(2, 7, 30));
+        expect_error(1'b0, ADDR_CORR_SUM + 16'h8);
+        expect_error(1'b0, ADDR_OUT_CAPTURE + 16'h40);
+        reg_read(ADDR_STATUS, status);
+        if (status !== 32'h0) begin
+            mismatch($sformatf("STATUS 0x%08h in reset, expected 0", status));
+        end
+        reg_read(ADDR_ENV_DELAY, data);
+        if (data !== 32'(written_delay)) begin
+            mismatch($sformatf("ENV_DELAY reads %0d in reset, expected the written %0d", data, written_delay));
+        end
+        env_delay_now = written_delay;
+        env_alt_active = 1'b0;
+        family_reset_end();
+    endtask
+
+    // rst_n alone in mid-traffic, with an ENV_DELAY write waiting on the crossing
+    task automatic run_reset_dpd();
+        localparam int LOOP = 45;
+        logic [31:0] data;
+        logic [31:0] status;
+        longint first;
+        longint last;
+        int nonzero_sums;
+
+        // LOOP_DELAY has bit 5 set and is followed by writes of other registers, here and in the replay
+        for (int i = 0; i < DETROUGH_ENTRIES; i++) begin
+            write_detrough(i, 12'($urandom));
+        end
+        write_fir(16'sh3000 + 16'($urandom_range(0, 4095)), 16'($signed(16'($urandom)) >>> 3),
+                  16'($signed(16'($urandom)) >>> 4), 16'($signed(16'($urandom)) >>> 5));
+        load_tables(TABLE_RANDOM, 16'hFFFF, 32'hFFFF_FFFF);
+        write_table_select(1'b1, 1'b0);
+        write_env_delay(11'($urandom_range(64, 2047)));
+        reg_write(ADDR_LOOP_DELAY, 32'(LOOP));
+        reg_write(ADDR_CORR_FLOOR, $urandom);
+        reg_write(ADDR_CTRL, 32'h1);
+        feedback_mode = FEEDBACK_RANDOM;
+        set_patterns(5, 1, 1, 1);
+        stream_mode = STREAM_RANDOM;
+        wait_cycles(200);
+
+        // A capture and pass leave STATUS and CORR_SUM for the reset to clear
+        start_capture(first, last);
+        wait_status(STATUS_CAPTURE_DONE, 1'b1, 6000.0, status);
+        wait_status(STATUS_CORRELATOR_BUSY, 1'b0, 6000.0, status);
+        check_capture(first, last, LOOP, 1'b0);
+        nonzero_sums = 0;
+        for (int w = 0; w < 2 * LAGS; w++) begin
+            reg_read(ADDR_CORR_SUM + 16'(4 * w), data);
+            nonzero_sums += int'(data != 32'h0);
+        end
+        if (nonzero_sums == 0) begin
+            mismatch("the pass before the reset left every CORR_SUM word at 0");
+        end
+
+        // rst_n at several points of an ENV_DELAY write on the crossing
+        for (int k = 0; k < 5; k++) begin
+            cut_by_reset(0.5 + 6.1 * k);
+
+            // The first replay restores the configuration, and its reset cleared STATUS and CORR_SUM
+            if (k == 0) begin
+                reg_read(ADDR_STATUS, status);
+                if ((status & 32'h0000_07BF) !== 32'h0000_0080) begin
+                    mismatch($sformatf("STATUS 0x%08h after the replay, expected ready alone (bit 6 not compared)", status));
+                end
+                for (int w = 0; w < 2 * LAGS; w++) begin
+                    reg_read(ADDR_CORR_SUM + 16'(4 * w), data);
+                    if (data !== 32'h0) begin
+                        mismatch($sformatf("CORR_SUM word %0d reads 0x%08h after rst_n", w, data));
+                    end
+                end
+                check_record("after the replay");
+            end
+            wait_cycles(300);
+        end
+
+        // Capture at the LOOP_DELAY that the replays wrote before CORR_FLOOR, FIR_COEF and DETROUGH
+        start_capture(first, last);
+        wait_status(STATUS_CAPTURE_DONE, 1'b1, 6000.0, status);
+        wait_status(STATUS_CORRELATOR_BUSY, 1'b0, 6000.0, status);
+        check_capture(first, last, LOOP, 1'b0);
+    endtask
+
+    // hresetn alone between correlator passes: traffic runs on, the record is read back with the
+    // generation of ENV_DELAY, and the next update is applied
+    task automatic run_reset_host();
+        corr_decision_t result;
+        logic [10:0] delay;
+        logic [31:0] data;
+        int target;
+        correlator_setup();
+        set_loop(10, 6, 40);
+        target = target_delay64(10, 6);
+        write_env_delay(11'(target + 3 * 64));
+        wait_cycles(400);
+        correlator_pass(40, 32'd16, 1'b1, result, delay);
+        expect_delay("from 3 samples late", delay, target);
+
+        host_reset(ADDR_ENV_DELAY, data);
+        if (data !== 32'(target)) begin
+            mismatch($sformatf("ENV_DELAY reads %0d after hresetn, expected %0d", data, target));
+        end
+        check_record("after hresetn");
+
+        write_env_delay(11'(target - 2 * 64));
+        wait_cycles(400);
+        correlator_pass(40, 32'd16, 1'b1, result, delay);
+        expect_delay("after hresetn, from 2 samples early", delay, target);
+        host_reset(ADDR_TABLE_SELECT, data);
+        if (data !== 32'h1) begin
+            mismatch($sformatf("TABLE_SELECT reads %0d after hresetn, expected 1", data));
+        end
+        wait_cycles(500);
+    endtask
+
     // Watchdog
     initial begin
         #1;
@@ -1817,6 +2132,13 @@ module urmia_dpd_tb;
         env_first_data = '0;
         env_first_valid = 1'b0;
         last_env_clk_edge = 0;
+        mid_run_reset = 1'b0;
+        reset_cycles = 0;
+        reset_quiet_time = 0;
+        release_time = 0;
+        env_held_data = '0;
+        env_held_valid = 1'b0;
+        record_reset();
         stream_mode = STREAM_IDLE;
         slot_stream = STREAM_IDLE;
         feedback_mode = FEEDBACK_ZERO;
@@ -1878,9 +2200,12 @@ module urmia_dpd_tb;
                 "capture": run_capture();
                 "correlator": run_correlator();
                 "correlator_limits": run_correlator_limits();
+                "reset_dpd": run_reset_dpd();
+                "reset_host": run_reset_host();
                 default: mismatch($sformatf("unknown test %s", test_name));
             endcase
             quiesce();
+            check_record("at the end of the run");
             if (dac_queue.size() != 0) begin
                 mismatch($sformatf("%0d samples never reached the DAC output", dac_queue.size()));
             end
@@ -1897,6 +2222,9 @@ module urmia_dpd_tb;
         end
         if (checks_of("envelope periods") == 0) begin
             mismatch("no envelope period was checked");
+        end
+        if (u_ahb.protocol_errors != 0) begin
+            mismatch($sformatf("%0d AHB protocol errors", u_ahb.protocol_errors));
         end
         $display("run %s seed %0d: %0d accepted samples, %0d mismatches, %0.0f ns", test_name, seed, accepted_samples,
                  errors, $realtime);
