@@ -23,7 +23,7 @@ xcheck:
 ci: ci-signoff xcheck ci-place ci-early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)

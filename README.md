@@ -75,7 +75,7 @@ build.
 
     .ci/run
 
-It runs `make ci`: signoff's lock, design, bench and mutant checks, the
+It runs `make ci`: signoff's lock, design, bench, coverage and mutant checks, the
 four-state reset simulation, the flow through global placement with its own
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), and
