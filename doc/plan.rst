@@ -900,9 +900,10 @@ the table, and runs/ has their records.
    * - Run
      - Result
    * - main bench ``urmia_dpd_tb``, RTL
-     - workload, tables, limits, gaps, capture, correlator and
-       correlator_limits pass. Throughput is 1,000 MS/s and latency 32
-       cycles.
+     - workload, tables, limits, gaps, capture, correlator,
+       correlator_limits, reset_dpd and reset_host pass. Throughput is
+       1,000 MS/s and latency 32 cycles. Alone it catches 26 of 30 and 19
+       of 20 of sign-off's mutants (run mutants-2).
    * - control bench ``urmia_dpd_ctrl_tb``, RTL
      - registers, errors, reset_dpd, reset_host, reset_both, reset_sweep,
        update_race and powerup pass, from zero and from a random initial

@@ -111,6 +111,16 @@ macros).
      - 0
      - 21,297
      - full-2.rst
+   * - mutants-2
+     - 087226c, bench and CI target only
+     - sign-off's lock, design, bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not reported
+     - mutants-2.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

@@ -113,5 +113,5 @@ macros, unconnected supplies, and the floorplan and scan targets), and
   ahead of their gates, so its scan-mode crossing figures carry no target.
   Sign-off's timer traces the clock through the held gates.
 - The clk_dpd to clk_qtr crossing has 3.7 ps of margin at SS.
-- Five mutants survive (see `runs/ci-1.rst`). Each was examined and changes
+- Five mutants survive (see `runs/mutants-2.rst`). Each was examined and changes
   nothing at the ports that the specification pins down.
