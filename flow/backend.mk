@@ -110,28 +110,6 @@ scan-shift-broken: $(FINAL_RESULTS)/6_final.odb
 	  echo "scan shift failed on an intact chain"; exit 1; fi
 	@echo "scan shift failed on the broken chain alone, as it must"
 
-# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, parasitics and both SDCs.
-# The timing models are written from a copy of the functional SDC without the port driving
-# cell, which the model would otherwise count into every arc.
-VIEWS := $(FLOW_WORK)/views
-VIEW_FILES = DPD_VIEWS=$(VIEWS) DPD_VIEW_DB=$(FINAL_RESULTS)/6_final.odb DPD_VIEW_SPEF=$(FINAL_RESULTS)/6_final.spef \
-  DPD_VIEW_SDC=$(VIEWS)/urmia_dpd_model.sdc
-
-.PHONY: views
-views: $(FINAL_RESULTS)/6_final.gds
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/urmia_dpd_func.sdc > $(VIEWS)/urmia_dpd_model.sdc
-	for corner in slow fast; do \
-	  $(VIEW_FILES) DPD_VIEW_CORNER=$$corner $(call FLOW_CHECK,write_views_$$corner,$(CURDIR)/flow/scripts/write_views.tcl) || exit 1; \
-	  test -s $(VIEWS)/urmia_dpd_$$corner.lib || { echo "views: no Liberty model at $$corner"; exit 1; }; \
-	done
-	test -s $(VIEWS)/urmia_dpd.lef || { echo "views: no abstract LEF"; exit 1; }
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/urmia_dpd.gds
-	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/urmia_dpd.v
-	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/urmia_dpd.spef
-	cp constraints/urmia_dpd_func.sdc constraints/urmia_dpd_scan.sdc $(VIEWS)/
-	ls -l $(VIEWS)
-
 # Worst paths at each corner and mode, on the extracted final layout
 .PHONY: path-report
 path-report: $(FINAL_RESULTS)/6_final.odb
@@ -159,3 +137,5 @@ signoff: $(FINAL_RESULTS)/6_final.gds
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+include flow/views.mk
