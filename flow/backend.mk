@@ -127,7 +127,7 @@ check-final: $(FINAL_RESULTS)/6_final.odb
 # Sign-off: the command, then our own checks and their runs on broken inputs, each run
 # whatever the others gave
 SIGNOFF_OWN_CHECKS = eco-timing clock-report clock-report-tight scan-shift scan-shift-broken check-final \
-  check-floorplan-broken xcheck
+  check-floorplan-broken xcheck check-views check-views-broken
 
 .PHONY: signoff
 signoff: $(FINAL_RESULTS)/6_final.gds
