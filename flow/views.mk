@@ -8,7 +8,7 @@ VIEW_MODES = func scan
 VIEW_RUN = $(ORFS) NUM_CORES=4 run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(2)
 VIEW_SOURCE = DPD_VIEWS=$(VIEWS) DPD_VIEW_DB=$(FINAL_RESULTS)/6_final.odb DPD_VIEW_SPEF=$(FINAL_RESULTS)/6_final.spef
 VIEW_INPUTS = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef $(FINAL_RESULTS)/6_final.v \
-  $(FINAL_RESULTS)/6_final.gds constraints/urmia_dpd_func.sdc constraints/urmia_dpd_scan.sdc flow/scripts/write_views.tcl
+  $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/scan_chains.txt constraints/urmia_dpd_func.sdc constraints/urmia_dpd_scan.sdc flow/scripts/write_views.tcl
 
 # The manifest is written last, so a run that stopped halfway leaves none. The kit's
 # extraction rules have one corner, so the SS and FF parasitics are one file under two names.
@@ -32,6 +32,7 @@ $(VIEWS)/manifest.txt: $(VIEW_INPUTS)
 	test -s $(VIEWS)/urmia_dpd.lef || { echo "views: no abstract LEF"; exit 1; }
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/urmia_dpd.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/urmia_dpd.v
+	cp $(FINAL_RESULTS)/scan_chains.txt $(VIEWS)/urmia_dpd_scan_chains.txt
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/urmia_dpd_SS.spef
 	ln -f $(VIEWS)/urmia_dpd_SS.spef $(VIEWS)/urmia_dpd_FF.spef
 	cd $(VIEWS) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt.new && mv manifest.txt.new manifest.txt
@@ -94,8 +95,9 @@ VIEW_BROKEN := $(FLOW_WORK)/views_broken
 VIEW_BROKEN_CHECKS := $(FLOW_WORK)/view_checks_broken
 VIEW_FAULTS = 'FAIL outline' 'LEF size' 'FAIL pins' 'LEF pin tx_i\[0\] on the east edge' \
   'LEF pin dac_valid is no port of the netlist' 'GDS label fb_i\[3\]' 'FAIL supply' 'no GROUND pin VSS' \
-  'FAIL m7_reservation' 'of the M7 width open' 'GDS M7 shape' 'FAIL netlist' 'FAIL parasitics SS' 'has no \*D_NET' \
-  'FAIL sdc func SS' 'needs this machine' 'dac_i\[0\] max' 'FAIL liberty SS' 'tx_i\[0\] *setup'
+  'FAIL m7_reservation' 'of the M7 width open' 'GDS M7 shape' 'FAIL netlist' 'FAIL scan_chains' \
+  'is no instance of the netlist' 'FAIL parasitics SS' 'has no \*D_NET' 'FAIL sdc func SS' 'needs this machine' \
+  'dac_i\[0\] max' 'FAIL liberty SS' 'tx_i\[0\] *setup'
 
 check-views-broken: $(VIEWS)/manifest.txt
 	$(PYTHON_EXE) scripts/break_views.py $(VIEWS) $(VIEW_BROKEN)

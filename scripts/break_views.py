@@ -37,6 +37,9 @@ rewrite("urmia_dpd.lef", break_lef)
 # Netlist: dac_valid is no longer a port
 rewrite("urmia_dpd.v", lambda text: text.replace("    dac_valid,\n", "", 1).replace(" output dac_valid;\n", "", 1))
 
+# Scan chain order: the first flop of chain 0 renamed
+rewrite("urmia_dpd_scan_chains.txt", lambda text: re.sub(r"^(0 0 flop \S+)", r"\1_renamed", text, count=1, flags=re.M))
+
 # Parasitics at SS: the first net with wires loses its *D_NET
 def break_spef(text):
     return re.sub(r"\*D_NET .*?\*END\n\n?", "", text, count=1, flags=re.S)
@@ -44,7 +47,8 @@ def break_spef(text):
 
 rewrite("urmia_dpd_SS.spef", break_spef)
 
-# Functional SDC at SS: a DAC budget 100 ps off, and the helper of this machine sourced
+# Functional SDC at SS: a DAC budget 100 ps off, and the port budget procedures of this
+# machine sourced
 def break_sdc(text):
     text = re.sub(r"(set_output_delay -clock clk_dpd -max )(\S+)( \$dac_outputs)",
                   lambda match: f"{match.group(1)}{float(match.group(2)) + 100:.1f}{match.group(3)}", text)

@@ -118,7 +118,8 @@ def unescape(name):
 
 
 def read_netlist(path):
-    """Ports {name: direction} and connections {net: count}, a port counting as one."""
+    """Ports {name: direction}, nets, connections {net: count} with a port counting as one,
+    and instance names."""
     text = open(path).read()
     ports = {}
     nets = set()
@@ -131,6 +132,7 @@ def read_netlist(path):
             nets.add(bit)
             if kind != "wire":
                 ports[bit] = kind
+    instances = {unescape(name) for name in re.findall(r"^ \w+ (\\\S+ |\S+) \(", text, re.M)}
     connections = collections.Counter({port: 1 for port in ports})
     for match in re.finditer(r"\.\w+\(\s*(\{[^}]*\}|\\\S+ |[^()\s]+)\s*\)", text):
         expression = match.group(1)
@@ -139,7 +141,7 @@ def read_netlist(path):
             item = item.strip()
             if item and "'" not in item:
                 connections[unescape(item)] += 1
-    return ports, nets, connections
+    return ports, nets, connections, instances
 
 
 def read_spef_nets(path):
@@ -259,7 +261,7 @@ def main():
     die_area_max = next(goal["max"] for goal in limits["goal"] if goal["figure"] == "die_area_um2")
 
     lef_size, lef_pins, obstructions = read_lef(lef_path)
-    ports, nets, connections = read_netlist(netlist_path)
+    ports, nets, connections, instances = read_netlist(netlist_path)
 
     layout = kdb.Layout()
     layout.read(str(gds_path))
@@ -384,8 +386,26 @@ def main():
     problems = missing([signoff_netlist])
     if not problems and sha256(signoff_netlist) != sha256(netlist_path):
         problems.append(f"{netlist_path.name} differs from sign-off's {signoff_netlist}")
-    cells = len(re.findall(r"^ \w+ (?:\\\S+ |\S+) \(", open(netlist_path).read(), re.M))
-    verdict("netlist", problems, f"{len(ports)} ports and {cells} cells, against the netlist that sign-off read")
+    verdict("netlist", problems, f"{len(ports)} ports and {len(instances)} cells, against the netlist that sign-off read")
+
+    # Scan chain order: a chain for each scan input, every element an instance of the netlist
+    chains_path = views / "urmia_dpd_scan_chains.txt"
+    problems = missing([chains_path])
+    chains = collections.Counter()
+    if not problems:
+        for line in open(chains_path):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            chains[fields[0]] += 1
+            name = fields[3].replace("\\", "")
+            if name not in instances:
+                problems.append(f"chain {fields[0]} position {fields[1]}: {name} is no instance of the netlist")
+        scan_inputs = sum(1 for port in ports if port.startswith("scan_in["))
+        if sorted(chains, key=int) != [str(chain) for chain in range(scan_inputs)]:
+            problems.append(f"chains {sorted(chains, key=int)} for {scan_inputs} scan inputs")
+    verdict("scan_chains", problems, f"{len(chains)} chains of {min(chains.values(), default=0)} to "
+            f"{max(chains.values(), default=0)} elements, against the netlist")
 
     # Parasitics
     # A net with at most one connection has no wire and so no *D_NET.

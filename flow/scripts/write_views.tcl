@@ -16,10 +16,10 @@ set ::clock_tree_built 1
 
 # Hand-off SDC of one mode at this corner
 # The project SDC counts each port budget from the clock's arrival at a register near the
-# mean arrival, through a helper that only this machine has. The copy for integration counts
-# from the clk_dpd or hclk pin instead, with the register's arrival as a number: added to an
-# input delay and taken off an output delay, late for -max and early for -min, which is how
-# the timer applies a reference pin.
+# mean arrival, through Tcl procedures that only this machine has. The copy for integration
+# counts from the clk_dpd or hclk pin instead, with the register's arrival as a number:
+# added to an input delay and taken off an output delay, late for -max and early for -min,
+# which is how the timer applies a reference pin.
 if {$step eq "sdc"} {
   set mode $::env(DPD_VIEW_MODE)
   set project_sdc $::env(DPD_VIEW_SDC)
