@@ -1,0 +1,528 @@
+============================
+Urmia-DPD integration notes
+============================
+
+The transceiver places four instances of ``urmia_dpd``, one for each transmit
+chain. Each instance is a hard block of 204.498 x 204.660 um with its own
+clock trees, its own M8 and M9 power grid and six open M7 bands through which
+the other chains' DAC buses cross it. Its pins sit near the middle of each
+edge. The figures below come from
+run full-2 and its views (``make views``, checked by ``make check-views``).
+What the ports do is given in the Urmia-DPD interface specification, and
+this note only adds what the top level needs to place, connect, time and
+power the block.
+
+
+Pins and budgets
+================
+
+Signal pins are 24 nm wide on M4 (west and east) or M5 (north and south), at
+the die edge. Each group is contiguous, in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 44 34
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Span (um)
+   * - west
+     - M4
+     - ``clk_dpd``, ``rst_n``, ``tx_valid``, ``tx_ready``, ``tx_i``,
+       ``tx_q``
+     - y = 71.6 to 75.0
+   * - east
+     - M4
+     - ``dac_i``, ``dac_q``, ``dac_valid``, ``env_data`` with ``env_clk``
+       among its bits, ``env_valid``
+     - y = 68.4 to 72.8
+   * - north
+     - M5
+     - ``hclk``, ``hresetn``, AHB-Lite inputs, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata``
+     - x = 96.6 to 106.0
+   * - south
+     - M5
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``fb_valid``, ``fb_i``, ``fb_q``
+     - x = 93.3 to 106.7
+
+The specification counts every budget from the clock's arrival at the block's
+registers, which is where a balanced top-level tree would put the clock of
+the neighbouring block. Seen from the top, the clock arrives at the block's
+pin and then travels through the block's own tree, so the hand-off SDC
+counts each budget from the pin instead. An input delay there is the budget
+plus the tree's arrival at a register near the mean, and an output delay is
+the budget less that arrival. For example, at SS the clk_dpd tree reaches
+that register 261.1 ps after the pin (late) and 220.7 ps after it (early), so
+the TX budget of 400 ps becomes ``set_input_delay -max 661.1``: the TX source
+may settle its data up to 661.1 ps after clk_dpd rises at the block's pin,
+and it must hold it until 220.7 ps after that edge. The hclk tree arrives
+177.3 ps (late) and 146.3 ps (early) after the pin at SS, and at FF the
+arrivals are 173.5 and 146.0 ps for clk_dpd and 106.5 and 89.3 ps for hclk.
+
+.. list-table:: Functional budgets at the pins (ps, -max / -min, run full-2)
+   :header-rows: 1
+   :widths: 22 14 14 12 19 19
+
+   * - Ports
+     - Clock
+     - Direction
+     - Budget
+     - SS
+     - FF
+   * - ``tx_i``, ``tx_q``, ``tx_valid``
+     - clk_dpd
+     - in
+     - 400
+     - 661.1 / 220.7
+     - 573.5 / 146.0
+   * - ``tx_ready``
+     - clk_dpd
+     - out
+     - 400
+     - 138.9 / -220.7
+     - 226.5 / -146.0
+   * - ``fb_i``, ``fb_q``, ``fb_valid``
+     - clk_dpd
+     - in
+     - 500
+     - 761.1 / 220.7
+     - 673.5 / 146.0
+   * - ``dac_i``, ``dac_q``, ``dac_valid``
+     - clk_dpd
+     - out
+     - 450
+     - 188.9 / -220.7
+     - 276.5 / -146.0
+   * - ``env_data``, ``env_valid``
+     - env_clk
+     - out
+     - 900
+     - 900 / 0
+     - 900 / 0
+   * - AHB-Lite inputs
+     - hclk
+     - in
+     - 2,500
+     - 2,677.3 / 146.3
+     - 2,606.5 / 89.3
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - hclk
+     - out
+     - 2,500
+     - 2,322.7 / -146.3
+     - 2,393.5 / -89.3
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - clk_dpd
+     - in
+     - 200
+     - 461.1 / 220.7
+     - 373.5 / 146.0
+   * - ``scan_out``
+     - clk_dpd
+     - out
+     - 200
+     - -61.1 / -220.7
+     - 26.5 / -146.0
+
+The envelope outputs need no conversion, because their budget counts from
+``env_clk`` at its own pin. Every input is driven by a BUFx4_ASAP7_75t_R and
+every output drives 10 fF in these numbers. ``rst_n`` and ``hresetn`` are
+asynchronous. In scan mode every port has 2.0 ns each way at 10 ns, which
+becomes 2,261.1 ps in and 1,738.9 ps out on clk_dpd at SS (2,173.5 and
+1,826.5 ps at FF), and 2,177.3 and 1,822.7 ps on hclk (2,106.5 and 1,893.5
+ps at FF).
+
+Sign-off's slacks on these ports give the windows in which the main outputs
+change, counted from the rising edge of their clock at the block's pins.
+
+.. list-table:: Output windows (ps after the clock edge at the pin, run full-2)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Outputs
+     - Clock
+     - SS
+     - FF
+   * - ``dac_i``, ``dac_q``, ``dac_valid``
+     - clk_dpd
+     - 407.6 to 620.4
+     - 257.7 to 365.3
+   * - ``env_data``, ``env_valid``
+     - env_clk
+     - 339.5 to 441.8
+     - 160.7 to 212.0
+
+The tightest inputs are the feedback port at hold (4.4 ps of slack at FF on
+``fb_i``) and the AHB-Lite inputs at hold (7.6 ps at FF). ``scan_in[2]`` misses
+hold by 2.7 ps at FF (signoff/pending), so until the ECO stage has run on a
+routed layout the top level should give that input a few ps more delay than
+its budget asks.
+
+
+Clocks
+======
+
+``clk_dpd`` enters on the west edge at 1.0 GHz. The block's tree reaches its
+clk_dpd registers 228.5 to 288.5 ps after the pin at SS and 149.2 to
+193.3 ps after it at FF (clock report of run full-2), and the divided clocks
+reach theirs within 272.3 ps (clk_half) and 322.9 ps (clk_qtr) at SS. The
+top level only needs to deliver the clock to the pin. The budgets above
+already hold the tree's delay, so nothing inside the block has to be balanced
+against the top-level tree.
+
+``env_clk`` is clk_half forwarded on the east edge among the ``env_data``
+pins. It rises with every second clk_dpd edge and is high for 0.5 ns, a 25%
+duty cycle, and the envelope outputs are timed against it at the pins. The
+modulator's DAC should therefore capture ``env_data`` with ``env_clk``. At the
+top level ``env_clk`` is a generated clock at the instance's pin::
+
+   create_generated_clock -name env_clk_0 -source [get_pins u_dpd_0/clk_dpd] \
+     -edges {1 2 5} [get_pins u_dpd_0/env_clk]
+
+Its latency then comes from the block, through the netlist or through the
+model's clock-to-output arc, which gives about 300 ps at SS and 193 ps at FF
+into 23 fF.
+
+``hclk`` enters on the north edge at 200 MHz and is asynchronous to clk_dpd.
+No port path runs between the two clocks. Inside the block only request and
+acknowledge levels cross, each into a two-flop synchronizer, and the held
+fields beside them are bounded to one period of the receiving clock by the
+block's SDC.
+
+In scan mode both clocks run at 100 MHz and the divided clocks equal clk_dpd.
+
+
+Resets
+======
+
+``rst_n`` (west) resets the clk_dpd family and ``hresetn`` (north) the hclk
+side. Both are active low, may be asserted at any time and in either order,
+and are synchronized inside the block, so the top level only has to deliver a
+clean level. The clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 16 clk_dpd cycles
+   * - ``hresetn``
+     - 4 hclk cycles
+
+At power-up both resets must be held for at least their minimum lengths with
+both clocks running. After ``rst_n`` rises the clk_dpd family leaves reset at
+the 16th clk_dpd edge, or the 17th if its synchronizer resolves late. The hclk
+side then replays the configuration, and ``tx_ready`` rises when the block is
+ready again. The TX source must wait for ``tx_ready``, and it can never assume
+a fixed delay after the reset. Because each instance's synchronizer may take
+one edge more than another's, four instances released by the same ``rst_n``
+can differ by one clk_dpd cycle in their slot and phase counts. A reset of
+the hclk side alone leaves the samples, the DAC and envelope outputs and the
+captures running. The Urmia-DPD interface specification (section Resets) gives
+every outcome.
+
+
+Scan test
+=========
+
+Scan mode holds ``test_mode`` at 1, which opens both clock gates, bypasses
+the reset synchronizers and makes ``rst_n`` and ``hresetn`` act directly.
+``scan_en`` selects shift. The eight chains run from ``scan_in[n]`` to
+``scan_out[n]``, and ``scan_out`` is 0 while ``scan_en`` is low. In scan mode
+the divided clocks equal clk_dpd, so chains 0 to 6 shift on clk_dpd through
+its branches and chain 7 on hclk, with a lockup latch where a chain passes
+between branches. The shift simulation of the final netlist pulses ``hclk``
+together with ``clk_dpd`` at 10 ns, and the tester should do the same,
+because chain 7 shifts on hclk.
+
+.. list-table:: Chains of run full-2 (urmia_dpd_scan_chains.txt)
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Chain
+     - Flip-flops
+     - Clock branches
+   * - 0 to 2
+     - 1,201 each
+     - clk_dpd
+   * - 3
+     - 1,201
+     - clk_dpd and the tap tiles' gated branches
+   * - 4
+     - 1,201
+     - tap 2 read-back, capture control and packers, clk_half
+   * - 5
+     - 1,201
+     - clk_half, clk_qtr, correlator
+   * - 6
+     - 1,201
+     - correlator, configuration copy, table loader
+   * - 7
+     - 1,066
+     - hclk and the register record
+
+The chain order file lists every element with its position and clock, in
+the form that the shift simulation reads.
+
+
+Routing over the block
+======================
+
+M7 runs north to south. The block leaves a third of its M7 tracks free for
+the other chains' DAC buses in six bands, each 11.328 um wide (177 tracks at
+the 64 nm pitch) and running over the full height of the die. The abstract
+LEF obstructs M7 everywhere else, and M1 to M6, M8 and M9 over the whole die.
+
+.. list-table:: Reserved M7 bands (x, um)
+   :header-rows: 1
+
+   * - Band
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - From
+     - 11.376
+     - 45.424
+     - 79.536
+     - 113.584
+     - 147.696
+     - 181.744
+   * - To
+     - 22.704
+     - 56.752
+     - 90.864
+     - 124.912
+     - 159.024
+     - 193.072
+
+That is 1,062 M7 tracks, 33.2% of them. The block has no shape of its own on M7
+inside the bands, which ``make check-views`` confirms on the GDS. A bus that
+crosses an instance must stay inside the bands, with the instance placed at a
+known offset so that the bands of neighbouring instances line up.
+
+
+Power
+=====
+
+The supply pins are the block's M9 straps, 1.0 um wide and 10.8 um apart per
+net, running from y = 2.15 to 202.5 um. VDD lies at x = 9.06 + 10.8 *k* um (18
+straps) and VSS at x = 3.66 + 10.8 *k* um (19 straps). Under them the block has
+M8 straps of 0.544 um every 2.7 um, alternating VDD and VSS, joined to M6 by
+M7 pads between the reserved bands. The top level must connect every M9
+strap of both nets.
+
+Sign-off of run full-2 puts the block at 87.8 mW and its worst static drop at
+19.3 mV on VDD (2.75%) and 18.6 mV on VSS (2.66%) of 0.70 V, counted from the
+M9 straps, with the macro powers that the specification gives for the IR
+analysis. The specification's limit of 3% per rail covers the whole path from
+the supply, and the drops of the levels add. The transceiver's grid may
+therefore lose at most 0.25% (1.75 mV) on VDD and 0.34% (2.4 mV) on VSS between
+its supply and the block's M9 straps, carrying about 125 mA for each
+instance. This share is small. If the transceiver grid cannot hold it, the
+block's own drop has to come down, which is open.
+
+
+Views
+=====
+
+``make views`` writes the views from the database, netlist, parasitics and
+GDS that sign-off reads, into ``build/flow/views``. None of them is kept in
+the repository, and ``manifest.txt`` gives their checksums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - File
+     - Contents
+     - Use
+   * - ``urmia_dpd.gds``
+     - the layout, with empty cells for the three macros
+     - stream-out, after the SRAM layouts are merged in
+   * - ``urmia_dpd.lef``
+     - outline, pins, obstructions, M7 bands, supply straps
+     - floorplan, placement and routing of the transceiver
+   * - ``urmia_dpd.v``
+     - the netlist that sign-off read, without supply pins
+     - flat timing, gate-level simulation, LVS with the LEF's supplies
+   * - ``urmia_dpd_SS.spef``, ``urmia_dpd_FF.spef``
+     - parasitics, one extraction under two names
+     - flat timing with the netlist
+   * - ``urmia_dpd_SS.lib``, ``urmia_dpd_FF.lib``
+     - functional timing models
+     - timing of the transceiver with the block as one cell
+   * - ``urmia_dpd_func_SS.sdc`` and the other three
+     - the block's constraints for each mode and corner
+     - timing the block with the netlist and SPEF, and the budgets above
+   * - ``urmia_dpd_scan_chains.txt``
+     - chain order
+     - test pattern generation
+
+The kit's extraction rules have a single corner, so sign-off times SS and FF
+on the same parasitics. We hand off that one extraction under both corner
+names, and ``make check-views`` finds it equal to sign-off's own extraction.
+
+The hand-off SDC is written from the project's SDC of the mode. It keeps every
+clock, exception and reason, reads no file and no environment variable, and
+gives each budget as a number at its corner. Timed with the netlist and SPEF it
+gives sign-off's port slacks within 0.1 ps. For a flat timing run of the
+transceiver its clocks and exceptions apply under the instance's path, and its
+port delays are replaced by the real paths.
+
+
+Timing models
+=============
+
+The Liberty models are written by the timer's model writer from the final
+layout at one corner each, with the functional SDC of that corner. They carry
+setup and hold constraints for the inputs, clock-to-output tables over load for
+the outputs, and the clock-tree delays of clk_dpd and hclk. Four things need
+care at the top level.
+
+* The model writer ignores the SDC's derates, so the models carry no on-chip
+  variation. Apply the block's derates to the instance
+  (``set_timing_derate -early 0.95 -late 1.05 -cell_delay``), which covers
+  most of the outputs' variation. The scalar constraints of the inputs cannot take a derate, so an
+  input's slack stays optimistic by about 5% of the capture clock's insertion
+  delay plus 5% of the path from its pin to its first register.
+* The model writer drops every output on a clock generated inside the block,
+  so the models were written with clk_dpd running through the clock gates,
+  and the envelope outputs are timed from clk_dpd. Their registers launch
+  only at the edges where ``env_clk`` rises, which the top level states with
+  ``set_multicycle_path 2 -setup -start`` and
+  ``set_multicycle_path 1 -hold -start`` from clk_dpd to those outputs.
+* The ``env_clk`` pin has a clock-to-output arc from clk_dpd for each edge.
+  The rising edge is the one to use. The falling-edge arc's rise values are
+  negative and have no meaning.
+* The models are for functional mode only. Scan mode is timed with the
+  netlist, the SPEF and the scan SDC.
+
+``make check-views`` times each model in a wrapper under the SDC's port
+constraints, with the derates applied as above, and compares 14 ports against
+sign-off at SS and FF. We allow 25 ps either way. That is 5% of the clk_dpd
+insertion limit of 350 ps plus 5% of about 150 ps of path between a port and
+its register (149 ps for ``tx_i[0]`` at SS), which is the derate that the
+models cannot hold.
+
+.. list-table:: Model slack less sign-off's (ps, run full-2)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - SS
+     - FF
+   * - TX and feedback inputs
+     - +18.1 to +19.6
+     - +10.9 to +11.2
+   * - AHB-Lite and scan inputs
+     - +7.8 to +16.6
+     - +5.9 to +10.2
+   * - DAC outputs and ``tx_ready``
+     - +6.4 to +16.5
+     - +2.0 to +14.6
+   * - envelope outputs
+     - -15.4 to -1.8
+     - -10.0 to -4.1
+   * - AHB-Lite outputs
+     - +7.5 to +21.2
+     - +3.9 to +10.8
+
+The models are optimistic on most ports. They show the hold miss of
+``scan_in[2]`` at FF (-2.7 ps at sign-off) as +7.5 ps, and the feedback
+hold margin of a few ps at FF as about 11 ps more. Where a top-level path has
+less than 25 ps of margin at a port of the block, it should be timed with the
+netlist and SPEF instead.
+
+
+Checks of the views
+===================
+
+``make check-views`` runs in ``make signoff`` after the sign-off command and
+reads its reports. On run full-2 every part passed. ``make check-views-broken``
+damages a copy of the views with one fault for each part, and the check
+reported every fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Part
+     - Judges
+     - Fault in the broken copy
+   * - outline
+     - LEF size and GDS extent against the frozen die and the die-area goal
+     - LEF grown by 1 um
+   * - pins
+     - netlist ports, LEF pins and GDS labels as one set, on their planned
+       edges, each label on its pin
+     - a pin moved, a port removed, a label moved
+   * - supply
+     - VDD and VSS pins on M9 with their GDS labels
+     - VSS removed
+   * - m7_reservation
+     - six open bands with a third of the width, no GDS M7 shape in them
+     - a band half closed, an M7 shape in a band
+   * - netlist
+     - the netlist against the one that sign-off exported
+     - a port removed
+   * - scan_chains
+     - a chain for each scan input, every element in the netlist
+     - an element renamed
+   * - parasitics
+     - every net with two or more connections in the SPEF, and the SPEF
+       against sign-off's extraction
+     - a net removed
+   * - sdc
+     - no file or variable of this machine, and sign-off's port slacks within
+       0.1 ps on the netlist and SPEF
+     - this machine's budget procedures sourced, a DAC budget 100 ps off
+   * - liberty
+     - 14 ports within 25 ps of sign-off's slack
+     - a setup constraint 100 ps larger
+
+The 33 nets of one connection (unread inputs, unused macro outputs and
+unloaded drivers) have no wire and no entry in the SPEF, which the check
+allows.
+
+In scan mode the check leaves out the paths that cross between a divided
+clock and another. With the kit's view of the clock gate, the timer passes no
+clock edge through a gate whose test enable is held, so it starts clk_half and
+clk_qtr at their gates, while sign-off's timer traces them through the held
+gates. On those paths the two differ by up to 254 ps. The check counts them
+instead of judging them. At SS in run full-2 they end at 2,103 endpoints reached
+from ``rst_n``, 5,887 from ``scan_en`` and 931 from ``hresetn``, and at the chain
+ends of ``scan_in[5]``, ``scan_in[6]`` and ``scan_out[4]`` to ``scan_out[6]``.
+A top-level scan timing run with the kit's libraries will see the same.
+
+
+Estimates
+=========
+
+The SRAM macros have a typical view only, which both corners read with a
+derate of 10%. Every slack on a path that starts or ends at a macro is
+therefore an estimate, and so are the block's power and IR drop, which take
+the specification's assumed power for each macro. None of the 14 ports of the
+model check passes through a macro, and the budgets at the pins do not depend
+on one. The kit has no layout for the macros either, so the hand-off GDS holds
+them as empty cells and no layout check of the block covers their insides.
+
+
+Open items
+==========
+
+* The figures are run full-2's, made before the timing ECO stage ran on a
+  routed layout. They will change with the release run.
+* ``scan_in[2]`` misses hold by 2.7 ps at FF.
+* The transceiver grid's share of the IR budget is 0.25% on VDD.
+* In scan mode the paths across a held clock gate are not compared with
+  sign-off (section Checks of the views).
+* The models hold no on-chip variation and are optimistic by up to 21.2 ps on
+  the ports checked.

@@ -60,7 +60,7 @@ records.
 | flow/ | Tcl flow on OpenROAD-flow-scripts, one make file per stage |
 | scripts/ | own checks: floorplan and scan targets, clock insertion and skew |
 | signoff/ | sign-off configuration, locked limits and pending items |
-| doc/ | specification, interface specification, design review |
+| doc/ | specification, interface specification, design review, integration notes |
 | runs/ | run table, run records, layout picture |
 
 ## Tools
@@ -93,7 +93,9 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 | `make cts`, `grt`, `route`, `final` | stages after placement, to the final database and GDS |
 | `make eco` | timing repair on the routed database, written as the flow variant `eco` |
 | `make clock-report`, `scan-shift`, `check-final`, `path-report` | own clock, scan shift, final-database and worst-path reports |
-| `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, both SDCs |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC for each mode and corner, scan chain order |
+| `make check-views` | the views against each other and against sign-off's reports |
+| `make check-views-broken` | the same check on a damaged copy of the views, which must fail |
 | `make signoff` | the whole flow to GDS, then the sign-off command and our own checks, each also run on a broken input |
 
 ## Open items
