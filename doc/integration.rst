@@ -6,11 +6,10 @@ The transceiver places four instances of ``urmia_dpd``, one for each transmit
 chain. Each instance is a hard block of 204.498 x 204.660 um with its own
 clock trees, its own M8 and M9 power grid and six open M7 bands through which
 the other chains' DAC buses cross it. Its pins sit near the middle of each
-edge. The figures below come from
-run full-2 and its views (``make views``, checked by ``make check-views``).
-What the ports do is given in the Urmia-DPD interface specification, and
-this note only adds what the top level needs to place, connect, time and
-power the block.
+edge. The figures below come from run full-2 and its views (``make views``,
+checked by ``make check-views``). What the ports do is given in the Urmia-DPD
+interface specification, and this note only adds what the top level needs to
+place, connect, time and power the block.
 
 
 Pins and budgets
@@ -49,10 +48,9 @@ the die edge. Each group is contiguous, in the order of the table.
      - x = 93.3 to 106.7
 
 The specification counts every budget from the clock's arrival at the block's
-registers, which is where a balanced top-level tree would put the clock of
-the neighbouring block. Seen from the top, the clock arrives at the block's
-pin and then travels through the block's own tree, so the hand-off SDC
-counts each budget from the pin instead. An input delay there is the budget
+registers. Seen from the top, the clock arrives at the block's pin and then
+travels through the block's own tree, so the hand-off SDC counts each budget
+from the pin instead. An input delay there is the budget
 plus the tree's arrival at a register near the mean, and an output delay is
 the budget less that arrival. For example, at SS the clk_dpd tree reaches
 that register 261.1 ps after the pin (late) and 220.7 ps after it (early), so
@@ -149,7 +147,7 @@ change, counted from the rising edge of their clock at the block's pins.
    * - ``dac_i``, ``dac_q``, ``dac_valid``
      - clk_dpd
      - 407.6 to 620.4
-     - 257.7 to 365.3
+     - 257.5 to 365.3
    * - ``env_data``, ``env_valid``
      - env_clk
      - 339.5 to 441.8
@@ -158,8 +156,8 @@ change, counted from the rising edge of their clock at the block's pins.
 The tightest inputs are the feedback port at hold (4.4 ps of slack at FF on
 ``fb_i``) and the AHB-Lite inputs at hold (7.6 ps at FF). ``scan_in[2]`` misses
 hold by 2.7 ps at FF (signoff/pending), so until the ECO stage has run on a
-routed layout the top level should give that input a few ps more delay than
-its budget asks.
+routed layout the top level should deliver that input at least 3 ps later
+than its -min budget.
 
 
 Clocks
@@ -236,9 +234,9 @@ the reset synchronizers and makes ``rst_n`` and ``hresetn`` act directly.
 ``scan_out[n]``, and ``scan_out`` is 0 while ``scan_en`` is low. In scan mode
 the divided clocks equal clk_dpd, so chains 0 to 6 shift on clk_dpd through
 its branches and chain 7 on hclk, with a lockup latch where a chain passes
-between branches. The shift simulation of the final netlist pulses ``hclk``
-together with ``clk_dpd`` at 10 ns, and the tester should do the same,
-because chain 7 shifts on hclk.
+between branches. The shift simulation of the final netlist drives ``hclk``
+and ``clk_dpd`` from one 10 ns clock, and a tester must pulse ``hclk`` as
+well, because chain 7 shifts on it.
 
 .. list-table:: Chains of run full-2 (urmia_dpd_scan_chains.txt)
    :header-rows: 1
@@ -305,8 +303,7 @@ LEF obstructs M7 everywhere else, and M1 to M6, M8 and M9 over the whole die.
 
 That is 1,062 M7 tracks, 33.2% of them. The block has no shape of its own on M7
 inside the bands, which ``make check-views`` confirms on the GDS. A bus that
-crosses an instance must stay inside the bands, with the instance placed at a
-known offset so that the bands of neighbouring instances line up.
+crosses an instance must stay inside the bands.
 
 
 Power
