@@ -54,6 +54,10 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_route_check.txt
 	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	$(ECO_ORFS) do-6_report
 
+# The report step writes the netlist and parasitics beside the database.
+$(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt: $(ECO_RESULTS)/6_final.odb
+	@test -s $@ || { echo "eco: no $@"; exit 1; }
+
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
