@@ -187,6 +187,40 @@ dict for {name ignored} $changed {
     }
   }
 }
+
+# Nets of the cells beside a new or resized one
+# On the routed database of the release run the router stopped with DRT-1231 (a pin without
+# access point) on a scan flop beside a new hold buffer, on a net that the ECO had not
+# touched. The neighbours' pins are therefore routed again from fresh access points.
+set reach [expr {[[$db getTech] getDbUnitsPerMicron] * 1.0}]
+set boxes {}
+dict for {name ignored} $changed {
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+    break
+  }
+}
+puts "eco: $neighbours cells within 1 um of a new or resized cell"
 puts "eco: [dict size $reroute] nets to reroute"
 set list [open $::env(RESULTS_DIR)/eco_reroute_nets.txt w]
 puts -nonewline $list [join [dict keys $reroute] \n]
