@@ -159,3 +159,6 @@ signoff: $(FINAL_RESULTS)/6_final.gds
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Hold buffer classes
+include flow/analysis.mk

@@ -1,0 +1,32 @@
+# Hold buffers of the final layout, by class of path
+
+# The flow's SDC is read, as the repairs read it, with scan_en free. A buffer's class follows
+# the structure of its path, so one corner is read, FF, where hold is tightest.
+HOLD_BUFFER_STA = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl \
+  DPD_HOLD_SDC=$(CURDIR)/constraints/urmia_dpd_flow.sdc DPD_HOLD_CORNER=fast
+
+.PHONY: hold-buffers hold-buffers-broken
+hold-buffers: $(FINAL_RESULTS)/6_final.odb
+	$(HOLD_BUFFER_STA) RUN_LOG_NAME_STEM=hold_buffers DPD_HOLD_DB=$(FINAL_RESULTS)/6_final.odb \
+	  DPD_HOLD_SPEF=$(FINAL_RESULTS)/6_final.spef DPD_HOLD_TABLE=$(FLOW_WORK)/hold_buffers.txt
+
+# The report must fail on the placed database, which has no hold buffer, and on the final
+# one read with a false hold path through one buffer, which it then cannot classify.
+hold-buffers-broken: $(FLOW_RESULTS)/3_place.odb $(FINAL_RESULTS)/6_final.odb
+	@if $(HOLD_BUFFER_STA) RUN_LOG_NAME_STEM=hold_buffers_placed DPD_HOLD_DB=$(FLOW_RESULTS)/3_place.odb \
+	    > $(FLOW_WORK)/hold_buffers_placed.log 2>&1; then \
+	  echo "hold buffer report passed a database without hold buffers"; exit 1; fi
+	@grep -q '^HOLD BUFFERS FAIL: no hold buffer' $(FLOW_WORK)/hold_buffers_placed.log || \
+	  { echo "hold buffer report did not fail for want of hold buffers"; exit 1; }
+	@buffer=$$(grep -m1 -oE '^ *BUF[^ ]* hold[0-9]+ ' $(FINAL_RESULTS)/6_final.v | awk '{ print $$2 }'); \
+	test -n "$$buffer" || { echo "no hold buffer in $(FINAL_RESULTS)/6_final.v"; exit 1; }; \
+	{ echo 'source $(CURDIR)/constraints/urmia_dpd_flow.sdc'; \
+	  echo "set_false_path -hold -through [get_pins $$buffer/A]"; } > $(FLOW_WORK)/hold_buffers_broken.sdc; \
+	if $(HOLD_BUFFER_STA) RUN_LOG_NAME_STEM=hold_buffers_broken DPD_HOLD_DB=$(FINAL_RESULTS)/6_final.odb \
+	    DPD_HOLD_SPEF=$(FINAL_RESULTS)/6_final.spef DPD_HOLD_SDC=$(FLOW_WORK)/hold_buffers_broken.sdc \
+	    > $(FLOW_WORK)/hold_buffers_broken.log 2>&1; then \
+	  echo "hold buffer report passed a buffer without a timed path"; exit 1; fi; \
+	grep -q "^  $$buffer: no timed hold path" $(FLOW_WORK)/hold_buffers_broken.log || \
+	  { echo "hold buffer report did not name $$buffer as unclassified"; exit 1; }
+	@grep '^HOLD BUFFERS FAIL' $(FLOW_WORK)/hold_buffers_placed.log $(FLOW_WORK)/hold_buffers_broken.log
+	@echo "hold buffer report failed on both broken inputs, as it must"
