@@ -1,7 +1,8 @@
 # Hold buffers of the final layout, by class of path
 
 # The flow's SDC is read, as the repairs read it, with scan_en free. A buffer's class follows
-# the structure of its path, so one corner is read, FF, where hold is tightest.
+# the structure of its path, so one corner is read, FF, where hold is tightest. On run full-2
+# the report took about 20 minutes, one path search for each of 5,122 buffers.
 HOLD_BUFFER_STA = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl \
   DPD_HOLD_SDC=$(CURDIR)/constraints/urmia_dpd_flow.sdc DPD_HOLD_CORNER=fast
 
