@@ -34,9 +34,20 @@ $(ECO_RESULTS)/6_0_eco_repair.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/$(
 # Detailed route and fill
 # The router leaves nets with wires alone, but it still builds its grid over the whole die:
 # on this block it passed 15 GB early in its first pass, as a full route does.
+# A pin that the router finds without access point (DRT-1231) stops it. The next attempt
+# routes that pin's net again from scratch (flow/scripts/eco_route.tcl).
+ECO_ROUTE_ATTEMPTS = 1 2 3
+
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_repair.odb
-	rm -f $(ECO_RESULTS)/eco_route_check.txt
-	$(ECO_ORFS) run RUN_LOG_NAME_STEM=eco_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
+	rm -f $(ECO_RESULTS)/eco_route_check.txt $(ECO_RESULTS)/eco_access_pins.txt
+	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+	  if $(ECO_ORFS) run RUN_LOG_NAME_STEM=eco_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl; then exit 0; fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/eco_route.log); \
+	  if [ -z "$$pins" ]; then echo "eco route: attempt $$attempt failed"; exit 1; fi; \
+	  echo "$$pins" >> $(ECO_RESULTS)/eco_access_pins.txt; \
+	  echo "eco route: attempt $$attempt stopped on pins without access point: $$pins"; \
+	done; \
+	echo "eco route: no attempt routed the design"; exit 1
 
 # The router's own check: no marker may remain.
 $(ECO_RESULTS)/eco_route_check.txt: $(ECO_RESULTS)/6_1_fill.odb

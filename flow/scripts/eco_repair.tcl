@@ -119,6 +119,55 @@ report_slack "after setup repair, new nets estimated"
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 report_slack "after repair, new nets estimated"
+
+# Nets over the slew limit
+# On the release run's layout a 105-load select net held the slew limit with margin after
+# global route and broke it at FF once routed (326 ps against 320). Its wire, not its driver,
+# sets the slew, and the resizer's design repair stops here (RSZ-0074). The loads of each such
+# net are split by position, and the far half gets a copy of the driver at its centre.
+set slew_report $::env(REPORTS_DIR)/eco_slew_before.rpt
+report_check_types -max_slew -violators > $slew_report
+set slew_nets {}
+set file [open $slew_report]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    dict set slew_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+  }
+}
+close $file
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set split 0
+dict for {name ignored} $slew_nets {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 8} {
+    puts "eco: $name is over the slew limit and is left as it is"
+    continue
+  }
+  set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set x 0
+  set y 0
+  foreach load $far {
+    set x [expr {$x + [lindex $load 0]}]
+    set y [expr {$y + [lindex $load 1]}]
+  }
+  set x [expr {$x / double([llength $far]) / $dbu}]
+  set y [expr {$y / double([llength $far]) / $dbu}]
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [lmap load $far {lindex $load 2}] \
+    -location [list $x $y] -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+  puts [format "eco: %s split, %d of %d loads moved to a new buffer eco_slew_%d* at (%.1f, %.1f)" $name \
+    [llength $far] [llength $loads] $split $x $y]
+  incr split
+}
 report_vt "after repair" $block
 
 # New cells, and cells whose new master has another footprint
@@ -187,40 +236,6 @@ dict for {name ignored} $changed {
     }
   }
 }
-
-# Nets of the cells beside a new or resized one
-# On the routed database of the release run the router stopped with DRT-1231 (a pin without
-# access point) on a scan flop beside a new hold buffer, on a net that the ECO had not
-# touched. The neighbours' pins are therefore routed again from fresh access points.
-set reach [expr {[[$db getTech] getDbUnitsPerMicron] * 1.0}]
-set boxes {}
-dict for {name ignored} $changed {
-  set box [[$block findInst $name] getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[dict exists $changed [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
-      continue
-    }
-    incr neighbours
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set reroute [$net getName] 1
-      }
-    }
-    break
-  }
-}
-puts "eco: $neighbours cells within 1 um of a new or resized cell"
 puts "eco: [dict size $reroute] nets to reroute"
 set list [open $::env(RESULTS_DIR)/eco_reroute_nets.txt w]
 puts -nonewline $list [join [dict keys $reroute] \n]
