@@ -125,16 +125,26 @@ path-report: $(FINAL_RESULTS)/6_final.odb
 check-final: $(FINAL_RESULTS)/6_final.odb
 	DPD_CHECK_DB=$(FINAL_RESULTS)/6_final.odb $(call FLOW_CHECK,check_final,$(CURDIR)/scripts/check_floorplan.tcl)
 
-# Sign-off: the command, then our own checks and their runs on broken inputs, each run
-# whatever the others gave
+# Sign-off: the command, and beside it our own checks and their runs on broken inputs, each
+# run whatever the others gave. The view checks compare with sign-off's reports, so they wait
+# for it.
 SIGNOFF_OWN_CHECKS = eco-timing scan-shift scan-shift-broken check-final \
-  check-floorplan-broken xcheck check-views check-views-broken
+  check-floorplan-broken xcheck
+SIGNOFF_AFTER_CHECKS = check-views check-views-broken
+SIGNOFF_LOG := $(FLOW_WORK)/signoff_run.log
 
 .PHONY: signoff
 signoff: $(FINAL_RESULTS)/6_final.gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	@rm -f $(SIGNOFF_LOG).status; \
+	{ signoff run $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } & \
+	status=0; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	wait; \
+	cat $(SIGNOFF_LOG); \
+	test "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 || { echo "make signoff: the sign-off command failed"; status=1; }; \
+	for check in $(SIGNOFF_AFTER_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
