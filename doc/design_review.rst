@@ -20,12 +20,11 @@ The simulation results below are from runs on the current RTL with
 ``TAPS`` = 3, in which the DAC sum is added over two stages. Both benches ran
 in RTL simulation, and the control bench ran both from zero and from a random
 initial state at seeds 1 to 3. The four-state reset simulation ran in Icarus
-Verilog. The flow ran through global placement in runs place-1 and place-2,
-both made before the DAC sum was split, and ``signoff run --early`` and the
-flow's own checks ran on the globally placed database. No gate-level
-simulation, clock tree, routing or full sign-off run has been made yet, so
-every simulation result below is for the RTL and every timing result is with
-ideal clocks.
+Verilog. Timing results name their run. Runs full-1, full-2 and full-3 went
+from a clean checkout through GDS and sign-off, where gate-level simulation of
+the routed netlist also ran every case of the main bench. The faults found in
+implementation and closure are listed last (C1 to C9), each with the run that
+showed it.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +311,93 @@ ideal clocks.
        1.0 and 31.0 slots, and ``urmia_dpd_ctrl_tb`` update_race, saturation
        at 0 and at 31 63/64
      - passes
+   * - C1
+     - ``test_mode`` is held by case analysis in the flow, so the resizer
+       never buffered its port net or the inverted copy. In full-2 each
+       crossed 120 um from one small driver, 462 ps of slew at SS against
+       320.
+     - medium
+     - The tree stage repairs design rules once with the hold on
+       ``test_mode`` lifted, at 20% margin.
+     - sign-off's electrical check, run full-3
+     - FULL3_C1
+   * - C2
+     - Input port paths met the 10 ps hold margin at global route and lost up
+       to 13 ps by sign-off, because the register that a port budget is
+       measured from arrives at another time once routed and read at one
+       corner. In full-2 ``scan_in[2]`` missed hold by 2.7 ps at FF.
+     - medium
+     - The tree stage repairs input ports for hold with 20 ps beyond the
+       margin, and the ECO repairs to 10 ps on the extracted layout.
+     - sign-off's slack check, run full-3
+     - FULL3_C2
+   * - C3
+     - A high-fanout select net of the correlator (86 loads in full-2, 105 in
+       full-3) held the slew limit at global route and broke it once routed
+       (347 ps at SS in full-2, 326 ps at FF in full-3). Its wire, not its
+       driver, sets the slew.
+     - medium
+     - 20% slew and capacitance margin in the repair after global route, and
+       the ECO splits any net still over the limit under a copy of its
+       driver. A fanout limit in the repairs before routing would remove the
+       cause and is not yet in the flow.
+     - sign-off's electrical check, run full-3
+     - FULL3_C3
+   * - C4
+     - In scan mode the clock report read clk_half and clk_qtr from their
+       gates, 123 and 99 ps short at SS, because the timer passes no edge
+       through a clock gate whose test enable is held.
+     - medium
+     - The report times the gates by their normal arc in scan mode and gives
+       scan mode the same targets.
+     - ``make skew-report`` and ``skew-report-tight``, run full-3
+     - FULL3_C4
+   * - C5
+     - The ECO's router stopped with DRT-1231 (a pin without access point) on
+       a scan flop's SE pin of a net that the ECO had not touched, with no
+       new cell near it. Rerouting every net of the cells within 1 um of an
+       ECO cell did not help.
+     - medium
+     - The ECO route retries and routes the reported pin's net from fresh
+       access points.
+     - ``make eco``, run full-3
+     - FULL3_C5
+   * - C6
+     - The first hand-off views sourced a file of this machine in their SDC,
+       lost the envelope outputs' arcs in the Liberty models, and obstructed
+       all of M7 in the LEF, which hid the reserved bands.
+     - medium
+     - Budgets written as numbers, models written with clk_dpd through the
+       gates, M7 bands left open in the LEF.
+     - ``make check-views`` and ``check-views-broken``
+     - FULL3_C6
+   * - C7
+     - The main bench alone caught 76.7% of sign-off's mutants over all
+       modules, below the 85% that binds at a release.
+     - medium
+     - The main bench reads back the register of record after every case
+       and runs resets of each domain alone in mid-traffic.
+     - sign-off's mutant check, run mutants-2
+     - 26 of 30 and 19 of 20 by the main bench alone
+   * - C8
+     - The tree stage adds about 5,500 hold buffers. Two thirds delay the
+       packer registers into the capture SRAMs' data pins. Timing both
+       corners in one session gives the fast corner the slow latency of the
+       divided clocks up to their gates, which adds about 36 ps per pin, and
+       scan chains stitched before the tree change leaf 3,799 times.
+     - low
+     - None yet. Repairing one corner per session saved 1,449 buffers and
+       stitching by leaf after the tree 946 more on the tree database of
+       full-2, neither yet in the flow.
+     - ``make hold-buffers`` on full-2
+     - open
+   * - C9
+     - The tree's branches are balanced on placement estimates, which put each
+       branch late by a different amount. In full-2 the clk_dpd to clk_qtr
+       crossing skew was 76.3 ps and clk_qtr skew 74.4 ps against 80 at SS.
+     - low
+     - None yet. One more delay buffer on the packer gate's feed and on two
+       capture SRAM feeds gives 60.4 and 50.8 ps by arithmetic on full-2's
+       arrivals, not yet built.
+     - ``make skew-report``, run full-3
+     - FULL3_C9

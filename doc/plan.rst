@@ -854,10 +854,20 @@ fail.
    * - Check
      - Judges
      - Broken input
-   * - clock report (``scripts/clock_report.tcl``)
-     - insertion delay per clock, skew per domain and at crossing registers,
-       at SS and FF
-     - targets no tree can meet
+   * - skew report (``scripts/clock_report.tcl``, ``make skew-report``)
+     - insertion delay per clock, skew per domain and at the crossing
+       registers with both arrivals of the worst pair, at SS and FF in both
+       modes, the divided clocks traced from the port in scan mode too
+     - targets no tree can meet, in scan mode
+   * - crossing path report (``scripts/crossing_report.tcl``)
+     - every path among clk_dpd, clk_half and clk_qtr with its setup and hold
+       slack at SS and FF in both modes, single-cycle or under an exception
+       with its reason from the SDC
+     - a copy of the SDC with a multicycle path that gives no reason, a false
+       path and the supply estimate cut from its clock
+   * - ECO timing (``make eco-timing``)
+     - worst setup and hold before and after the ECO, each mode and corner
+     - none (it reads the flow's own timer)
    * - scan shift simulation (``tests/cases/scan``)
      - patterns through every chain of the final netlist in scan mode
      - one scan input tied low
