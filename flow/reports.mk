@@ -92,3 +92,9 @@ crossing-report-broken: $(REPORT_LAYOUT)
 	@echo "crossing report failed on the broken SDC, as it must"
 
 SIGNOFF_OWN_CHECKS += skew-report skew-report-tight crossing-report crossing-report-broken
+
+# ECO timing tables
+# In scan mode the timer would start the divided clocks at their gates, whose test enable is
+# held, and report hold misses of about 47 ps on crossings that sign-off does not see. The
+# tables follow the scripts that trace the clocks through the gates.
+$(ECO_TIMING): flow/scripts/eco_timing.tcl scripts/divided_clocks.tcl

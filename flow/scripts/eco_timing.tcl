@@ -16,6 +16,11 @@ read_spef $::env(DPD_ECO_SPEF)
 set ::clock_tree_built 1
 source $::env(DPD_ECO_SDC)
 set_propagated_clock [all_clocks]
+source $::env(DPD_ROOT)/scripts/divided_clocks.tcl
+set released [trace_divided_clocks]
+if {[llength $released]} {
+  puts "eco timing: divided clocks traced through their gates, test enable released on $released"
+}
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
