@@ -320,7 +320,7 @@ showed it.
      - The tree stage repairs design rules once with the hold on
        ``test_mode`` lifted, at 20% margin.
      - sign-off's electrical check, run full-3
-     - FULL3_C1
+     - passes in full-3 at SS, TT and FF
    * - C2
      - Input port paths met the 10 ps hold margin at global route and lost up
        to 13 ps by sign-off, because the register that a port budget is
@@ -330,7 +330,7 @@ showed it.
      - The tree stage repairs input ports for hold with 20 ps beyond the
        margin, and the ECO repairs to 10 ps on the extracted layout.
      - sign-off's slack check, run full-3
-     - FULL3_C2
+     - passes in full-3, hold +9.5 ps at FF with every port path met
    * - C3
      - A high-fanout select net of the correlator (86 loads in full-2, 105 in
        full-3) held the slew limit at global route and broke it once routed
@@ -342,7 +342,7 @@ showed it.
        driver. A fanout limit in the repairs before routing would remove the
        cause and is not yet in the flow.
      - sign-off's electrical check, run full-3
-     - FULL3_C3
+     - passes in full-3 after the ECO split one 105-load net
    * - C4
      - In scan mode the clock report read clk_half and clk_qtr from their
        gates, 123 and 99 ps short at SS, because the timer passes no edge
@@ -351,7 +351,7 @@ showed it.
      - The report times the gates by their normal arc in scan mode and gives
        scan mode the same targets.
      - ``make skew-report`` and ``skew-report-tight``, run full-3
-     - FULL3_C4
+     - scan figures equal the functional ones in full-3
    * - C5
      - The ECO's router stopped with DRT-1231 (a pin without access point) on
        a scan flop's SE pin of a net that the ECO had not touched, with no
@@ -361,7 +361,7 @@ showed it.
      - The ECO route retries and routes the reported pin's net from fresh
        access points.
      - ``make eco``, run full-3
-     - FULL3_C5
+     - third attempt routed with 0 markers in full-3
    * - C6
      - The first hand-off views sourced a file of this machine in their SDC,
        lost the envelope outputs' arcs in the Liberty models, and obstructed
@@ -370,7 +370,7 @@ showed it.
      - Budgets written as numbers, models written with clk_dpd through the
        gates, M7 bands left open in the LEF.
      - ``make check-views`` and ``check-views-broken``
-     - FULL3_C6
+     - ``make check-views`` passes in full-3 and its broken run fails
    * - C7
      - The main bench alone caught 76.7% of sign-off's mutants over all
        modules, below the 85% that binds at a release.
@@ -400,4 +400,4 @@ showed it.
        capture SRAM feeds gives 60.4 and 50.8 ps by arithmetic on full-2's
        arrivals, not yet built.
      - ``make skew-report``, run full-3
-     - FULL3_C9
+     - fails in full-3: 80.7 ps at SS (open)

@@ -316,7 +316,7 @@ M8 straps of 0.544 um every 2.7 um, alternating VDD and VSS, joined to M6 by
 M7 pads between the reserved bands. The top level must connect every M9
 strap of both nets.
 
-Sign-off of run full-2 puts the block at 87.8 mW and its worst static drop at
+Sign-off of run full-3 puts the block at 87.7 mW and its worst static drop at
 19.3 mV on VDD (2.75%) and 18.6 mV on VSS (2.66%) of 0.70 V, counted from the
 M9 straps, with the macro powers that the specification gives for the IR
 analysis. The specification's limit of 3% per rail covers the whole path from
@@ -515,9 +515,10 @@ them as empty cells and no layout check of the block covers their insides.
 Open items
 ==========
 
-* The figures are run full-2's, made before the timing ECO stage ran on a
-  routed layout. They will change with the release run.
-* ``scan_in[2]`` misses hold by 2.7 ps at FF.
+* The budget, window, chain and model tables are run full-2's views, made
+  before the ECO stage ran. Run full-3 built and checked its own views
+  (``make check-views``) but these tables were not yet written again from
+  them. The power and IR figures are full-3's.
 * The transceiver grid's share of the IR budget is 0.25% on VDD.
 * In scan mode the paths across a held clock gate are not compared with
   sign-off (section Checks of the views).

@@ -907,8 +907,10 @@ reason from a report, a review case or a failing test.
 Results
 -------
 
-The block is not signed off. The figures below come from the runs named in
-the table, and runs/ has their records.
+The sign-off command passes on run full-3, and ``signoff run --release`` on
+the same build passes too, but the block is not released: our own skew
+report misses the crossing skew target by 0.7 ps. The figures below come from the runs named in the table, and
+runs/ has their records.
 
 .. list-table::
    :header-rows: 1
@@ -916,44 +918,35 @@ the table, and runs/ has their records.
 
    * - Run
      - Result
+   * - full-3, ``make signoff`` (commit 14dd267)
+     - GDS reached through the ECO. The sign-off command gives SIGNOFF PASS
+       in both modes at SS, TT and FF: setup +23.5 ps, hold +9.5 ps at FF,
+       slew, capacitance and fanout met, power 87.7 mW, IR drop 2.75%,
+       coverage 98.9% of lines and 97.2% of branches and mutants 26 of 30
+       and 19 of 20 by the main bench alone, gate-level simulation,
+       equivalence, DRC and LVS.
+   * - full-3, own checks
+     - ECO timing, scan shift through all 8 chains, final-database check
+       (53.2% utilization, SLVT 16.2%, M7 bands), four-state reset
+       simulation, crossing path report and views check pass, and each fails
+       on its broken input. The skew report meets every insertion and skew
+       target at SS and FF in both modes but one: the clk_dpd to clk_qtr
+       crossing skew is 80.7 ps at SS against 80.
    * - main bench ``urmia_dpd_tb``, RTL
      - workload, tables, limits, gaps, capture, correlator,
        correlator_limits, reset_dpd and reset_host pass. Throughput is
-       1,000 MS/s and latency 32 cycles. Alone it catches 26 of 30 and 19
-       of 20 of sign-off's mutants (run mutants-2).
+       1,000 MS/s and latency 32 cycles (run mutants-2).
    * - control bench ``urmia_dpd_ctrl_tb``, RTL
      - registers, errors, reset_dpd, reset_host, reset_both, reset_sweep,
        update_race and powerup pass, from zero and from a random initial
        state at seeds 1 to 3.
-   * - four-state reset simulation
-     - passes, and fails as it must on a copy with the data path's reset
-       removed
-   * - full-2, ``make signoff`` from a clean checkout (flow of 1f1ffc4)
-     - GDS reached. Sign-off passes design, bench, coverage (96.1% lines,
-       93.8% branches by the main bench), mutants (26 of 30, 19 of 20),
-       gate-level simulation, equivalence, structure, crossings, macros,
-       grid, placement, routing, DRC, LVS, clocks, power (87.8 mW) and IR
-       drop (2.75%). Setup is met in both modes at SS and FF by 28.6 ps.
-       Hold misses by 2.7 ps at FF on one scan input path, and 47 data pins
-       exceed the slew limit at SS (signoff/pending).
-   * - full-2, clock report on the extracted layout
-     - every target met at SS and FF. At SS clk_dpd 228.5 to 288.5 ps (skew
-       59.9 ps), clk_half up to 272.3 ps, clk_qtr up to 322.9 ps (skew
-       74.4 ps), crossing skew 13.8 ps to clk_half and 76.3 ps to clk_qtr.
-   * - full-2, own checks
-     - scan shift through all 8 chains, four-state reset simulation and the
-       final-database check (53.1% utilization, SLVT 16.2%, M7 reservation
-       33.2%) pass, and each fails on its broken input
-   * - full-1, the first pass (9e57d36)
-     - GDS reached, with the ``scan_en`` net unbuffered, scan-mode misses and
-       clock skew over 80 ps at SS (runs/full-1.rst)
+   * - full-2 and full-1
+     - earlier passes to GDS, with the misses that full-3 closed
+       (runs/full-2.rst, runs/full-1.rst)
 
-The five surviving mutants were examined. None changes what the
-specification pins down at the ports, and two of them are caught by RTL
+The five surviving mutants were examined (run mutants-2). None changes what
+the specification pins down at the ports, and two of them are caught by RTL
 assertions, which the mutant runs leave out.
-
-The hold miss is left to the ECO stage, which has not been run on a
-routed layout of this design yet.
 
 The Urmia-DPD design review gives the result of each of its cases against
 these runs.

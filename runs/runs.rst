@@ -121,6 +121,17 @@ macros).
      - not routed
      - not reported
      - mutants-2.rst
+   * - full-3
+     - 14dd267, one clean clone moved forward between stages (runs/full-3.rst)
+     - GDS, ECO and sign-off (SIGNOFF PASS, release bars passed; own skew
+       report misses one target)
+     - +23.5 (both modes)
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0 (ECO router 0)
+     - 21,323
+     - full-3.rst, crossings-full-3.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

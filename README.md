@@ -11,42 +11,45 @@ supply estimate serve the transceiver DSP, and an on-block correlator keeps the
 envelope delay aligned. The block is one flat level in ASAP7 with 15 SRAM
 macros, four clocks and two modes (func, scan).
 
-![routed layout](runs/layout_full-2.png)
+![routed layout](runs/layout_full-3.png)
 
-The picture is the routed layout of run `full-2`: die 204.5 x 204.7 um, the
-twelve table macros and the two capture macros in a band across the middle,
-the supply capture at the bottom.
+The picture is the routed layout of run `full-3` after its ECO: die 204.5 x
+204.7 um, the twelve table macros and the two capture macros in a band across
+the middle, the supply capture at the bottom.
 
 ## Status
 
-The block is **not signed off**. Run `full-2`, `make signoff` on a clean
-checkout (flow of commit 1f1ffc4, sign-off files of 12eb437), reached GDS and
-ended in SIGNOFF FAIL with few misses left: hold by 2.7 ps on one scan input
-path at FF, and the slew limit on 47 data pins at SS. Setup is met in both
-modes at SS and FF, and every clock target of our own report is met. The RTL
-is frozen at commit e059eee's RTL (TAPS = 3, 101,477 synthesized cells, die
-204.498 x 204.660 um). The figures below name their run, and runs/ has the
-records.
+Run `full-3`, `make signoff` on commit 14dd267 (runs/full-3.rst), reached
+GDS through the timing ECO, and the sign-off command gives **SIGNOFF PASS** in
+both modes at SS, TT and FF. `signoff run --release` on the same build passes
+too. The block is **not released as 1.0**, because our own skew report misses
+one target of the specification: the skew between the clk_dpd and clk_qtr
+crossing registers is 80.7 ps at SS against 80, on one register pair, in both
+modes. The fix (one delay buffer on the capture packer gate's feed and on two
+capture SRAM feeds) is worked out on run full-2's arrivals and not yet built.
+The RTL is frozen at commit e059eee's RTL (TAPS = 3). Every figure below is
+from `full-3`, the figures in runs/signoff.csv are sign-off's record of it,
+and signoff/pending is empty.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Throughput at least 983.04 MS/s | 1000 MS/s | `full-2` (signoff bench) |
-| Latency at most 44 clk_dpd cycles | 32 cycles | `full-2` (signoff bench) |
-| Setup at SS and FF, both modes, with OCV | +28.6 ps worst | `full-2` |
-| Hold at SS and FF, both modes | -2.7 ps at FF on one endpoint, `scan_in[2]` to an SI pin (miss) | `full-2` |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 288.5, clk_half 272.3, clk_qtr 322.9 ps at SS, extracted | `full-2` |
-| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 59.9, clk_half 23.6, clk_qtr 74.4, hclk 35.2; crossings 13.8 and 76.3 ps at SS | `full-2` |
-| Clock slew at register clock pins (sign-off, 60 ps at TT) | met | `full-2` |
-| Slew, capacitance and fanout (sign-off) | 47 data pins over the slew limit at SS (miss) | `full-2` |
-| SLVT at most 35% of cells | 16.2% (16,747 of 103,209) | `full-2` |
-| Static IR drop at most 3% per rail | 2.75% | `full-2` |
-| Outline near-square (1:1 to 1.3:1) at 52% starting utilization | 204.498 x 204.660 um die, 1.001; 51.4% placed in `full-1` | `full-2`, `full-1` |
-| Cells (planned about 50,000) | 101,477 synthesized, 103,209 routed without fill, 15 macros, TAPS = 3 | `full-2` |
-| DRC, LVS, routing | pass (router 0 markers; DRC on a sample of windows) | `full-2` |
-| Mutants caught (85% of 30, 70% of 20) | 26 of 30, 19 of 20 | `full-2` |
-| Coverage of lines and branches (90%) | 96.1% and 93.8% by the main bench | `full-2` |
-| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-2` |
-| Scan shift through every chain, four-state reset simulation | pass, 8 chains; each fails on its broken input | `full-2` |
+| Throughput at least 983.04 MS/s | 1000 MS/s | `full-3` (signoff bench) |
+| Latency at most 44 clk_dpd cycles | 32 cycles | `full-3` (signoff bench) |
+| Setup at SS and FF, both modes, with OCV | +23.5 ps at SS (both modes) | `full-3` |
+| Hold at SS and FF, both modes | +9.5 ps at FF, +28.4 ps at SS (both modes) | `full-3` |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 289.3, clk_half 270.6, clk_qtr 321.9 ps at SS, extracted, both modes | `full-3` |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 60.6, clk_half 22.9, clk_qtr 73.5, hclk 36.8; crossings 15.2 and **80.7 ps (miss)** at SS | `full-3` |
+| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF | `full-3` |
+| SLVT at most 35% of cells | 16.2% (16,751 of 103,520) | `full-3` |
+| Static IR drop at most 3% per rail | 2.75% (VDD), power 87.7 mW | `full-3` |
+| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 | `full-3` |
+| Cells (planned about 50,000) | 101,477 synthesized, 15 macros, TAPS = 3 | `full-3` |
+| DRC, LVS, routing | pass (router 0 markers, ECO router 0 markers) | `full-3` |
+| Mutants caught by the main bench (85% of 30, 70% of 20) | 26 of 30, 19 of 20 | `full-3` |
+| Coverage of lines and branches by the main bench (90%) | 98.9% and 97.2% | `full-3` |
+| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-3` |
+| Scan shift through every chain, four-state reset simulation | pass, 8 chains; each fails on its broken input | `full-3` |
+| Hand-off views agree with sign-off | pass: outline, pins, supplies, M7 bands, netlist, chains, SPEF, SDC within 0.1 ps, models within 25 ps; the broken copy fails | `full-3` |
 
 ## Layout of the repository
 
@@ -91,7 +94,11 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 | `make check-floorplan-broken` | the same check on a damaged copy, which must fail |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make cts`, `grt`, `route`, `final` | stages after placement, to the final database and GDS |
-| `make eco` | timing repair on the routed database, written as the flow variant `eco` |
+| `make eco` | hold repair and slew splitting on the routed database, written as the flow variant `eco`, which sign-off and every later report read |
+| `make eco-timing` | worst slack before and after the ECO, each mode and corner |
+| `make skew-report`, `skew-report-tight` | insertion and skew per clock and at the crossing registers, both modes, SS and FF; the tight run must fail |
+| `make crossing-report`, `crossing-report-broken` | every path among clk_dpd, clk_half and clk_qtr with its slack and class; the broken SDC must fail |
+| `make hold-buffers` | every hold buffer of the final layout by the path it delays (about 21 minutes) |
 | `make clock-report`, `scan-shift`, `check-final`, `path-report` | own clock, scan shift, final-database and worst-path reports |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC for each mode and corner, scan chain order |
 | `make check-views` | the views against each other and against sign-off's reports |
@@ -100,20 +107,22 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 
 ## Open items
 
+- The clk_dpd to clk_qtr crossing skew is 80.7 ps at SS against 80, and
+  clk_qtr's skew keeps only 6.5 ps of margin (runs/full-3.rst, Thin clock
+  margins).
 - The design is about twice its planned size (101,477 synthesized cells
   against about 50,000 planned) at TAPS = 3, with every unit at its
   specified size. The die is therefore 204.5 x 204.7 um, not the planned
   190 x 150 um.
-- signoff/pending lists the misses of run `full-2` with their figures: hold
-  by 2.7 ps at FF (and 0.011 ps at SS) on one scan input path, the slew limit
-  on 47 data pins at SS. runs/signoff.csv holds sign-off's record of
-  `full-2`.
-- The `make eco` stage ran end to end only on a scratch layout with nothing
-  to repair. Its detailed route needs about 30 GB, and it was not run on
-  `full-2`.
-- In scan mode our clock report reads the divided clocks without the tree
-  ahead of their gates, so its scan-mode crossing figures carry no target.
-  Sign-off's timer traces the clock through the held gates.
-- The clk_dpd to clk_qtr crossing has 3.7 ps of margin at SS.
-- Five mutants survive (see `runs/mutants-2.rst`). Each was examined and changes
-  nothing at the ports that the specification pins down.
+- About 5,700 hold buffers, two thirds of them on the packer registers into
+  the capture SRAMs. Repairing one corner per session and stitching the scan
+  chains by leaf after the tree would save about 2,400 (measured on full-2's
+  tree database), and are not yet in the flow.
+- The ECO's router needed three attempts because of DRT-1231 on pins of
+  untouched nets. The stage retries up to three times.
+- A fanout limit before routing would remove the cause of the one net that
+  the ECO had to split for slew.
+- The integration notes' budget and model tables come from run full-2's
+  views.
+- Five mutants survive (see `runs/mutants-2.rst`). Each was examined and
+  changes nothing at the ports that the specification pins down.
