@@ -128,7 +128,7 @@ check-final: $(FINAL_RESULTS)/6_final.odb
 # Sign-off: the command, and beside it our own checks and their runs on broken inputs, each
 # run whatever the others gave. The view checks compare with sign-off's reports, so they wait
 # for it.
-SIGNOFF_OWN_CHECKS = eco-timing scan-shift scan-shift-broken check-final \
+SIGNOFF_OWN_CHECKS = eco-timing eco-timing-broken scan-shift scan-shift-broken check-final \
   check-floorplan-broken xcheck
 SIGNOFF_AFTER_CHECKS = check-views check-views-broken
 SIGNOFF_LOG := $(FLOW_WORK)/signoff_run.log

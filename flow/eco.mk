@@ -19,16 +19,20 @@ ECO_STA = $(ORFS) NUM_CORES=1 FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 10
 
+# Clock branches are balanced again until each skew figure at SS is at most this many ps,
+# 20 below the specification's 80, because routing the new buffers moves arrivals a little.
+ECO_SKEW_GOAL = 60
+
 ECO_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc flow/eco.mk flow/scripts/eco_repair.tcl \
-  flow/scripts/eco_route.tcl
+  flow/scripts/eco_clock.tcl flow/scripts/eco_route.tcl
 
 $(FLOW_STAMPS)/$(ECO_VARIANT).sum: FORCE
-	$(call write_stamp,$(ECO_INPUTS),setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN))
+	$(call write_stamp,$(ECO_INPUTS),setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN) skew $(ECO_SKEW_GOAL))
 
 # Repair, legalization and incremental global route
 $(ECO_RESULTS)/6_0_eco_repair.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/$(ECO_VARIANT).sum
 	DPD_ECO_SOURCE=$(FLOW_RESULTS) DPD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  DPD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  DPD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPD_ECO_SKEW_GOAL=$(ECO_SKEW_GOAL) \
 	  $(ECO_ORFS) run RUN_LOG_NAME_STEM=eco_repair RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl
 
 # Detailed route and fill
@@ -94,12 +98,34 @@ $(ECO_REPORTS)/eco_timing_after_%.txt: $(ECO_RESULTS)/6_final.odb
 ECO_TIMING = $(foreach case,$(ECO_CASES),$(ECO_REPORTS)/eco_timing_before_$(case).txt \
   $(ECO_REPORTS)/eco_timing_after_$(case).txt)
 
-# The table fails where a slack after the ECO is negative.
-$(ECO_REPORTS)/eco_timing.txt: $(ECO_TIMING)
-	@cat $^ | tee $@
-	@awk '$$3 == "after" && ($$7 < 0 || $$13 < 0) { print "eco timing: " $$4 " " $$5 " misses after the ECO"; failed = 1 } \
-	  END { exit failed }' $@
+# The table fails where a slack after the ECO is negative or unreadable, or where a case has
+# no line after the ECO.
+NUMBER = ^-?[0-9]+([.][0-9]+)?$$
+ECO_TIMING_CHECK = awk '$$1 != "ECO" || $$2 != "TIMING" || NF != 17 { print "eco timing: line not understood: " $$0; failed = 1; next } \
+  $$3 == "after" { after[$$4 "_" $$5] = 1 } \
+  $$3 == "after" && ($$7 !~ /$(NUMBER)/ || $$13 !~ /$(NUMBER)/) { print "eco timing: " $$4 " " $$5 " slack not a number"; failed = 1; next } \
+  $$3 == "after" && ($$7 < 0 || $$13 < 0) { print "eco timing: " $$4 " " $$5 " misses after the ECO"; failed = 1 } \
+  END { n = split("$(ECO_CASES)", cases, " "); for (i = 1; i <= n; i++) if (!(cases[i] in after)) { \
+    print "eco timing: no line for " cases[i] " after the ECO"; failed = 1 }; exit failed }'
 
-.PHONY: eco eco-timing
+$(ECO_REPORTS)/eco_timing.txt: $(ECO_TIMING)
+	@cat $^ > $@.new
+	@cat $@.new
+	@$(ECO_TIMING_CHECK) $@.new
+	@mv $@.new $@
+
+# The check on a table whose first setup slack after the ECO is negative, and on one that
+# lacks a case
+eco-timing-broken: $(ECO_REPORTS)/eco_timing.txt
+	@mkdir -p $(FLOW_WORK)
+	awk '$$3 == "after" && !done { $$7 = "-0.4"; done = 1 } { print }' $< > $(FLOW_WORK)/eco_timing_negative.txt
+	grep -v '^ECO TIMING after scan fast ' $< > $(FLOW_WORK)/eco_timing_short.txt
+	@for table in negative short; do \
+	  if $(ECO_TIMING_CHECK) $(FLOW_WORK)/eco_timing_$$table.txt; then \
+	    echo "eco timing check passed the $$table table"; exit 1; fi; \
+	done
+	@echo "eco timing check failed on both broken tables, as it must"
+
+.PHONY: eco eco-timing eco-timing-broken
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco_timing.txt
 eco-timing: $(ECO_REPORTS)/eco_timing.txt

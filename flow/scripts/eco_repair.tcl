@@ -109,6 +109,16 @@ set before_pins [net_pins $block]
 set setup_margin $::env(DPD_ECO_SETUP_MARGIN)
 set hold_margin $::env(DPD_ECO_HOLD_MARGIN)
 global_route -start_incremental
+
+# Clock branches on extracted arrivals
+source $::env(DPD_FLOW)/scripts/eco_clock.tcl
+set clock_counts [eco_clock::plan $block $::env(DPD_ECO_SKEW_GOAL)]
+set clock_buffers [eco_clock::apply $block $clock_counts [$db findMaster $::env(DPD_CLOCK_BUFFER)]]
+puts "eco: $clock_buffers clock delay buffers added"
+eco_clock::read_arrivals
+puts "eco: clock figures timed before routing, [eco_clock::format_figures [eco_clock::figures {} 0]]"
+report_slack "after clock balancing, new nets estimated"
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 report_slack "after setup repair, new nets estimated"
