@@ -1,9 +1,15 @@
-# Timing ECO on the routed database
+# ECO rounds on the routed database
 #
-# The ECO reads the final database and parasitics of the base variant and writes the flow
-# variant eco, whose final report, netlist, parasitics and GDS come from the flow's own steps.
+# Each round is a flow variant whose final report, netlist, parasitics and GDS come from the
+# flow's own steps. The clock round (eco_clock) reads the base variant and balances the clock
+# branches on extracted arrivals. The timing round (eco) reads the clock round's result and
+# repairs setup, hold and slew. The rounds are routed and extracted apart, because after a
+# clock pin moves to a new buffer the timer no longer sees the wire ahead of it, and hold
+# repair would then work from a clock up to 20 ps early.
 
+ECO_CLOCK_VARIANT = eco_clock
 ECO_VARIANT = eco
+ECO_CLOCK_RESULTS := $(FLOW_WORK)/results/asap7/urmia_dpd/$(ECO_CLOCK_VARIANT)
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/urmia_dpd/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/urmia_dpd/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/urmia_dpd/$(ECO_VARIANT)
@@ -26,52 +32,63 @@ ECO_SKEW_GOAL = 60
 ECO_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc flow/eco.mk flow/scripts/eco_repair.tcl \
   flow/scripts/eco_clock.tcl flow/scripts/eco_route.tcl
 
-$(FLOW_STAMPS)/$(ECO_VARIANT).sum: FORCE
-	$(call write_stamp,$(ECO_INPUTS),setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN) skew $(ECO_SKEW_GOAL))
-
-# Repair, legalization and incremental global route
-$(ECO_RESULTS)/6_0_eco_repair.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/$(ECO_VARIANT).sum
-	DPD_ECO_SOURCE=$(FLOW_RESULTS) DPD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  DPD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPD_ECO_SKEW_GOAL=$(ECO_SKEW_GOAL) \
-	  $(ECO_ORFS) run RUN_LOG_NAME_STEM=eco_repair RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl
-
-# Detailed route and fill
-# The router leaves nets with wires alone, but it still builds its grid over the whole die:
-# on this block it passed 15 GB early in its first pass, as a full route does.
 # A pin that the router finds without access point (DRT-1231) stops it. The next attempt
 # routes that pin's net again from scratch (flow/scripts/eco_route.tcl).
 ECO_ROUTE_ATTEMPTS = 1 2 3
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_repair.odb
-	rm -f $(ECO_RESULTS)/eco_route_check.txt $(ECO_RESULTS)/eco_access_pins.txt
-	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
-	  if $(ECO_ORFS) run RUN_LOG_NAME_STEM=eco_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl; then exit 0; fi; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/eco_route.log); \
-	  if [ -z "$$pins" ]; then echo "eco route: attempt $$attempt failed"; exit 1; fi; \
-	  echo "$$pins" >> $(ECO_RESULTS)/eco_access_pins.txt; \
-	  echo "eco route: attempt $$attempt stopped on pins without access point: $$pins"; \
+# One round: $(1) its variant, $(2) the results that it reads, $(3) its step in eco_repair.tcl
+define eco_round
+$(FLOW_STAMPS)/$(1).sum: FORCE
+	$$(call write_stamp,$$(ECO_INPUTS),$(3) setup $$(ECO_SETUP_MARGIN) hold $$(ECO_HOLD_MARGIN) skew $$(ECO_SKEW_GOAL))
+
+# Repair, legalization and incremental global route
+$(FLOW_WORK)/results/asap7/urmia_dpd/$(1)/6_0_eco_repair.odb: $(2)/6_final.odb $(FLOW_STAMPS)/$(1).sum
+	DPD_ECO_STEP=$(3) DPD_ECO_SOURCE=$(2) DPD_ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
+	  DPD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) DPD_ECO_SKEW_GOAL=$$(ECO_SKEW_GOAL) \
+	  $$(ORFS) NUM_CORES=8 FLOW_VARIANT=$(1) run RUN_LOG_NAME_STEM=eco_repair \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_repair.tcl
+
+# Detailed route and fill
+# The router leaves nets with wires alone, but it still builds its grid over the whole die:
+# on this block it passed 15 GB early in its first pass, as a full route does.
+$(FLOW_WORK)/results/asap7/urmia_dpd/$(1)/6_1_fill.odb: $(FLOW_WORK)/results/asap7/urmia_dpd/$(1)/6_0_eco_repair.odb
+	rm -f $$(@D)/eco_route_check.txt $$(@D)/eco_access_pins.txt
+	@for attempt in $$(ECO_ROUTE_ATTEMPTS); do \
+	  if $$(ORFS) NUM_CORES=8 FLOW_VARIANT=$(1) run RUN_LOG_NAME_STEM=eco_route \
+	      RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_route.tcl; then exit 0; fi; \
+	  pins=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $(FLOW_WORK)/logs/asap7/urmia_dpd/$(1)/eco_route.log); \
+	  if [ -z "$$$$pins" ]; then echo "eco route: attempt $$$$attempt failed"; exit 1; fi; \
+	  echo "$$$$pins" >> $$(@D)/eco_access_pins.txt; \
+	  echo "eco route: attempt $$$$attempt stopped on pins without access point: $$$$pins"; \
 	done; \
 	echo "eco route: no attempt routed the design"; exit 1
 
 # The router's own check: no marker may remain.
-$(ECO_RESULTS)/eco_route_check.txt: $(ECO_RESULTS)/6_1_fill.odb
-	@if [ ! -s $(ECO_RESULTS)/eco_reroute_nets.txt ]; then \
-	  echo "eco route check: no net was changed, so none was routed" | tee $@; exit 0; fi; \
-	test -f $(ECO_REPORTS)/eco_route_drc.rpt || { echo "eco route check: no $(ECO_REPORTS)/eco_route_drc.rpt"; exit 1; }; \
-	markers=$$(grep -c '^violation type' $(ECO_REPORTS)/eco_route_drc.rpt); \
-	if [ $$markers -ne 0 ]; then echo "eco route check: $$markers markers in $(ECO_REPORTS)/eco_route_drc.rpt"; exit 1; fi; \
-	echo "eco route check: no markers on $$(grep -c . $(ECO_RESULTS)/eco_reroute_nets.txt) rerouted nets" | tee $@
+$(FLOW_WORK)/results/asap7/urmia_dpd/$(1)/eco_route_check.txt: $(FLOW_WORK)/results/asap7/urmia_dpd/$(1)/6_1_fill.odb
+	@if [ ! -s $$(@D)/eco_reroute_nets.txt ]; then \
+	  echo "eco route check: no net was changed, so none was routed" | tee $$@; exit 0; fi; \
+	report=$(FLOW_WORK)/reports/asap7/urmia_dpd/$(1)/eco_route_drc.rpt; \
+	test -f $$$$report || { echo "eco route check: no $$$$report"; exit 1; }; \
+	markers=$$$$(grep -c '^violation type' $$$$report); \
+	if [ $$$$markers -ne 0 ]; then echo "eco route check: $$$$markers markers in $$$$report"; exit 1; fi; \
+	echo "eco route check: no markers on $$$$(grep -c . $$(@D)/eco_reroute_nets.txt) rerouted nets" | tee $$@
 
-# Final database, netlist, parasitics and GDS
+# Final database, netlist and parasitics
 # The variant has no routing stage of its own, so its final SDC is the one that the ECO wrote.
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_route_check.txt
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
-	$(ECO_ORFS) do-6_report
+$(FLOW_WORK)/results/asap7/urmia_dpd/$(1)/6_final.odb: $(FLOW_WORK)/results/asap7/urmia_dpd/$(1)/eco_route_check.txt
+	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
+	cp $(2)/scan_chains.txt $$(@D)/scan_chains.txt
+	$$(ORFS) NUM_CORES=8 FLOW_VARIANT=$(1) do-6_report
 
 # The report step writes the netlist and parasitics beside the database.
-$(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt: $(ECO_RESULTS)/6_final.odb
-	@test -s $@ || { echo "eco: no $@"; exit 1; }
+$(foreach file,6_final.spef 6_final.v scan_chains.txt,$(FLOW_WORK)/results/asap7/urmia_dpd/$(1)/$(file)): \
+    $(FLOW_WORK)/results/asap7/urmia_dpd/$(1)/6_final.odb
+	@test -s $$@ || { echo "eco: no $$@"; exit 1; }
+endef
+
+$(eval $(call eco_round,$(ECO_CLOCK_VARIANT),$(FLOW_RESULTS),clock))
+$(eval $(call eco_round,$(ECO_VARIANT),$(ECO_CLOCK_RESULTS),timing))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds

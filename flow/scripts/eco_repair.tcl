@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair, legalize and route globally what changed
+# ECO round on the routed database: repair, legalize and route globally what changed
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -100,83 +100,88 @@ remove_fillers
 set before_state [instance_state $block]
 set before_pins [net_pins $block]
 
-# Setup, then hold
-# Setup is repaired by Vt swap and sizing only, with the incremental global route started
-# first. On the routed database the resizer's buffer removal stopped with RSZ-0074 (no
-# global route of the whole net), and without that start its pin swap and sizing crashed in
-# the global router's callbacks. Rebuffering and cloning would move more wires than an ECO
-# should.
-set setup_margin $::env(DPD_ECO_SETUP_MARGIN)
-set hold_margin $::env(DPD_ECO_HOLD_MARGIN)
+# The incremental global route is started ahead of every change. On the routed database the
+# resizer's buffer removal stopped with RSZ-0074 (no global route of the whole net), and
+# without that start its pin swap and sizing crashed in the global router's callbacks.
 global_route -start_incremental
-
-# Clock branches on extracted arrivals
 source $::env(DPD_FLOW)/scripts/eco_clock.tcl
-set clock_counts [eco_clock::plan $block $::env(DPD_ECO_SKEW_GOAL)]
-set clock_buffers [eco_clock::apply $block $clock_counts [$db findMaster $::env(DPD_CLOCK_BUFFER)]]
-puts "eco: $clock_buffers clock delay buffers added"
-eco_clock::read_arrivals
-puts "eco: clock figures timed before routing, [eco_clock::format_figures [eco_clock::figures {} 0]]"
-report_slack "after clock balancing, new nets estimated"
+set step $::env(DPD_ECO_STEP)
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
-  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
-report_slack "after setup repair, new nets estimated"
+# Clock round: branches balanced on extracted arrivals
+if {$step eq "clock"} {
+  set clock_counts [eco_clock::plan $block $::env(DPD_ECO_SKEW_GOAL)]
+  set clock_buffers [eco_clock::apply $block $clock_counts [$db findMaster $::env(DPD_CLOCK_BUFFER)]]
+  puts "eco: $clock_buffers clock delay buffers added"
+} elseif {$step eq "timing"} {
+  eco_clock::plan $block inf
 
-# Slew is repaired in the tree and global route stages, not here: on run full-2's routed
-# database repair_design stopped with RSZ-0074 (no global route of a whole net), as buffer
-# removal does.
+  # Timing round: setup, then hold, then slew
+  # Setup is repaired by Vt swap and sizing only. Rebuffering and cloning would move more wires
+  # than an ECO should.
+  set setup_margin $::env(DPD_ECO_SETUP_MARGIN)
+  set hold_margin $::env(DPD_ECO_HOLD_MARGIN)
 
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-report_slack "after repair, new nets estimated"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+  report_slack "after setup repair, new nets estimated"
 
-# Nets over the slew limit
-# On the release run's layout a 105-load select net held the slew limit with margin after
-# global route and broke it at FF once routed (326 ps against 320). Its wire, not its driver,
-# sets the slew, and the resizer's design repair stops here (RSZ-0074). The loads of each such
-# net are split by position, and the far half gets a copy of the driver at its centre.
-set slew_report $::env(REPORTS_DIR)/eco_slew_before.rpt
-report_check_types -max_slew -violators > $slew_report
-set slew_nets {}
-set file [open $slew_report]
-while {[gets $file line] >= 0} {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-    dict set slew_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
-  }
-}
-close $file
-set dbu [[$db getTech] getDbUnitsPerMicron]
-set split 0
-dict for {name ignored} $slew_nets {
-  set net [$block findNet $name]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  # Slew is repaired in the tree and global route stages, not here: on run full-2's routed
+  # database repair_design stopped with RSZ-0074 (no global route of a whole net), as buffer
+  # removal does.
+
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  report_slack "after repair, new nets estimated"
+
+  # Nets over the slew limit
+  # On the release run's layout a 105-load select net held the slew limit with margin after
+  # global route and broke it at FF once routed (326 ps against 320). Its wire, not its driver,
+  # sets the slew, and the resizer's design repair stops here (RSZ-0074). The loads of each such
+  # net are split by position, and the far half gets a copy of the driver at its centre.
+  set slew_report $::env(REPORTS_DIR)/eco_slew_before.rpt
+  report_check_types -max_slew -violators > $slew_report
+  set slew_nets {}
+  set file [open $slew_report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      dict set slew_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
     }
   }
-  if {$driver eq "" || [llength $loads] < 8} {
-    puts "eco: $name is over the slew limit and is left as it is"
-    continue
+  close $file
+  set dbu [[$db getTech] getDbUnitsPerMicron]
+  set split 0
+  dict for {name ignored} $slew_nets {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 8} {
+      puts "eco: $name is over the slew limit and is left as it is"
+      continue
+    }
+    set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
+    foreach load $far {
+      set x [expr {$x + [lindex $load 0]}]
+      set y [expr {$y + [lindex $load 1]}]
+    }
+    set x [expr {$x / double([llength $far]) / $dbu}]
+    set y [expr {$y / double([llength $far]) / $dbu}]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [lmap load $far {lindex $load 2}] \
+      -location [list $x $y] -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+    puts [format "eco: %s split, %d of %d loads moved to a new buffer eco_slew_%d* at (%.1f, %.1f)" $name \
+      [llength $far] [llength $loads] $split $x $y]
+    incr split
   }
-  set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  set x 0
-  set y 0
-  foreach load $far {
-    set x [expr {$x + [lindex $load 0]}]
-    set y [expr {$y + [lindex $load 1]}]
-  }
-  set x [expr {$x / double([llength $far]) / $dbu}]
-  set y [expr {$y / double([llength $far]) / $dbu}]
-  insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [lmap load $far {lindex $load 2}] \
-    -location [list $x $y] -buffer_name eco_slew_$split -net_name eco_slew_net_$split
-  puts [format "eco: %s split, %d of %d loads moved to a new buffer eco_slew_%d* at (%.1f, %.1f)" $name \
-    [llength $far] [llength $loads] $split $x $y]
-  incr split
+} else {
+  error "eco: unknown step $step"
 }
 report_vt "after repair" $block
 
