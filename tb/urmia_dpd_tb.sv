@@ -212,8 +212,9 @@ module urmia_dpd_tb;
     int reset_cycles;
     realtime reset_quiet_time;
     realtime release_time;
-    logic [11:0] env_held_data;
-    logic env_held_valid;
+    logic [11:0] env_last_data;
+    logic env_last_valid;
+    realtime env_last_time;
 
     // Registers of record, as the bench wrote them or the correlator updated them
     logic [31:0] expected_record [logic [15:0]];
@@ -836,8 +837,13 @@ module urmia_dpd_tb;
             reset_cycles++;
             if (mid_run_reset && reset_cycles == 5) begin
                 reset_quiet_time = $realtime;
-                env_held_data = env_data;
-                env_held_valid = env_valid;
+            end
+
+            // The envelope is launched by env_clk, so before env_clk stops it may change only at an edge
+            if (mid_run_reset && last_env_clk_edge <= env_last_time
+                && (env_data !== env_last_data || env_valid !== env_last_valid)) begin
+                mismatch($sformatf("envelope output changed in reset with no env_clk edge, %0d cycles into rst_n: %0d valid %b, was %0d valid %b",
+                                   reset_cycles, env_data, env_valid, env_last_data, env_last_valid));
             end
             if (mid_run_reset && reset_cycles > 5) begin
                 count("cycles checked in reset");
@@ -847,9 +853,6 @@ module urmia_dpd_tb;
                 end
                 if (last_env_clk_edge > reset_quiet_time) begin
                     mismatch($sformatf("env_clk rose %0d cycles into rst_n", reset_cycles));
-                end
-                if (env_data !== env_held_data || env_valid !== env_held_valid) begin
-                    mismatch("envelope output changed in reset");
                 end
             end
         end else begin
@@ -969,6 +972,9 @@ module urmia_dpd_tb;
                 fb_valid = 1'b0;
             end
         end
+        env_last_data = env_data;
+        env_last_valid = env_valid;
+        env_last_time = $realtime;
     end
 
     // Registers of record: reset values and the bits that each one keeps
@@ -2139,8 +2145,9 @@ module urmia_dpd_tb;
         reset_cycles = 0;
         reset_quiet_time = 0;
         release_time = 0;
-        env_held_data = '0;
-        env_held_valid = 1'b0;
+        env_last_data = '0;
+        env_last_valid = 1'b0;
+        env_last_time = 0;
         record_reset();
         stream_mode = STREAM_IDLE;
         slot_stream = STREAM_IDLE;
