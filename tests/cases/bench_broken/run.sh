@@ -9,7 +9,14 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 root=build/bench_broken
+known="clean okay_late tx_ready envelope_reset host_reset_response host_reset_table_select corr_sum_guard"
 selected=("$@")
+for name in "${selected[@]}"; do
+    if ! grep -qw -- "$name" <<< "$known"; then
+        echo "bench-broken: FAIL, no case $name (cases: $known)"
+        exit 1
+    fi
+done
 failures=0
 started=$(date +%s)
 
