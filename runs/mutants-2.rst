@@ -144,7 +144,10 @@ the TABLE_SELECT value of the read after ``hresetn``, and the guard that the
 pass before the reset left a CORR_SUM word that is not 0. At the four later
 offsets an aborted write answered OKAY within 26 ns of the fall would pass,
 since that window follows from the 16-cycle figure of the specification
-alone. The new runs were not simulated on a netlist.
+alone. The new runs were not simulated on a netlist. Run bench-broken later
+showed each of these checks failing on a damaged copy of the RTL, the OKAY
+time limit only after another check of the same write, and changed the
+envelope check so that it can fail on its own.
 
 .. list-table::
    :header-rows: 1
