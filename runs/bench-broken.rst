@@ -13,23 +13,23 @@ reset, could not fail at all until we changed it.
 Command
 =======
 
-The run was made in a worktree of the ``benchfail`` branch on top of commit
-fad2ce2, with the main bench of the next commit and up to 4 CPUs, on a
-machine with a detailed route running beside it::
+The run was made in a worktree of the ``benchfail`` branch at commit
+e2444f9, whose main bench has the envelope check below, with up to 4 CPUs,
+on a machine with a detailed route running beside it::
 
     make bench-broken
 
 The script (``tests/cases/bench_broken/run.sh``) copies rtl/ to
 build/bench_broken/CASE/, makes one perl substitution there that must match
 exactly once, and builds the main bench on the copy with Verilator as
-sign-off builds it, except for ``-O0``, which cuts a build from about 110 s
-to 27 s, and ``SYNTHESIS`` defined, which leaves out the RTL's own assertions, as the
-mutant runs do. It then runs one run of the bench with ``+period_ns=1``. A
+sign-off builds it, except for ``-O0``, which cuts a build from about
+110 s to 27 s, and ``SYNTHESIS`` defined, which leaves out the RTL's own
+assertions, as the mutant runs do. It then runs one run of the bench with ``+period_ns=1``. A
 case passes only if the run fails and its check's message is among the
 MISMATCH lines, as the first one unless the case is marked otherwise. An
 unchanged copy, built the same way, must pass both runs that the cases use.
-The whole run took 213 s, of which 185 s are the seven Verilator builds,
-so it stays out of CI.
+The whole run took 226 s, of which 197 s are the seven Verilator builds,
+so it stays out of CI. An earlier run of the same cases took 213 s.
 
 Results
 =======
@@ -44,7 +44,7 @@ Results
     bench-broken: caught host_reset_response: read of 0x000c in the first cycle after hresetn got response 1
     bench-broken: caught host_reset_table_select: TABLE_SELECT reads 384 after hresetn, expected 1
     bench-broken: caught corr_sum_guard: the pass before the reset left every CORR_SUM word at 0
-    bench-broken: PASS, every case caught by its check, 213 s
+    bench-broken: PASS, every case caught by its check, 226 s
 
 .. list-table::
    :header-rows: 1
