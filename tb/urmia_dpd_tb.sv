@@ -1944,9 +1944,10 @@ module urmia_dpd_tb;
     endtask
 
     // rst_n falls offset_ns after an ENV_DELAY write's address phase. The hclk side sees the reset within
-    // 16 cycles, so the write ends in ERROR unless it was answered by then. Either way the record keeps
-    // the new value and the replay delivers it. A write cut in its first nanosecond cannot have crossed
-    // to a family that is in reset 4 cycles later, so it must end in ERROR.
+    // 16 cycles, so the write ends in ERROR unless it was answered by then, and either answer ends within
+    // its response cycles after that (two hclk cycles for OKAY, three for ERROR). Either way the record
+    // keeps the new value and the replay delivers it. A write cut in its first nanosecond cannot have
+    // crossed to a family that is in reset 4 cycles later, so it must end in ERROR.
     task automatic cut_by_reset(real offset_ns);
         logic [31:0] data;
         logic [31:0] status;
@@ -1983,6 +1984,9 @@ module urmia_dpd_tb;
         end else if (resp == RESP_OKAY && done_time > fall_time + 16.0 * period_ns + 10.0) begin
             mismatch($sformatf("ENV_DELAY write cut by rst_n at +%0.1f ns ended OKAY %0.1f ns after rst_n fell", offset_ns,
                                done_time - fall_time));
+        end else if (resp == RESP_ERROR && done_time > fall_time + 16.0 * period_ns + 15.0) begin
+            mismatch($sformatf("ENV_DELAY write cut by rst_n at +%0.1f ns ended in ERROR %0.1f ns after rst_n fell",
+                               offset_ns, done_time - fall_time));
         end else if (resp != RESP_OKAY && resp != RESP_ERROR) begin
             mismatch($sformatf("ENV_DELAY write cut by rst_n at +%0.1f ns got response %0d", offset_ns, resp));
         end
