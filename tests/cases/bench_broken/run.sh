@@ -9,7 +9,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 root=build/bench_broken
-known="clean okay_late tx_ready envelope_reset host_reset_response host_reset_table_select corr_sum_guard"
+known="clean okay_late slow_reset_notice tx_ready envelope_reset host_reset_response host_reset_table_select corr_sum_guard"
 selected=("$@")
 for name in "${selected[@]}"; do
     if ! grep -qw -- "$name" <<< "$known"; then
@@ -154,6 +154,12 @@ fi
 bench_case okay_late dpd_host_sequencer.sv \
     's/end else if \(access_active && \(sender_done \|\| sender_aborted\)\) begin/end else if (access_active \&\& sender_done) begin/' \
     'ENV_DELAY write cut by rst_n at \+[0-9.]+ ns ended OKAY [0-9.]+ ns after rst_n fell' later \
+    +test=reset_dpd +seed=8
+
+# Every synchronizer one stage longer, so the hclk side learns of rst_n too late
+bench_case slow_reset_notice dpd_sync_bit.sv \
+    's/parameter int STAGES = 2/parameter int STAGES = 3/' \
+    'ENV_DELAY write cut by rst_n at \+[0-9.]+ ns ended in ERROR [0-9.]+ ns after rst_n fell' first \
     +test=reset_dpd +seed=8
 
 # tx_ready rises only while copy 0 is live, and reset_dpd replays TABLE_SELECT = 1
