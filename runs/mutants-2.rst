@@ -146,8 +146,9 @@ offsets an aborted write answered OKAY within 26 ns of the fall would pass,
 since that window follows from the 16-cycle figure of the specification
 alone. The new runs were not simulated on a netlist. Run bench-broken later
 showed each of these checks failing on a damaged copy of the RTL, the OKAY
-time limit only after another check of the same write, and changed the
-envelope check so that it can fail on its own.
+time limit only after another check of the same write. It changed the
+envelope check so that it can fail on its own, and added a time limit on
+an ERROR that ends a cut write.
 
 .. list-table::
    :header-rows: 1
