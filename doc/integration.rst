@@ -6,10 +6,10 @@ The transceiver places four instances of ``urmia_dpd``, one for each transmit
 chain. Each instance is a hard block of 204.498 x 204.660 um with its own
 clock trees, its own M8 and M9 power grid and six open M7 bands through which
 the other chains' DAC buses cross it. Its pins sit near the middle of each
-edge. The figures below come from run full-2 and its views (``make views``,
-checked by ``make check-views``). What the ports do is given in the Urmia-DPD
-interface specification, and this note only adds what the top level needs to
-place, connect, time and power the block.
+edge. The figures below come from run full-4, the release run, and its views
+(``make views``, checked by ``make check-views``). What the ports do is given
+in the Urmia-DPD interface specification, and this note only adds what the top
+level needs to place, connect, time and power the block.
 
 
 Pins and budgets
@@ -53,14 +53,15 @@ travels through the block's own tree, so the hand-off SDC counts each budget
 from the pin instead. An input delay there is the budget
 plus the tree's arrival at a register near the mean, and an output delay is
 the budget less that arrival. For example, at SS the clk_dpd tree reaches
-that register 261.1 ps after the pin (late) and 220.7 ps after it (early), so
-the TX budget of 400 ps becomes ``set_input_delay -max 661.1``: the TX source
-may settle its data up to 661.1 ps after clk_dpd rises at the block's pin,
-and it must hold it until 220.7 ps after that edge. The hclk tree arrives
-177.3 ps (late) and 146.3 ps (early) after the pin at SS, and at FF the
-arrivals are 173.5 and 146.0 ps for clk_dpd and 106.5 and 89.3 ps for hclk.
+that register 265.4 ps after the pin (late) and 220.3 ps after it (early), so
+the TX budget of 400 ps becomes ``set_input_delay -max 665.4``: the TX source
+may settle its data up to 665.4 ps after clk_dpd rises at the block's pin,
+and it must hold it until 220.3 ps after that edge. The hclk tree arrives
+176.7 ps (late) and 146.5 ps (early) after the pin at SS, and at FF the
+arrivals are 175.6 and 146.7 ps for clk_dpd and 106.7 and 89.5 ps for hclk.
+Each hand-off SDC lists the register that it used at its end.
 
-.. list-table:: Functional budgets at the pins (ps, -max / -min, run full-2)
+.. list-table:: Functional budgets at the pins (ps, -max / -min, run full-4)
    :header-rows: 1
    :widths: 22 14 14 12 19 19
 
@@ -74,26 +75,26 @@ arrivals are 173.5 and 146.0 ps for clk_dpd and 106.5 and 89.3 ps for hclk.
      - clk_dpd
      - in
      - 400
-     - 661.1 / 220.7
-     - 573.5 / 146.0
+     - 665.4 / 220.3
+     - 575.6 / 146.7
    * - ``tx_ready``
      - clk_dpd
      - out
      - 400
-     - 138.9 / -220.7
-     - 226.5 / -146.0
+     - 134.6 / -220.3
+     - 224.4 / -146.7
    * - ``fb_i``, ``fb_q``, ``fb_valid``
      - clk_dpd
      - in
      - 500
-     - 761.1 / 220.7
-     - 673.5 / 146.0
+     - 765.4 / 220.3
+     - 675.6 / 146.7
    * - ``dac_i``, ``dac_q``, ``dac_valid``
      - clk_dpd
      - out
      - 450
-     - 188.9 / -220.7
-     - 276.5 / -146.0
+     - 184.6 / -220.3
+     - 274.4 / -146.7
    * - ``env_data``, ``env_valid``
      - env_clk
      - out
@@ -104,39 +105,43 @@ arrivals are 173.5 and 146.0 ps for clk_dpd and 106.5 and 89.3 ps for hclk.
      - hclk
      - in
      - 2,500
-     - 2,677.3 / 146.3
-     - 2,606.5 / 89.3
+     - 2,676.7 / 146.5
+     - 2,606.7 / 89.5
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      - hclk
      - out
      - 2,500
-     - 2,322.7 / -146.3
-     - 2,393.5 / -89.3
+     - 2,323.3 / -146.5
+     - 2,393.3 / -89.5
    * - ``test_mode``, ``scan_en``, ``scan_in``
      - clk_dpd
      - in
      - 200
-     - 461.1 / 220.7
-     - 373.5 / 146.0
+     - 465.4 / 220.3
+     - 375.6 / 146.7
    * - ``scan_out``
      - clk_dpd
      - out
      - 200
-     - -61.1 / -220.7
-     - 26.5 / -146.0
+     - -65.4 / -220.3
+     - 24.4 / -146.7
 
 The envelope outputs need no conversion, because their budget counts from
 ``env_clk`` at its own pin. Every input is driven by a BUFx4_ASAP7_75t_R and
 every output drives 10 fF in these numbers. ``rst_n`` and ``hresetn`` are
 asynchronous. In scan mode every port has 2.0 ns each way at 10 ns, which
-becomes 2,261.1 ps in and 1,738.9 ps out on clk_dpd at SS (2,173.5 and
-1,826.5 ps at FF), and 2,177.3 and 1,822.7 ps on hclk (2,106.5 and 1,893.5
-ps at FF).
+becomes 2,265.4 ps in and 1,734.6 ps out on clk_dpd at SS (2,175.6 and
+1,824.4 ps at FF), and 2,176.7 and 1,823.3 ps on hclk (2,106.7 and 1,893.3
+ps at FF), with the same arrivals as in functional mode.
 
 Sign-off's slacks on these ports give the windows in which the main outputs
-change, counted from the rising edge of their clock at the block's pins.
+change, counted from the rising edge of their clock at the block's pins. The
+latest change is the period less the setup uncertainty, the -max delay and the
+worst setup slack. The earliest is the worst hold slack plus the hold
+uncertainty, less the -min delay. For the DAC outputs at SS the latest change
+is 1,000 - 30 - 184.6 - 144.2 = 641.2 ps.
 
-.. list-table:: Output windows (ps after the clock edge at the pin, run full-2)
+.. list-table:: Output windows (ps after the clock edge at the pin, run full-4)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -146,28 +151,28 @@ change, counted from the rising edge of their clock at the block's pins.
      - FF
    * - ``dac_i``, ``dac_q``, ``dac_valid``
      - clk_dpd
-     - 407.6 to 620.4
-     - 257.5 to 365.3
+     - 409.1 to 641.2
+     - 258.2 to 378.4
    * - ``env_data``, ``env_valid``
      - env_clk
-     - 339.5 to 441.8
-     - 160.7 to 212.0
+     - 340.2 to 442.2
+     - 161.5 to 212.0
 
-The tightest inputs are the feedback port at hold (4.4 ps of slack at FF on
-``fb_i``) and the AHB-Lite inputs at hold (7.6 ps at FF). ``scan_in[2]`` misses
-hold by 2.7 ps at FF (signoff/pending), so until the ECO stage has run on a
-routed layout the top level should deliver that input at least 3 ps later
-than its -min budget.
+Every port meets its budgets in run full-4. The tightest inputs are all at
+hold at FF. ``scan_in[2]`` has 20.7 ps of slack, the AHB-Lite inputs
+24.6 ps (``ahb_hwdata[6]``), the feedback port 34.8 ps (``fb_i[12]``) and the
+TX port 35.2 ps (``tx_i[5]``). Scan mode gives the same figures on these
+ports.
 
 
 Clocks
 ======
 
 ``clk_dpd`` enters on the west edge at 1.0 GHz. The block's tree reaches its
-clk_dpd registers 228.5 to 288.5 ps after the pin at SS and 149.2 to
-193.3 ps after it at FF (clock report of run full-2), and the divided clocks
-reach theirs within 272.3 ps (clk_half) and 322.9 ps (clk_qtr) at SS. The
-top level only needs to deliver the clock to the pin. The budgets above
+clk_dpd registers 246.3 to 289.4 ps after the pin at SS and 159.5 to 193.9 ps
+after it at FF (late arrivals, clock report of run full-4), and the divided
+clocks reach theirs within 270.7 ps (clk_half) and 321.8 ps (clk_qtr) at SS.
+The top level only needs to deliver the clock to the pin. The budgets above
 already hold the tree's delay, so nothing inside the block has to be balanced
 against the top-level tree.
 
@@ -181,8 +186,8 @@ top level ``env_clk`` is a generated clock at the instance's pin::
      -edges {1 2 5} [get_pins u_dpd_0/env_clk]
 
 Its latency then comes from the block, through the netlist or through the
-model's clock-to-output arc, which gives about 300 ps at SS and 193 ps at FF
-into 23 fF.
+model's clock-to-output arc, which gives 299.4 ps at SS and 191.6 ps at FF
+into 23 fF in run full-4's models.
 
 ``hclk`` enters on the north edge at 200 MHz and is asynchronous to clk_dpd.
 No port path runs between the two clocks. Inside the block only request and
@@ -238,7 +243,7 @@ between branches. The shift simulation of the final netlist drives ``hclk``
 and ``clk_dpd`` from one 10 ns clock, and a tester must pulse ``hclk`` as
 well, because chain 7 shifts on it.
 
-.. list-table:: Chains of run full-2 (urmia_dpd_scan_chains.txt)
+.. list-table:: Chains of run full-4 (urmia_dpd_scan_chains.txt)
    :header-rows: 1
    :widths: 14 16 70
 
@@ -316,7 +321,7 @@ M8 straps of 0.544 um every 2.7 um, alternating VDD and VSS, joined to M6 by
 M7 pads between the reserved bands. The top level must connect every M9
 strap of both nets.
 
-Sign-off of run full-3 puts the block at 87.7 mW and its worst static drop at
+Sign-off of run full-4 puts the block at 87.75 mW and its worst static drop at
 19.3 mV on VDD (2.75%) and 18.6 mV on VSS (2.66%) of 0.70 V, counted from the
 M9 straps, with the macro powers that the specification gives for the IR
 analysis. The specification's limit of 3% per rail covers the whole path from
@@ -406,10 +411,11 @@ care at the top level.
 constraints, with the derates applied as above, and compares 14 ports against
 sign-off at SS and FF. We allow 25 ps either way. That is 5% of the clk_dpd
 insertion limit of 350 ps plus 5% of about 150 ps of path between a port and
-its register (149 ps for ``tx_i[0]`` at SS), which is the derate that the
-models cannot hold.
+its register, which is the derate that the models cannot hold. The path of
+149 ps was measured on ``tx_i[0]`` at SS in the earlier run full-2. Run
+full-4's reports do not list that path, so it has not been measured again.
 
-.. list-table:: Model slack less sign-off's (ps, run full-2)
+.. list-table:: Model slack less sign-off's (ps, run full-4)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -417,33 +423,33 @@ models cannot hold.
      - SS
      - FF
    * - TX and feedback inputs
-     - +18.1 to +19.6
-     - +10.9 to +11.2
+     - +19.0 to +22.3
+     - +11.6 to +12.5
    * - AHB-Lite and scan inputs
-     - +7.8 to +16.6
-     - +5.9 to +10.2
+     - +10.7 to +18.4
+     - +6.2 to +11.1
    * - DAC outputs and ``tx_ready``
-     - +6.4 to +16.5
-     - +2.0 to +14.6
+     - +6.6 to +15.9
+     - +1.6 to +14.9
    * - envelope outputs
-     - -15.4 to -1.8
-     - -10.0 to -4.1
+     - -15.7 to -2.2
+     - -10.3 to -4.4
    * - AHB-Lite outputs
-     - +7.5 to +21.2
-     - +3.9 to +10.8
+     - +7.3 to +21.2
+     - +3.8 to +10.7
 
-The models are optimistic on most ports. They show the hold miss of
-``scan_in[2]`` at FF (-2.7 ps at sign-off) as +7.5 ps, and the feedback
-hold margin of a few ps at FF as about 11 ps more. Where a top-level path has
-less than 25 ps of margin at a port of the block, it should be timed with the
-netlist and SPEF instead.
+The models are optimistic on every port but the envelope outputs. At FF they
+give ``scan_in[2]``, the tightest input with 20.7 ps of hold slack in
+sign-off, 31.7 ps, and the feedback inputs about 12 ps more hold slack than
+sign-off does. Where a top-level path has less than 25 ps of margin at a port
+of the block, it should be timed with the netlist and SPEF instead.
 
 
 Checks of the views
 ===================
 
 ``make check-views`` runs in ``make signoff`` after the sign-off command and
-reads its reports. On run full-2 every part passed. ``make check-views-broken``
+reads its reports. On run full-4 every part passed. ``make check-views-broken``
 damages a copy of the views with one fault for each part, and the check
 reported every fault.
 
@@ -493,10 +499,11 @@ In scan mode the check leaves out the paths that cross between a divided
 clock and another. With the kit's view of the clock gate, the timer passes no
 clock edge through a gate whose test enable is held, so it starts clk_half and
 clk_qtr at their gates, while sign-off's timer traces them through the held
-gates. On those paths the two differ by up to 254 ps. The check counts them
-instead of judging them. At SS in run full-2 they end at 2,103 endpoints reached
-from ``rst_n``, 5,887 from ``scan_en`` and 931 from ``hresetn``, and at the chain
-ends of ``scan_in[5]``, ``scan_in[6]`` and ``scan_out[4]`` to ``scan_out[6]``.
+gates. On those paths the two differ by up to 252.8 ps in run full-4 (the
+hold slack of ``rst_n`` at SS). The check counts them instead of judging them.
+At SS in run full-4 they end at 2,103 endpoints reached from ``rst_n``, 5,887
+from ``scan_en`` (5,886 at FF) and 931 from ``hresetn``, and at the chain ends
+of ``scan_in[5]``, ``scan_in[6]`` and ``scan_out[4]`` to ``scan_out[6]``.
 A top-level scan timing run with the kit's libraries will see the same.
 
 
@@ -515,12 +522,10 @@ them as empty cells and no layout check of the block covers their insides.
 Open items
 ==========
 
-* The budget, window, chain and model tables are run full-2's views, made
-  before the ECO stage ran. Run full-3 built and checked its own views
-  (``make check-views``) but these tables were not yet written again from
-  them. The power and IR figures are full-3's.
+* The port path of 149 ps behind the models' tolerance is run full-2's and
+  has not been measured on run full-4.
 * The transceiver grid's share of the IR budget is 0.25% on VDD.
 * In scan mode the paths across a held clock gate are not compared with
   sign-off (section Checks of the views).
-* The models hold no on-chip variation and are optimistic by up to 21.2 ps on
-  the ports checked.
+* The models hold no on-chip variation and are optimistic by up to 22.3 ps on
+  the ports checked (``fb_i[3]`` and ``fb_q[7]`` setup at SS).
