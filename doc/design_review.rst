@@ -20,10 +20,11 @@ The simulation results below are from runs on the current RTL with
 ``TAPS`` = 3, in which the DAC sum is added over two stages. Both benches ran
 in RTL simulation, and the control bench ran both from zero and from a random
 initial state at seeds 1 to 3. The four-state reset simulation ran in Icarus
-Verilog. Timing results name their run. Runs full-1, full-2 and full-3 went
-from a clean checkout through GDS and sign-off, where gate-level simulation of
-the routed netlist also ran every case of the main bench. The faults found in
-implementation and closure are listed last (C1 to C9), each with the run that
+Verilog. Timing results name their run. Runs full-1 to full-4 went from a
+clean checkout through GDS and sign-off, where gate-level simulation of the
+routed netlist also ran every case of the main bench (full-4 reused full-3's
+stages up to the final database, as its record explains). The faults found in
+implementation and closure are listed last (C1 to C10), each with the run that
 showed it.
 
 .. list-table::
@@ -360,8 +361,10 @@ showed it.
      - medium
      - The ECO route retries and routes the reported pin's net from fresh
        access points.
-     - ``make eco``, run full-3
-     - third attempt routed with 0 markers in full-3
+     - ``make eco``, runs full-3 and full-4
+     - third attempt routed with 0 markers in full-3. In full-4 the same two
+       pins stopped the clock round, and the SRAM pin the timing round again;
+       each round's last attempt left 0 markers. The cause is not known.
    * - C6
      - The first hand-off views sourced a file of this machine in their SDC,
        lost the envelope outputs' arcs in the Liberty models, and obstructed
@@ -389,15 +392,29 @@ showed it.
      - None yet. Repairing one corner per session saved 1,449 buffers and
        stitching by leaf after the tree 946 more on the tree database of
        full-2, neither yet in the flow.
-     - ``make hold-buffers`` on full-2
-     - open
+     - ``make hold-buffers`` on full-2 and full-4
+     - open: 5,394 hold buffers in full-4, 3,476 of them into the capture
+       SRAMs, whose worst path keeps 68.7 ps at FF
    * - C9
      - The tree's branches are balanced on placement estimates, which put each
-       branch late by a different amount. In full-2 the clk_dpd to clk_qtr
-       crossing skew was 76.3 ps and clk_qtr skew 74.4 ps against 80 at SS.
-     - low
-     - None yet. One more delay buffer on the packer gate's feed and on two
-       capture SRAM feeds gives 60.4 and 50.8 ps by arithmetic on full-2's
-       arrivals, not yet built.
-     - ``make skew-report``, run full-3
-     - fails in full-3: 80.7 ps at SS (open)
+       branch late by a different amount. In full-3 the clk_dpd to clk_qtr
+       crossing skew was 80.7 ps and clk_qtr skew 73.5 ps against 80 at SS.
+     - medium
+     - The ECO's clock round balances the branches again on extracted
+       arrivals, one delay buffer at a time, until every skew figure is
+       60 ps or less. In full-4 it added one at the packer gate and at the fb
+       and out capture SRAMs.
+     - ``make skew-report``, run full-4
+     - passes in full-4: crossing 63.1 ps and clk_qtr 53.5 ps at SS
+   * - C10
+     - After a clock pin moves to a new buffer on the routed database, the
+       timer loses the wire ahead of it until the net is extracted again. The
+       packer gate's branch timed 2 ps later where 25 ps were due, so hold
+       repair in the same session would have worked from a clock about 20 ps
+       early.
+     - medium
+     - The ECO runs in two rounds, the clock round routed and extracted
+       before the timing round repairs hold on its parasitics.
+     - ``make eco`` and ``make eco-timing``, run full-4
+     - the timing round reads 63.2 ps for the crossing, as the skew report
+       does within 0.1 ps, and hold after the ECO is +9.5 ps at FF

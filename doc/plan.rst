@@ -481,6 +481,17 @@ The gate's delay is estimated as the 116 to 170 ps of the earlier divider
 flip-flop and mux less the 80 ps saved, so it rests on the same estimate. The
 clock tree reports at SS and FF measure the real figures.
 
+The tree stage feeds each gate and SRAM clock pin from the point of the tree
+that lines its branch up with the rest, on placement estimates of the clock
+wires. Those estimates put every branch 40 to 90 ps late at SS, and a branch
+fed over one long wire, as an SRAM's is, the most, so once routed such a
+branch comes early. The first round of the ECO therefore balances the branches
+again on the extracted arrivals of the routed layout. It adds one delay buffer
+at a time at the feed that lowers the worst of the skew figures (each domain
+and each crossing with a target) until all are within 60 ps, 20 ps inside the
+80 ps target, and then routes and extracts the layout before the timing round
+repairs hold on it.
+
 
 Resets
 ======
@@ -867,7 +878,12 @@ fail.
        path and the supply estimate cut from its clock
    * - ECO timing (``make eco-timing``)
      - worst setup and hold before and after the ECO, each mode and corner
-     - none (it reads the flow's own timer)
+     - a table with one negative slack, and one that lacks a case
+   * - main bench on damaged RTL (``make bench-broken``, outside
+       ``make signoff``)
+     - each main-bench check that no mutant had made fail, on a copy of the
+       RTL with one fault for it
+     - an unchanged copy, which must pass
    * - scan shift simulation (``tests/cases/scan``)
      - patterns through every chain of the final netlist in scan mode
      - one scan input tied low
@@ -907,10 +923,10 @@ reason from a report, a review case or a failing test.
 Results
 -------
 
-The sign-off command passes on run full-3, and ``signoff run --release`` on
-the same build passes too, but the block is not released: our own skew
-report misses the crossing skew target by 0.7 ps. The figures below come from the runs named in the table, and
-runs/ has their records.
+Run full-4 is release 1.0. The sign-off command passes on it in both modes at
+SS, TT and FF, ``signoff run --release`` on the same build passes too, and
+every check of our own passes. The figures below come from the runs named in
+the table, and runs/ has their records.
 
 .. list-table::
    :header-rows: 1
@@ -918,31 +934,32 @@ runs/ has their records.
 
    * - Run
      - Result
-   * - full-3, ``make signoff`` (commit 14dd267)
-     - GDS reached through the ECO. The sign-off command gives SIGNOFF PASS
-       in both modes at SS, TT and FF: setup +23.5 ps, hold +9.5 ps at FF,
-       slew, capacitance and fanout met, power 87.7 mW, IR drop 2.75%,
-       coverage 98.9% of lines and 97.2% of branches and mutants 26 of 30
-       and 19 of 20 by the main bench alone, gate-level simulation,
+   * - full-4, ``make signoff`` (commit a557176, the ECO at d4d10c1, the
+       stages before it reused from full-3)
+     - GDS reached through the two ECO rounds. The sign-off command gives
+       SIGNOFF PASS in both modes at SS, TT and FF: setup +23.5 ps, hold
+       +9.5 ps at FF, slew, capacitance and fanout met, power 87.75 mW, IR
+       drop 2.75%, coverage 98.9% of lines and 97.2% of branches and mutants
+       26 of 30 and 19 of 20 by the main bench alone, gate-level simulation,
        equivalence, DRC and LVS.
-   * - full-3, own checks
+   * - full-4, own checks
      - ECO timing, scan shift through all 8 chains, final-database check
        (53.2% utilization, SLVT 16.2%, M7 bands), four-state reset
-       simulation, crossing path report and views check pass, and each fails
-       on its broken input. The skew report meets every insertion and skew
-       target at SS and FF in both modes but one: the clk_dpd to clk_qtr
-       crossing skew is 80.7 ps at SS against 80.
+       simulation, skew report, crossing path report and views check pass,
+       and each fails on its broken input. The worst skew is 63.1 ps at the
+       clk_dpd to clk_qtr crossing registers and 53.5 ps within clk_qtr, at
+       SS against 80.
    * - main bench ``urmia_dpd_tb``, RTL
      - workload, tables, limits, gaps, capture, correlator,
        correlator_limits, reset_dpd and reset_host pass. Throughput is
-       1,000 MS/s and latency 32 cycles (run mutants-2).
+       1,000 MS/s and latency 32 cycles (run full-4).
    * - control bench ``urmia_dpd_ctrl_tb``, RTL
      - registers, errors, reset_dpd, reset_host, reset_both, reset_sweep,
        update_race and powerup pass, from zero and from a random initial
        state at seeds 1 to 3.
-   * - full-2 and full-1
-     - earlier passes to GDS, with the misses that full-3 closed
-       (runs/full-2.rst, runs/full-1.rst)
+   * - full-3, full-2 and full-1
+     - earlier passes to GDS, with the misses that later runs closed
+       (runs/full-3.rst, runs/full-2.rst, runs/full-1.rst)
 
 The five surviving mutants were examined (run mutants-2). None changes what
 the specification pins down at the ports, and two of them are caught by RTL

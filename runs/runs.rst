@@ -132,6 +132,28 @@ macros).
      - 0 (ECO router 0)
      - 21,323
      - full-3.rst, crossings-full-3.rst
+   * - bench-broken
+     - a557176, bench and test target only
+     - the main bench on seven damaged copies of the RTL
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not reported
+     - bench-broken.rst
+   * - full-4 (release 1.0)
+     - a557176; ECO at d4d10c1 with the same flow inputs; stages up to the
+       final database reused from full-3 (runs/full-4.rst)
+     - GDS, two ECO rounds and sign-off (SIGNOFF PASS, release bars passed,
+       every own check passed)
+     - +23.5 (both modes)
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0 (ECO routers 0)
+     - 21,323
+     - full-4.rst, crossings-full-4.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

@@ -11,45 +11,48 @@ supply estimate serve the transceiver DSP, and an on-block correlator keeps the
 envelope delay aligned. The block is one flat level in ASAP7 with 15 SRAM
 macros, four clocks and two modes (func, scan).
 
-![routed layout](runs/layout_full-3.png)
+![routed layout](runs/layout_full-4.png)
 
-The picture is the routed layout of run `full-3` after its ECO: die 204.5 x
+The picture is the routed layout of run `full-4` after its ECO: die 204.5 x
 204.7 um, the twelve table macros and the two capture macros in a band across
 the middle, the supply capture at the bottom.
 
 ## Status
 
-Run `full-3`, `make signoff` on commit 14dd267 (runs/full-3.rst), reached
-GDS through the timing ECO, and the sign-off command gives **SIGNOFF PASS** in
-both modes at SS, TT and FF. `signoff run --release` on the same build passes
-too. The block is **not released as 1.0**, because our own skew report misses
-one target of the specification: the skew between the clk_dpd and clk_qtr
-crossing registers is 80.7 ps at SS against 80, on one register pair, in both
-modes. The fix (one delay buffer on the capture packer gate's feed and on two
-capture SRAM feeds) is worked out on run full-2's arrivals and not yet built.
-The RTL is frozen at commit e059eee's RTL (TAPS = 3). Every figure below is
-from `full-3`, the figures in runs/signoff.csv are sign-off's record of it,
-and signoff/pending is empty.
+This is **release 1.0**, commit a557176, signed off by run `full-4`
+(runs/full-4.rst). `make signoff` built it in a clean clone of the repository
+and gives **SIGNOFF PASS** in both modes at SS, TT and FF, and `signoff run
+--release` on the same build gives SIGNOFF PASS with the release bars. Every check of our own
+passes, and each fails on its broken input. The clone's `build/` was seeded
+with run full-3's stages from synthesis to the final database, whose inputs
+are the same in content (make reran none of them), and the run itself ran
+the two ECO rounds, sign-off and our checks. Synthesis to global route was
+rebuilt from an empty folder and came out equal byte for byte; detailed
+routing and the final stage were not. The RTL is frozen at commit e059eee's
+RTL (TAPS = 3). Every figure below is from `full-4`, runs/signoff.csv is
+sign-off's record of it, and signoff/pending is empty. The commits after
+a557176 add records and documents only.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Throughput at least 983.04 MS/s | 1000 MS/s | `full-3` (signoff bench) |
-| Latency at most 44 clk_dpd cycles | 32 cycles | `full-3` (signoff bench) |
-| Setup at SS and FF, both modes, with OCV | +23.5 ps at SS (both modes) | `full-3` |
-| Hold at SS and FF, both modes | +9.5 ps at FF, +28.4 ps at SS (both modes) | `full-3` |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 289.3, clk_half 270.6, clk_qtr 321.9 ps at SS, extracted, both modes | `full-3` |
-| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 60.6, clk_half 22.9, clk_qtr 73.5, hclk 36.8; crossings 15.2 and **80.7 ps (miss)** at SS | `full-3` |
-| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF | `full-3` |
-| SLVT at most 35% of cells | 16.2% (16,751 of 103,520) | `full-3` |
-| Static IR drop at most 3% per rail | 2.75% (VDD), power 87.7 mW | `full-3` |
-| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 | `full-3` |
-| Cells (planned about 50,000) | 101,477 synthesized, 15 macros, TAPS = 3 | `full-3` |
-| DRC, LVS, routing | pass (router 0 markers, ECO router 0 markers) | `full-3` |
-| Mutants caught by the main bench (85% of 30, 70% of 20) | 26 of 30, 19 of 20 | `full-3` |
-| Coverage of lines and branches by the main bench (90%) | 98.9% and 97.2% | `full-3` |
-| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-3` |
-| Scan shift through every chain, four-state reset simulation | pass, 8 chains; each fails on its broken input | `full-3` |
-| Hand-off views agree with sign-off | pass: outline, pins, supplies, M7 bands, netlist, chains, SPEF, SDC within 0.1 ps, models within 25 ps; the broken copy fails | `full-3` |
+| Throughput at least 983.04 MS/s | 1000 MS/s | `full-4` (signoff bench) |
+| Latency at most 44 clk_dpd cycles | 32 cycles | `full-4` (signoff bench) |
+| Setup at SS and FF, both modes, with OCV | +23.5 ps at SS (both modes) | `full-4` |
+| Hold at SS and FF, both modes | +9.5 ps at FF, +28.4 ps at SS (both modes) | `full-4` |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 289.4, clk_half 270.7, clk_qtr 321.8 ps at SS, extracted, both modes | `full-4` |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 43.0, clk_half 22.9, clk_qtr 53.5, hclk 36.8; crossings 15.1 (clk_dpd to clk_half) and 63.1 ps (clk_dpd to clk_qtr) at SS | `full-4` |
+| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF, worst slew 267 ps against 320 | `full-4` |
+| SLVT at most 35% of cells | 16.2% (16,751 of 103,522) | `full-4` |
+| Static IR drop at most 3% per rail | 2.75% (VDD), 2.66% (VSS), power 87.75 mW | `full-4` |
+| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 | `full-4` |
+| Cells (planned about 50,000) | 101,477 synthesized, 15 macros, TAPS = 3 | `full-4` |
+| DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers) | `full-4` |
+| Mutants caught by the main bench (85% of 30, 70% of 20) | 26 of 30 (86.7%), 19 of 20 (95.0%) | `full-4` |
+| Coverage of lines and branches by the main bench (90%) | 98.9% and 97.2% | `full-4` |
+| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-4` |
+| Scan shift through every chain, four-state reset simulation | pass, 8 chains; each fails on its broken input | `full-4` |
+| Crossing paths among clk_dpd, clk_half and clk_qtr | every path timed, every exception with its reason (runs/crossings-full-4.rst) | `full-4` |
+| Hand-off views agree with sign-off | pass: outline, pins, supplies, M7 bands, netlist, chains, SPEF, SDC within 0.04 ps, models within 25 ps; the broken copy fails | `full-4` |
 
 ## Layout of the repository
 
@@ -58,7 +61,7 @@ and signoff/pending is empty.
 | rtl/ | SystemVerilog RTL, one module per file, top `urmia_dpd` |
 | model/ | bit-exact reference model used by the benches |
 | tb/ | main bench `urmia_dpd_tb`, control bench `urmia_dpd_ctrl_tb`, AHB master, SRAM models |
-| tests/ | cases/: four-state reset simulation (xcheck) and scan shift simulation (scan); no fixture is taken from elsewhere |
+| tests/ | cases/: four-state reset simulation (xcheck), scan shift simulation (scan) and the main bench on damaged RTL (bench_broken); no fixture is taken from elsewhere |
 | constraints/ | SDC for the func and scan modes |
 | flow/ | Tcl flow on OpenROAD-flow-scripts, one make file per stage |
 | scripts/ | own checks: floorplan and scan targets, clock insertion and skew |
@@ -89,13 +92,14 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 | Target | What it does |
 |---|---|
 | `make bench` | the two benches under signoff |
+| `make bench-broken` | the main bench on seven damaged copies of the RTL, each of which must fail the check named for it, and an unchanged copy that must pass (about 4.5 minutes, outside CI) |
 | `make synth`, `floorplan`, `place` | flow stages, each rerun when its inputs' content changes |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-floorplan-broken` | the same check on a damaged copy, which must fail |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make cts`, `grt`, `route`, `final` | stages after placement, to the final database and GDS |
-| `make eco` | hold repair and slew splitting on the routed database, written as the flow variant `eco`, which sign-off and every later report read |
-| `make eco-timing` | worst slack before and after the ECO, each mode and corner |
+| `make eco` | two rounds on the routed database: clock branches balanced on extracted arrivals (variant `eco_clock`), then hold repair and slew splitting on its parasitics (variant `eco`, which sign-off and every later report read) |
+| `make eco-timing`, `eco-timing-broken` | worst slack before and after the ECO, each mode and corner; the broken tables must fail |
 | `make skew-report`, `skew-report-tight` | insertion and skew per clock and at the crossing registers, both modes, SS and FF; the tight run must fail |
 | `make crossing-report`, `crossing-report-broken` | every path among clk_dpd, clk_half and clk_qtr with its slack and class; the broken SDC must fail |
 | `make hold-buffers` | every hold buffer of the final layout by the path it delays (about 21 minutes) |
@@ -107,22 +111,23 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 
 ## Open items
 
-- The clk_dpd to clk_qtr crossing skew is 80.7 ps at SS against 80, and
-  clk_qtr's skew keeps only 6.5 ps of margin (runs/full-3.rst, Thin clock
-  margins).
 - The design is about twice its planned size (101,477 synthesized cells
   against about 50,000 planned) at TAPS = 3, with every unit at its
   specified size. The die is therefore 204.5 x 204.7 um, not the planned
   190 x 150 um.
-- About 5,700 hold buffers, two thirds of them on the packer registers into
-  the capture SRAMs. Repairing one corner per session and stitching the scan
-  chains by leaf after the tree would save about 2,400 (measured on full-2's
-  tree database), and are not yet in the flow.
-- The ECO's router needed three attempts because of DRT-1231 on pins of
-  untouched nets. The stage retries up to three times.
+- 5,394 hold buffers, 3,476 of them on the packer registers into the capture
+  SRAMs, whose worst path keeps 68.7 ps at FF (run full-4). Repairing one
+  corner per session and stitching the scan chains by leaf after the tree
+  would save about 2,400 (measured on full-2's tree database), and are not
+  yet in the flow.
+- Both ECO rounds' routers stop with DRT-1231 on pins of untouched nets (the
+  same two pins in full-3 and full-4), and the stage retries. The cause is not
+  known, and the retries cost about 45 minutes a run.
 - A fanout limit before routing would remove the cause of the one net that
-  the ECO had to split for slew.
-- The integration notes' budget and model tables come from run full-2's
-  views.
+  the ECO splits for slew.
+- Detailed routing and the final stage of the release layout were reused
+  from run full-3 and have not been rebuilt from an empty folder since.
 - Five mutants survive (see `runs/mutants-2.rst`). Each was examined and
-  changes nothing at the ports that the specification pins down.
+  changes nothing at the ports that the specification pins down. The
+  main-bench check on the OKAY time limit of a cut write fails only after
+  another check (runs/bench-broken.rst).
