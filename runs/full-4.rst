@@ -1,6 +1,6 @@
-==========================================================
+==============================================================
 full-4: release run 1.0, clock branches balanced after routing
-==========================================================
+==============================================================
 
 ``make signoff`` ran in a clean clone of the repository at commit d4d10c1.
 Its ``build/`` was seeded with run full-3's stages from synthesis to the final
@@ -264,3 +264,12 @@ What failed or was not checked
   in the flow.
 * The clock round's prediction was 3.6 ps short of the routed crossing skew.
 * No netlist simulation ran beyond sign-off's own gate-level simulation.
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit 6d75d15 (the records of this run; the
+landing commit changes one title line of this file), with an empty ``HOME``
+and nothing else running on the machine, passed in 1,225 s, about 20 minutes.
+The sign-off command's mutant and coverage checks and the placement take most
+of it.
