@@ -152,3 +152,4 @@ signoff: $(FINAL_RESULTS)/6_final.gds
 include flow/reports.mk
 include flow/views.mk
 include flow/analysis.mk
+include flow/holdsplit.mk
