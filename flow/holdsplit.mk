@@ -4,16 +4,15 @@
 # leaves the base variant's stages as they are.
 
 HOLDSPLIT_RESULTS := $(FLOW_WORK)/results/asap7/urmia_dpd/holdsplit
-HOLDSPLIT_LOGS := $(FLOW_WORK)/logs/asap7/urmia_dpd/holdsplit
-HOLDSPLIT_ORFS = $(ORFS) FLOW_VARIANT=holdsplit NUM_CORES=4 \
+HOLDSPLIT_ORFS = $(ORFS) FLOW_VARIANT=holdsplit NUM_CORES=4 DPD_FANOUT_LIMIT=$(HOLDSPLIT_FANOUT_LIMIT) \
   DPD_FLOW_SDC=$(CURDIR)/constraints/urmia_dpd_holdsplit.sdc \
   POST_CTS_TCL=$(CURDIR)/flow/scripts/holdsplit_cts.tcl \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/holdsplit_route_setup.tcl
 
-# Nets with more loads than this are split before routing. In base run full-4, 50 of the
-# 97,672 placed signal nets had more than 64 loads, the largest 105, and the two nets that
-# broke the slew limit after routing (runs full-2 and full-3) had 86 and 105.
-export DPD_FANOUT_LIMIT = 64
+# Nets with more loads than this are split before routing. In run full-4's placed database,
+# 50 signal nets of 97,672 nets had more than 64 loads (the largest 105), and the two nets
+# that broke the slew limit once routed (runs full-2 and full-3) had 86 and 105.
+HOLDSPLIT_FANOUT_LIMIT = 64
 
 # Hold sessions, each with one corner loaded. The first only measures setup at SS (output none).
 HOLDSPLIT_SESSION = $(HOLDSPLIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/holdsplit_hold.tcl
@@ -89,7 +88,7 @@ holdsplit-grt: $(HOLDSPLIT_RESULTS)/5_1_grt.odb
 # Both variants' global-routed databases, one corner a session
 holdsplit-report: $(HOLDSPLIT_RESULTS)/5_1_grt.odb
 	@for variant in base holdsplit; do for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=$$variant NUM_CORES=4 CORNERS=$$corner DPD_REPORT_DB=5_1_grt.odb DPD_REPORT_SDC=5_1_grt.sdc \
+	  $(ORFS) FLOW_VARIANT=$$variant NUM_CORES=4 CORNERS=$$corner DPD_FANOUT_LIMIT=$(HOLDSPLIT_FANOUT_LIMIT) DPD_REPORT_DB=5_1_grt.odb DPD_REPORT_SDC=5_1_grt.sdc \
 	    DPD_REPORT_STEM=grt_report_$$corner run RUN_LOG_NAME_STEM=grt_report_$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_report.tcl || exit 1; \
 	done; done

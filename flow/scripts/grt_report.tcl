@@ -63,8 +63,9 @@ puts [format "GRT REPORT %s corner %s setup_wns %.1f setup_tns %.1f hold_wns %.1
   $::env(DPD_REPORT_STEM) $::env(CORNERS) \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+# The slew slack comes back in ps already, unlike the path slacks above.
 puts [format "GRT REPORT %s corner %s slew_violations %d cap_violations %d slew_slack %.1f" \
   $::env(DPD_REPORT_STEM) $::env(CORNERS) [sta::max_slew_violation_count] \
-  [sta::max_capacitance_violation_count] [sta::time_sta_ui [sta::max_slew_check_slack]]]
+  [sta::max_capacitance_violation_count] [sta::max_slew_check_slack]]
 puts [format "GRT REPORT %s cells %d macros %d hold_buffers %d fanout_limit %d signal_nets_over %d clock_nets_over %d largest_signal_fanout %d" \
   $::env(DPD_REPORT_STEM) $cells $macros $hold_buffers $limit $signal_over $clock_over $largest]

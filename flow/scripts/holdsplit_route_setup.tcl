@@ -3,7 +3,7 @@
 source $::env(DPD_FLOW)/scripts/global_route_setup.tcl
 
 # Hold is repaired afterwards with one corner loaded a session (holdsplit_hold.tcl).
-rename repair_timing_helper repair_timing_helper_both_checks
+rename repair_timing_helper repair_timing_both_corners
 proc repair_timing_helper {args} {
-  repair_timing_helper_both_checks -setup {*}$args
+  repair_timing_both_corners -setup {*}$args
 }
