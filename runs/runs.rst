@@ -154,6 +154,16 @@ macros).
      - 0 (ECO routers 0)
      - 21,323
      - full-4.rst, crossings-full-4.rst
+   * - holdsplit-grt
+     - 1d812d8, flow variant holdsplit from full-4's placed database
+     - global route (one-corner hold sessions, fanout limit 64)
+     - +0.4
+     - 0
+     - +10.0 at FF
+     - 0
+     - not routed
+     - 21,243
+     - holdsplit-grt.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.
