@@ -46,13 +46,13 @@ summary that lost 22 ps::
   holdsplit setup check: SS WNS 10.0 -> -12.0 ps, TNS 0.0 -> -40.0 ps
   holdsplit setup check: FAIL
 
-The fanout limit is a ``set_max_fanout 64`` in the variant's own copy of the
-flow SDC, which the tree stage's design repair reads and passes on to global
-routing's in the written SDC. In full-4's placed database 50 signal nets had
+The fanout limit is a ``set_max_fanout 64`` in the variant's SDC, which reads
+the flow SDC and adds the limit. The tree stage's design repair reads it, and
+global routing's reads it from the SDC that the tree stage writes. In full-4's placed database 50 signal nets had
 more than 64 loads, the largest 105. The nets that broke the slew limit once
 routed had 86 loads (full-2) and 105 (full-3). A limit of 48 would have
-touched 204 nets and one of 32 would have touched 588, mostly buffer trees
-that met their slew with room to spare.
+touched 204 nets and one of 32 would have touched 588. Their slews were not
+looked at.
 
 Results
 =======
@@ -143,6 +143,60 @@ The design area falls by 73 um\ :sup:`2`. Setup at SS did not move in either
 hold pass (+0.5 ps before and after at the tree stage, +0.4 ps at global
 route). No signal net has more than 64 loads, where full-4's largest had 105.
 
+.. list-table:: Hold buffers of the global-routed databases by class, and the worst FF hold slack through them (ps)
+   :header-rows: 1
+
+   * - Class
+     - full-4
+     - holdsplit-grt
+     - Worst slack, full-4
+     - Worst slack, holdsplit-grt
+   * - clk_dpd into clk_qtr, into SRAM
+     - 3,476
+     - 2,443
+     - 61.1
+     - 23.6
+   * - scan shift, distant and sibling leaves
+     - 891
+     - 898
+     - 10.2
+     - 10.2
+   * - input ports
+     - 444
+     - 436
+     - 30.0
+     - 30.0
+   * - output ports
+     - 131
+     - 0
+     - 158.1
+     - no buffer
+   * - clk_dpd into clk_qtr and clk_half registers
+     - 220
+     - 3
+     - 54.2
+     - 20.7
+   * - within one clock, and out of clk_qtr or clk_half
+     - 151
+     - 113
+     - 11.6
+     - 11.6
+   * - total
+     - 5,313
+     - 3,893
+     -
+     -
+
+The classes come from ``scripts/hold_buffers.tcl`` run on each
+global-routed database at FF with the flow SDC and placement parasitics
+(the script reads no global route parasitics), about 7 minutes a database.
+Of the 1,420 buffers saved, 1,033 were on the packers' paths into the SRAM
+``wd_in`` pins, 217 on crossings into clk_qtr and clk_half registers and 131
+on the envelope outputs, which needed none at FF alone. The scan and
+input-port classes barely moved (+7 and -8). The worst hold slack
+through the SRAM class fell from 61.1 to 23.6 ps, and that is the margin
+that detailed routing and extraction will eat into.
+
 The tree stage took 22.5 minutes and global routing 14.7 minutes on 4
 threads; the three hold sessions took about 2.5 minutes at each stage.
 
@@ -155,12 +209,10 @@ What failed or was not checked
   each SRAM ``wd_in`` pin's repair down to the two-corner session. The routed
   SRAM pins lose that surplus here, and how much margin they keep at FF was
   not measured.
-* Output ports have no hold guard. Full-2 had 131 hold buffers on the
-  envelope outputs (run full-3's record, Hold buffers). Those outputs are
-  timed against env_clk, a divided clock, so the two-corner session
-  overstated their need too, and here they have only the 10 ps margin at
-  global route. Their routed hold was not measured. The input ports keep
-  their 20 ps guard.
+* Output ports have no hold guard. The envelope outputs are timed against
+  env_clk, a divided clock, and lost all 131 of their hold buffers here. At
+  global route they keep at least the 10 ps margin at FF. Their routed hold
+  was not measured. The input ports keep their 20 ps guard.
 * The FF hold pass cannot see SS setup. The check compares only the worst
   slack and the TNS, so a path that loses slack and stays positive passes.
 * Global routing's design repair found 30 slew violations here, against 6
@@ -170,9 +222,9 @@ What failed or was not checked
 * The stage logs count more hold buffers than the databases hold (4,089
   against 3,759 added at the tree stage, 145 against 134 at global route, and
   5,541 against 5,182 in full-4). The difference was not explained.
-* ``make hold-buffers`` was not run, so the buffers are not classified by
-  path. It takes about 20 minutes a database, and the machine's memory was
-  taken by another run's detailed routing when it could have started.
+* The classification above reads placement parasitics on global-routed
+  databases. ``make hold-buffers`` itself reads the final database with
+  extracted parasitics and was not run.
 * Full-4's tree and global route stages ran on 8 threads, these on 4.
 * The stages ran at commit 1d812d8. Commit dd899c9 then passed the fanout
   limit on the variant's command lines instead of exporting it (the same
