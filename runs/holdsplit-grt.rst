@@ -58,8 +58,8 @@ Results
 =======
 
 The clock tree came out the same as full-4's. All 109 lines that the tree
-scripts log (FLW-0910 to FLW-0919) are equal in the two stage logs. The tree stage's
-design repair found the 50 fanout violations::
+scripts log (FLW-0910 to FLW-0919) are equal in the two stage logs. The
+tree stage's design repair found the 50 fanout violations::
 
   [INFO RSZ-0034] Found 12 slew violations.
   [INFO RSZ-0035] Found 50 fanout violations.
@@ -138,7 +138,8 @@ databases (instances named ``hold<N>``).
 
 The split saves 1,423 hold buffers in the tree database (27%) and 1,420 at
 global route. Design repair added 91 buffers more than in full-4 at the tree
-stage, where the fanout limit accounts for them, and 51 more at global route.
+stage, for the 50 fanout violations (both runs had 12 slew violations
+there), and 51 more at global route.
 The design area falls by 73 um\ :sup:`2`. Setup at SS did not move in either
 hold pass (+0.5 ps before and after at the tree stage, +0.4 ps at global
 route). No signal net has more than 64 loads, where full-4's largest had 105.
@@ -189,7 +190,7 @@ route). No signal net has more than 64 loads, where full-4's largest had 105.
 
 The classes come from ``scripts/hold_buffers.tcl`` run on each
 global-routed database at FF with the flow SDC and placement parasitics
-(the script reads no global route parasitics), about 7 minutes a database.
+(the script reads no global route parasitics), 7 to 9 minutes a database.
 Of the 1,420 buffers saved, 1,033 were on the packers' paths into the SRAM
 ``wd_in`` pins, 217 on crossings into clk_qtr and clk_half registers and 131
 on the envelope outputs, which needed none at FF alone. The scan and
@@ -226,6 +227,8 @@ What failed or was not checked
   databases. ``make hold-buffers`` itself reads the final database with
   extracted parasitics and was not run.
 * Full-4's tree and global route stages ran on 8 threads, these on 4.
+  Full-4 reused those stages from full-3, so its stage logs name full-3's
+  folder.
 * The stages ran at commit 1d812d8. Commit dd899c9 then passed the fanout
   limit on the variant's command lines instead of exporting it (the same
   value), printed the report's slew slack in ps (it had come out scaled by
