@@ -364,7 +364,12 @@ showed it.
      - ``make eco``, runs full-3 and full-4
      - third attempt routed with 0 markers in full-3. In full-4 the same two
        pins stopped the clock round, and the SRAM pin the timing round again;
-       each round's last attempt left 0 markers. The cause is not known.
+       each round's last attempt left 0 markers. The clock round changed six
+       clock nets, whose pins all lie at least 40 um from either stopped
+       pin, and the cells around the scan flop stand as in the routed base
+       layout, so the stop does not come from the edit itself. The cause is not known. A detailed route of the
+       unchanged base layout, which would show whether the router stops
+       there too, has not been run.
    * - C6
      - The first hand-off views sourced a file of this machine in their SDC,
        lost the envelope outputs' arcs in the Liberty models, and obstructed
@@ -389,12 +394,18 @@ showed it.
        divided clocks up to their gates, which adds about 36 ps per pin, and
        scan chains stitched before the tree change leaf 3,799 times.
      - low
-     - None yet. Repairing one corner per session saved 1,449 buffers and
-       stitching by leaf after the tree 946 more on the tree database of
-       full-2, neither yet in the flow.
-     - ``make hold-buffers`` on full-2 and full-4
+     - The flow variant holdsplit repairs hold in sessions of one corner
+       each (FF, then SS with a setup check) after the tree stage and after
+       global routing, and adds a fanout limit of 64. Stitching by leaf after
+       the tree (946 fewer buffers on full-2's tree database) is not built.
+     - ``make hold-buffers`` on full-2 and full-4, ``make holdsplit-grt``
+       (run holdsplit-grt)
      - open: 5,394 hold buffers in full-4, 3,476 of them into the capture
-       SRAMs, whose worst path keeps 68.7 ps at FF
+       SRAMs, whose worst path keeps 68.7 ps at FF. On full-4's placed
+       database the variant ends global routing with 3,893 hold buffers
+       against 5,313 and equal one-corner slack. It has not been routed or
+       signed off, so the base flow still repairs both corners in one
+       session.
    * - C9
      - The tree's branches are balanced on placement estimates, which put each
        branch late by a different amount. In full-3 the clk_dpd to clk_qtr

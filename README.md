@@ -103,6 +103,7 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 | `make skew-report`, `skew-report-tight` | insertion and skew per clock and at the crossing registers, both modes, SS and FF; the tight run must fail |
 | `make crossing-report`, `crossing-report-broken` | every path among clk_dpd, clk_half and clk_qtr with its slack and class; the broken SDC must fail |
 | `make hold-buffers` | every hold buffer of the final layout by the path it delays (about 21 minutes) |
+| `make holdsplit-grt`, `holdsplit-report` | flow variant `holdsplit` from the placed database through global routing, with hold repaired one corner a session and a fanout limit of 64, and its one-corner timing report beside the base variant's; `holdsplit-setup-check-broken` must fail |
 | `make clock-report`, `scan-shift`, `check-final`, `path-report` | own clock, scan shift, final-database and worst-path reports |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC for each mode and corner, scan chain order |
 | `make check-views` | the views against each other and against sign-off's reports |
@@ -116,15 +117,20 @@ macros, unconnected supplies, and the floorplan and scan targets), and
   specified size. The die is therefore 204.5 x 204.7 um, not the planned
   190 x 150 um.
 - 5,394 hold buffers, 3,476 of them on the packer registers into the capture
-  SRAMs, whose worst path keeps 68.7 ps at FF (run full-4). Repairing one
-  corner per session and stitching the scan chains by leaf after the tree
-  would save about 2,400 (measured on full-2's tree database), and are not
-  yet in the flow.
+  SRAMs, whose worst path keeps 68.7 ps at FF (run full-4). The flow variant
+  `holdsplit` (`make holdsplit-grt`) repairs hold one corner a session and
+  ends global routing with 3,893 hold buffers against 5,313, at equal
+  one-corner slack (run holdsplit-grt). It has not been routed or signed
+  off, so the base flow does not use it yet. Stitching the scan chains by
+  leaf after the tree (about 946 fewer, measured on full-2's tree database)
+  is not built.
 - Both ECO rounds' routers stop with DRT-1231 on pins of untouched nets (the
   same two pins in full-3 and full-4), and the stage retries. The cause is not
   known, and the retries cost about 45 minutes a run.
 - A fanout limit before routing would remove the cause of the one net that
-  the ECO splits for slew.
+  the ECO splits for slew. The variant `holdsplit` sets one of 64, which
+  leaves no signal net above 64 loads at global route; the base flow has
+  none.
 - Detailed routing and the final stage of the release layout were reused
   from run full-3 and have not been rebuilt from an empty folder since.
 - Five mutants survive (see `runs/mutants-2.rst`). Each was examined and
