@@ -20,10 +20,11 @@ The simulation results below are from runs on the current RTL with
 ``TAPS`` = 3, in which the DAC sum is added over two stages. Both benches ran
 in RTL simulation, and the control bench ran both from zero and from a random
 initial state at seeds 1 to 3. The four-state reset simulation ran in Icarus
-Verilog. Timing results name their run. Runs full-1 to full-4 went from a
+Verilog. Timing results name their run. Runs full-1 to full-5 went from a
 clean checkout through GDS and sign-off, where gate-level simulation of the
-routed netlist also ran every case of the main bench (full-4 reused full-3's
-stages up to the final database, as its record explains). The faults found in
+routed netlist also ran every case of the main bench. Full-4 reused full-3's
+stages up to the final database, and full-5 built every stage again from an
+empty folder with the same result, as their records explain. The faults found in
 implementation and closure are listed last (C1 to C10), each with the run that
 showed it.
 

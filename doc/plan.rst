@@ -925,8 +925,10 @@ Results
 
 Run full-4 is release 1.0. The sign-off command passes on it in both modes at
 SS, TT and FF, ``signoff run --release`` on the same build passes too, and
-every check of our own passes. The figures below come from the runs named in
-the table, and runs/ has their records.
+every check of our own passes. Run full-5 built the same inputs again from an
+empty folder, every stage included, and came out equal to full-4 file for
+file and figure for figure. The figures below come from the runs named in the
+table, and runs/ has their records.
 
 .. list-table::
    :header-rows: 1
@@ -942,6 +944,11 @@ the table, and runs/ has their records.
        drop 2.75%, coverage 98.9% of lines and 97.2% of branches and mutants
        26 of 30 and 19 of 20 by the main bench alone, gate-level simulation,
        equivalence, DRC and LVS.
+   * - full-5, ``make signoff`` from an empty ``build/`` (commit c418b9c,
+       the flow inputs of a557176)
+     - Every stage ran, synthesis to sign-off, in 4 h 48 min. SIGNOFF
+       PASS in both modes at SS, TT and FF, every own check passes, and the
+       netlists, layouts, parasitics and sign-off figures equal full-4's.
    * - full-4, own checks
      - ECO timing, scan shift through all 8 chains, final-database check
        (53.2% utilization, SLVT 16.2%, M7 bands), four-state reset

@@ -154,6 +154,18 @@ macros).
      - 0 (ECO routers 0)
      - 21,323
      - full-4.rst, crossings-full-4.rst
+   * - full-5
+     - c418b9c (the flow inputs of release 1.0), every stage from an empty
+       ``build/``
+     - GDS, two ECO rounds and sign-off (SIGNOFF PASS, every own check
+       passed), layout equal to full-4's
+     - +23.5 (both modes)
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0 (ECO routers 0)
+     - 21,323
+     - full-5.rst
    * - holdsplit-grt
      - 1d812d8, flow variant holdsplit from full-4's placed database
      - global route (one-corner hold sessions, fanout limit 64)

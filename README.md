@@ -20,39 +20,41 @@ the middle, the supply capture at the bottom.
 ## Status
 
 This is **release 1.0**, commit a557176, signed off by run `full-4`
-(runs/full-4.rst). `make signoff` built it in a clean clone of the repository
-and gives **SIGNOFF PASS** in both modes at SS, TT and FF, and `signoff run
---release` on the same build gives SIGNOFF PASS with the release bars. Every check of our own
-passes, and each fails on its broken input. The clone's `build/` was seeded
-with run full-3's stages from synthesis to the final database, whose inputs
-are the same in content (make reran none of them), and the run itself ran
-the two ECO rounds, sign-off and our checks. Synthesis to global route was
-rebuilt from an empty folder and came out equal byte for byte; detailed
-routing and the final stage were not. The RTL is frozen at commit e059eee's
-RTL (TAPS = 3). Every figure below is from `full-4`, runs/signoff.csv is
-sign-off's record of it, and signoff/pending is empty. The commits after
-a557176 add records and documents only.
+(runs/full-4.rst) and built again from an empty folder by run `full-5`
+(runs/full-5.rst). In `full-5`, `make signoff` ran in a clean clone of commit
+c418b9c, whose RTL, flow, constraint and sign-off files are those of a557176,
+with an empty `build/`. It ran every stage from synthesis through the two ECO
+rounds and gives **SIGNOFF PASS** in both modes at SS, TT and FF, and every
+check of our own passes and fails on its broken input. Its netlists, layouts
+and parasitics equal `full-4`'s line for line, and so do sign-off's figures.
+`signoff run --release` gives SIGNOFF PASS with the release bars on the
+builds of both runs. The RTL is frozen at commit e059eee's RTL (TAPS = 3). Each figure
+below names the run whose reports it was read from, runs/signoff.csv is
+sign-off's record of `full-5`
+(equal byte for byte to its record of `full-4`), and signoff/pending is empty. The commits
+after a557176 add records, documents and the flow variant `holdsplit`, which
+the base flow does not use.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Throughput at least 983.04 MS/s | 1000 MS/s | `full-4` (signoff bench) |
-| Latency at most 44 clk_dpd cycles | 32 cycles | `full-4` (signoff bench) |
-| Setup at SS and FF, both modes, with OCV | +23.5 ps at SS (both modes) | `full-4` |
-| Hold at SS and FF, both modes | +9.5 ps at FF, +28.4 ps at SS (both modes) | `full-4` |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 289.4, clk_half 270.7, clk_qtr 321.8 ps at SS, extracted, both modes | `full-4` |
-| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 43.0, clk_half 22.9, clk_qtr 53.5, hclk 36.8; crossings 15.1 (clk_dpd to clk_half) and 63.1 ps (clk_dpd to clk_qtr) at SS | `full-4` |
-| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF, worst slew 267 ps against 320 | `full-4` |
-| SLVT at most 35% of cells | 16.2% (16,751 of 103,522) | `full-4` |
-| Static IR drop at most 3% per rail | 2.75% (VDD), 2.66% (VSS), power 87.75 mW | `full-4` |
-| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 | `full-4` |
-| Cells (planned about 50,000) | 101,477 synthesized, 15 macros, TAPS = 3 | `full-4` |
-| DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers) | `full-4` |
-| Mutants caught by the main bench (85% of 30, 70% of 20) | 26 of 30 (86.7%), 19 of 20 (95.0%) | `full-4` |
-| Coverage of lines and branches by the main bench (90%) | 98.9% and 97.2% | `full-4` |
-| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-4` |
-| Scan shift through every chain, four-state reset simulation | pass, 8 chains; each fails on its broken input | `full-4` |
-| Crossing paths among clk_dpd, clk_half and clk_qtr | every path timed, every exception with its reason (runs/crossings-full-4.rst) | `full-4` |
-| Hand-off views agree with sign-off | pass: outline, pins, supplies, M7 bands, netlist, chains, SPEF, SDC within 0.04 ps, models within 25 ps; the broken copy fails | `full-4` |
+| Throughput at least 983.04 MS/s | 1000 MS/s | `full-5`, `full-4` (signoff bench) |
+| Latency at most 44 clk_dpd cycles | 32 cycles | `full-5`, `full-4` (signoff bench) |
+| Setup at SS and FF, both modes, with OCV | +23.5 ps at SS (both modes) | `full-5`, `full-4` |
+| Hold at SS and FF, both modes | +9.5 ps at FF, +28.4 ps at SS (both modes) | `full-5`, `full-4` |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 289.4, clk_half 270.7, clk_qtr 321.8 ps at SS, extracted, both modes | `full-5`, `full-4` |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 43.0, clk_half 22.9, clk_qtr 53.5, hclk 36.8; crossings 15.1 (clk_dpd to clk_half) and 63.1 ps (clk_dpd to clk_qtr) at SS | `full-5`, `full-4` |
+| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF, worst slew 267 ps against 320 | `full-5`, `full-4` |
+| SLVT at most 35% of cells | 16.2% (16,751 of 103,522) | `full-5`, `full-4` |
+| Static IR drop at most 3% per rail | 2.75% (VDD), 2.66% (VSS), power 87.75 mW | `full-5`, `full-4` |
+| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 | `full-5`, `full-4` |
+| Cells (planned about 50,000) | 101,477 synthesized, 15 macros, TAPS = 3 | `full-5`, `full-4` |
+| DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers) | `full-5`, `full-4` |
+| Mutants caught by the main bench (85% of 30, 70% of 20) | 26 of 30 (86.7%), 19 of 20 (95.0%) | `full-5`, `full-4` |
+| Coverage of lines and branches by the main bench (90%) | 98.9% and 97.2% | `full-5`, `full-4` |
+| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-5`, `full-4` |
+| Scan shift through every chain, four-state reset simulation | pass, 8 chains; each fails on its broken input | `full-5`, `full-4` |
+| Crossing paths among clk_dpd, clk_half and clk_qtr | every path timed, every exception with its reason (runs/crossings-full-4.rst) | `full-5`, `full-4` |
+| Hand-off views agree with sign-off | pass: outline, pins, supplies, M7 bands, netlist, chains, SPEF, SDC within 0.04 ps, models within 25 ps; the broken copy fails | `full-5`, `full-4` |
 
 ## Layout of the repository
 
@@ -125,14 +127,12 @@ macros, unconnected supplies, and the floorplan and scan targets), and
   leaf after the tree (about 946 fewer, measured on full-2's tree database)
   is not built.
 - Both ECO rounds' routers stop with DRT-1231 on pins of untouched nets (the
-  same two pins in full-3 and full-4), and the stage retries. The cause is not
-  known, and the retries cost about 45 minutes a run.
+  same two pins in full-3, full-4 and full-5), and the stage retries. The
+  cause is not known, and the retries cost 63 minutes of run full-5.
 - A fanout limit before routing would remove the cause of the one net that
   the ECO splits for slew. The variant `holdsplit` sets one of 64, which
   leaves no signal net above 64 loads at global route; the base flow has
   none.
-- Detailed routing and the final stage of the release layout were reused
-  from run full-3 and have not been rebuilt from an empty folder since.
 - Five mutants survive (see `runs/mutants-2.rst`). Each was examined and
   changes nothing at the ports that the specification pins down. The
   main-bench check on the OKAY time limit of a cut write fails only after
