@@ -16,8 +16,8 @@ full-4's line for line: the synthesized netlist (apart from the source paths
 in its attributes), the route guides, the scan chain file, and the final
 DEF, netlist and SPEF of the base layout and of each ECO round. The GDS has
 the same size and the same records, and differs only in the dates of its
-library and cell headers. The SDC files that the flow writes hold the same
-lines in another order. Sign-off's 113 figures are equal apart from one
+library and cell headers. Six of the SDC files that the flow writes differ
+from full-4's, each only in the order of its lines. Sign-off's 113 figures are equal apart from one
 simulation's run time.
 
 Stages
