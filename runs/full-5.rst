@@ -143,3 +143,10 @@ What failed or was not checked
   only (runs/holdsplit-grt.rst).
 * The layout picture was not drawn again, since the layout equals full-4's
   (runs/layout_full-4.png).
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit 8303458 (this record; the commit after
+it changes one sentence of this file), with an empty ``HOME`` and nothing else
+running on the machine, passed in 987 s, about 16 minutes.
