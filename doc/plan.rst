@@ -846,6 +846,39 @@ pins are joined by M5 straps. Static IR drop must stay within 3% on each rail
 with the macros at 2.5 mW per 256x32, 3 mW per 256x128 and 2 mW for the
 256x64, 38 mW in all.
 
+Hold repair
+-----------
+
+The tree stage, global routing and the ECO's timing round each repair design
+rules and setup with SS and FF loaded together, and hold afterwards with one
+corner loaded at a time. With both corners in one session the timer gives the
+fast corner's clk_half and clk_qtr arrivals the slow corner's delays from the
+clk_dpd port up to the divider gates. It then shows hold misses at FF on the
+crossings into the divided clocks that neither corner has alone, and that
+sign-off, which times one corner at a time, never sees. So SS alone measures
+setup, FF alone repairs hold, and SS alone repairs hold and measures setup
+again. The stage stops when setup at SS has lost more than 5 ps of worst
+slack or 50 ps of TNS to the hold buffers, about one buffer on a critical
+path. The margins stay those of release 1.0: 10 ps on every path, 20 ps more
+on every input and output port, and 10 ps for setup and for hold in the ECO.
+
+Fanout limit
+------------
+
+Design repair before routing sees each wire as an estimate. A select net with
+many loads can meet the slew limit of 320 ps there and break it once routed,
+because its wire rather than its driver sets the slew. Run full-2 had an
+86-load net under an INVx5 at 347 ps (SS) and run full-3 a 105-load net under
+a BUFx10 at 326 ps (FF). The repairs before routing keep 20% of the limit
+(256 ps). For a compact net the slew grows about in proportion to the loads,
+since the pin capacitance and the wire that joins the pins both grow with
+their number. The worse of the two nets then allows 86 x 256 / 347 = 63
+loads, the other 105 x 256 / 326 = 82. We take 64, which by the same
+proportion puts the worse net at 258 ps. The limit applies from the tree
+stage on, where the design repairs of the tree stage and of global routing
+split every net above it. In the placed database of run full-4, 50 signal
+nets had more than 64 loads, the largest 105.
+
 
 Sign-off
 ========

@@ -31,3 +31,30 @@ hold-buffers-broken: $(FLOW_RESULTS)/3_place.odb $(FINAL_RESULTS)/6_final.odb
 	  { echo "hold buffer report did not name $$buffer as unclassified"; exit 1; }
 	@grep '^HOLD BUFFERS FAIL' $(FLOW_WORK)/hold_buffers_placed.log $(FLOW_WORK)/hold_buffers_broken.log
 	@echo "hold buffer report failed on both broken inputs, as it must"
+
+# The ECO's route step on a routed layout with no edit (about 30 GB, 8 threads)
+# It tells a router stop that the layout causes from one that an ECO edit causes. The source
+# is the base variant's results, or another run's (PLAIN_SOURCE=...).
+PLAIN_SOURCE ?= $(FLOW_RESULTS)
+PLAIN_PINS = g_tap\[0\].u_tap/iq_part\[3\]\[11\]$$_DFF_P_/SE g_tap\[0\].u_tap/u_ram_odd0.u_macro/wd_in[1]
+PLAIN_ORFS = $(ORFS) NUM_CORES=8 FLOW_VARIANT=eco_plain
+
+.PHONY: eco-route-plain
+eco-route-plain:
+	@test -f $(PLAIN_SOURCE)/6_final.odb || { echo "eco route plain: no $(PLAIN_SOURCE)/6_final.odb"; exit 1; }
+	DPD_ECO_SOURCE=$(PLAIN_SOURCE) DPD_PLAIN_PINS='$(PLAIN_PINS)' $(PLAIN_ORFS) run \
+	  RUN_LOG_NAME_STEM=eco_plain_prepare RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_plain.tcl
+	$(PLAIN_ORFS) run RUN_LOG_NAME_STEM=eco_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
+
+# Timing, design rules, cells and nets above the fanout limit of the global-routed database,
+# one corner a session
+GRT_FANOUT_LIMIT = $(shell awk '$$1 == "set_max_fanout" { print $$2 }' constraints/urmia_dpd_tree.sdc)
+
+.PHONY: grt-report
+grt-report: $(FLOW_RESULTS)/5_1_grt.odb
+	@test -n "$(GRT_FANOUT_LIMIT)" || { echo "grt report: no set_max_fanout in constraints/urmia_dpd_tree.sdc"; exit 1; }
+	@for corner in slow fast; do \
+	  $(ORFS) NUM_CORES=4 CORNERS=$$corner DPD_FANOUT_LIMIT=$(GRT_FANOUT_LIMIT) DPD_REPORT_DB=5_1_grt.odb \
+	    DPD_REPORT_SDC=5_1_grt.sdc DPD_REPORT_STEM=grt_report_$$corner run RUN_LOG_NAME_STEM=grt_report_$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_report.tcl || exit 1; \
+	done

@@ -10,9 +10,10 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/urmia_dpd/base
 # Stage inputs
 # Scan chains are stitched inside global placement.
 PLACE_INPUTS += flow/scan.mk flow/scripts/scan_stitch.tcl flow/scripts/netlist_edit.tcl
-CTS_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc flow/cts.mk flow/scripts/cts_prepare.tcl \
-  flow/scripts/cts_finish.tcl flow/scripts/netlist_edit.tcl
-ROUTE_INPUTS = flow/route.mk flow/scripts/global_route_setup.tcl
+CTS_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc constraints/urmia_dpd_tree.sdc \
+  flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl flow/scripts/netlist_edit.tcl \
+  flow/scripts/hold_repair.tcl
+ROUTE_INPUTS = flow/route.mk flow/scripts/global_route_setup.tcl flow/scripts/hold_repair.tcl
 FINISH_INPUTS = flow/finish.mk flow/scripts/final_layer_rc.tcl
 
 $(FLOW_STAMPS)/cts.sum: FORCE
@@ -24,23 +25,88 @@ $(FLOW_STAMPS)/route.sum: FORCE
 $(FLOW_STAMPS)/finish.sum: FORCE
 	$(call write_stamp,$(FINISH_INPUTS))
 
+# Hold repair, one corner a session (flow/scripts/hold_repair.tcl)
+# Each stage repairs design rules and setup with both corners loaded. Then SS alone measures
+# setup, FF alone repairs hold, and SS alone repairs hold and measures setup again.
+HOLD_SESSION = $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_repair.tcl
+CTS_HOLD_SUMMARY = $(FLOW_RESULTS)/4_hold_summary.txt
+GRT_HOLD_SUMMARY = $(FLOW_RESULTS)/5_1_hold_summary.txt
+
+# $(1) stage, $(2) its database and SDC stem, $(3) SDC of that database, $(4) summary
+define hold_sessions
+	rm -f $(4)
+	$(HOLD_SESSION) CORNERS=slow RUN_LOG_NAME_STEM=$(1)_setup_slow DPD_REPAIR_STAGE=$(1) \
+	  DPD_REPAIR_INPUT=$(2) DPD_REPAIR_SDC=$(3) DPD_REPAIR_OUTPUT=none DPD_REPAIR_SUMMARY=$(4)
+	$(HOLD_SESSION) CORNERS=fast RUN_LOG_NAME_STEM=$(1)_hold_fast DPD_REPAIR_STAGE=$(1) \
+	  DPD_REPAIR_INPUT=$(2) DPD_REPAIR_SDC=$(3) DPD_REPAIR_OUTPUT=$(1)_hold_fast DPD_REPAIR_SUMMARY=$(4)
+	$(HOLD_SESSION) CORNERS=slow RUN_LOG_NAME_STEM=$(1)_hold_slow DPD_REPAIR_STAGE=$(1) \
+	  DPD_REPAIR_INPUT=$(1)_hold_fast DPD_REPAIR_SDC=$(1)_hold_fast.sdc DPD_REPAIR_OUTPUT=$(1)_hold_slow \
+	  DPD_REPAIR_SUMMARY=$(4)
+	$(call hold_setup_check,$(4))
+endef
+
+# Worst setup slack and TNS at SS may lose at most this much (ps) to the two hold sessions.
+# One hold buffer on a setup-critical path costs about 20 ps at SS.
+HOLD_SETUP_LOSS = 5
+HOLD_TNS_LOSS = 50
+
+define hold_setup_check
+	@awk -v wns_loss=$(HOLD_SETUP_LOSS) -v tns_loss=$(HOLD_TNS_LOSS) ' \
+	  $$2 == "slow" && $$3 == "entry" && !before { before = 1; wns = $$5; tns = $$7 } \
+	  $$2 == "slow" && $$3 == "exit" { after = 1; wns_after = $$5; tns_after = $$7 } \
+	  END { \
+	    if (!before || !after) { print "hold setup check: no slow-corner entry and exit in $(1)"; exit 1 } \
+	    printf "hold setup check: SS WNS %.1f -> %.1f ps, TNS %.1f -> %.1f ps\n", wns, wns_after, tns, tns_after; \
+	    if (wns_after < wns - wns_loss || tns_after < tns - tns_loss) { print "hold setup check: FAIL"; exit 1 } \
+	  }' $(1)
+endef
+
 # Clock tree
+# The stage writes 4_1_cts.odb and 4_cts.sdc, and the hold sessions write 4_cts.odb.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
-	$(BACKEND_ORFS) do-4_1_cts do-4_cts
+	$(BACKEND_ORFS) do-4_1_cts
+	mv $(FLOW_RESULTS)/4_cts.sdc $(FLOW_RESULTS)/4_1_cts.sdc
+	$(call hold_sessions,cts,4_1_cts,4_1_cts.sdc,$(CTS_HOLD_SUMMARY))
+	cp $(FLOW_RESULTS)/cts_hold_slow.sdc $(FLOW_RESULTS)/4_cts.sdc
+	cp $(FLOW_RESULTS)/cts_hold_slow.odb $@
 
 # Global routing stops on any overflow. Detailed routing starts only from a global route
-# whose worst setup slack at either corner is within ROUTE_SETUP_FLOOR (ps).
+# whose worst setup slack at SS after the hold sessions is within ROUTE_SETUP_FLOOR (ps).
 ROUTE_SETUP_FLOOR = -50
 
+# The stage writes 5_1_grt.odb, which is kept as 5_1_1_grt_setup.odb for the hold sessions.
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
 	$(BACKEND_ORFS) do-5_1_grt
+	mv $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_1_grt_setup.sdc
+	mv $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_1_grt_setup.odb
+	$(call hold_sessions,grt,5_1_1_grt_setup,5_1_1_grt_setup.sdc,$(GRT_HOLD_SUMMARY))
+	cp $(FLOW_RESULTS)/grt_hold_slow.sdc $(FLOW_RESULTS)/5_1_grt.sdc
+	cp $(FLOW_RESULTS)/grt_hold_slow.odb $@
 
 $(FLOW_RESULTS)/5_1_grt_gate.txt: $(FLOW_RESULTS)/5_1_grt.odb
-	@slack=$$(jq -e '."globalroute__timing__setup__ws"' $(FLOW_LOGS)/5_1_grt.json) || \
-	  { echo "global route: no setup slack in $(FLOW_LOGS)/5_1_grt.json"; exit 1; }; \
+	@slack=$$(awk '$$2 == "slow" && $$3 == "exit" { print $$5 }' $(GRT_HOLD_SUMMARY)); \
+	test -n "$$slack" || { echo "global route: no setup slack in $(GRT_HOLD_SUMMARY)"; exit 1; }; \
 	if awk -v s="$$slack" -v floor=$(ROUTE_SETUP_FLOOR) 'BEGIN { exit !(s < floor) }'; then \
 	  echo "global route: worst setup slack $$slack ps is below $(ROUTE_SETUP_FLOOR) ps, not routing"; exit 1; fi; \
 	echo "global route: worst setup slack $$slack ps" | tee $@
+
+# The setup check must fail on a summary whose setup is worse after the hold sessions.
+.PHONY: hold-setup-check hold-setup-check-broken
+hold-setup-check:
+	$(call hold_setup_check,$(HOLD_SUMMARY))
+
+hold-setup-check-broken:
+	@mkdir -p $(FLOW_WORK)
+	@{ echo "cts slow entry setup_wns 10.0 setup_tns 0.0 hold_wns -30.0 hold_tns -900.0 hold_buffers 0"; \
+	  echo "cts fast exit setup_wns 80.0 setup_tns 0.0 hold_wns 10.0 hold_tns 0.0 hold_buffers 3500"; \
+	  echo "cts slow exit setup_wns -12.0 setup_tns -40.0 hold_wns 10.0 hold_tns 0.0 hold_buffers 3500"; } \
+	  > $(FLOW_WORK)/hold_broken_summary.txt
+	@if $(MAKE) --no-print-directory hold-setup-check HOLD_SUMMARY=$(FLOW_WORK)/hold_broken_summary.txt \
+	    > $(FLOW_WORK)/hold_setup_check_broken.log 2>&1; then \
+	  echo "hold setup check passed a setup loss of 22 ps"; exit 1; fi
+	@grep -q '^hold setup check: FAIL' $(FLOW_WORK)/hold_setup_check_broken.log || \
+	  { echo "hold setup check did not run"; exit 1; }
+	@echo "hold setup check failed on the broken summary, as it must"
 
 # Detailed routing, then the router's own check: no marker may remain.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt_gate.txt
@@ -129,7 +195,7 @@ check-final: $(FINAL_RESULTS)/6_final.odb
 # run whatever the others gave. The view checks compare with sign-off's reports, so they wait
 # for it.
 SIGNOFF_OWN_CHECKS = eco-timing eco-timing-broken scan-shift scan-shift-broken check-final \
-  check-floorplan-broken xcheck
+  check-floorplan-broken hold-setup-check-broken xcheck
 SIGNOFF_AFTER_CHECKS = check-views check-views-broken
 SIGNOFF_LOG := $(FLOW_WORK)/signoff_run.log
 
@@ -152,4 +218,3 @@ signoff: $(FINAL_RESULTS)/6_final.gds
 include flow/reports.mk
 include flow/views.mk
 include flow/analysis.mk
-include flow/holdsplit.mk

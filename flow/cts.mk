@@ -2,7 +2,7 @@
 
 # The flow drops SDC_FILE after the floorplan, so the functional SDC is passed again under a
 # name of our own. The tree's hooks read it once the tree is built.
-export DPD_FLOW_SDC = $(DPD_ROOT)/constraints/urmia_dpd_flow.sdc
+export DPD_FLOW_SDC = $(DPD_ROOT)/constraints/urmia_dpd_tree.sdc
 
 export PRE_CTS_TCL = $(DPD_FLOW)/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(DPD_FLOW)/scripts/cts_finish.tcl

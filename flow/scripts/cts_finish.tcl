@@ -733,15 +733,21 @@ set ::clock_tree_built 1
 read_sdc $::env(DPD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Input ports are repaired for hold with 20 ps beyond the flow's margin. In run full-2 their
-# paths lost up to 13 ps between global route and sign-off, because the register that a port
+# Ports are repaired for hold with 20 ps beyond the flow's margin. In run full-2 input paths
+# lost up to 13 ps between global route and sign-off, because the register that a port
 # budget is measured from arrives at another time once the tree is routed and read at one
-# corner, and because port nets are long. Paths inside the block lost 3 ps.
+# corner, and because port nets are long. Paths inside the block lost 3 ps. Outputs get the
+# same guard, because the clock that their budget is measured from moves in the same way.
 set port_hold_guard 20
 set_input_delay {*}[at_mean_arrival clk_dpd] -min -$port_hold_guard \
   [get_ports {tx_i[*] tx_q[*] tx_valid fb_i[*] fb_q[*] fb_valid test_mode scan_en scan_in[*]}]
 set_input_delay {*}[at_mean_arrival hclk] -min -$port_hold_guard [get_ports {ahb_hsel ahb_haddr[*] \
   ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay {*}[at_mean_arrival clk_dpd] -min -$port_hold_guard \
+  [get_ports {tx_ready dac_i[*] dac_q[*] dac_valid scan_out[*]}]
+set_output_delay -clock env_clk -min -$port_hold_guard [get_ports {env_data[*] env_valid}]
+set_output_delay {*}[at_mean_arrival hclk] -min -$port_hold_guard \
+  [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # Design repair with test_mode free
 # The case analysis on test_mode keeps the resizer off its nets, and in run full-2 the port net
@@ -752,9 +758,10 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports test_mode]
 
-# Repair
+# Setup repair
+# Hold is repaired after the stage, one corner a session (hold_repair.tcl).
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

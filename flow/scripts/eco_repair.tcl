@@ -1,10 +1,31 @@
 # ECO round on the routed database: repair, legalize and route globally what changed
+#
+# A round runs in phases, each a session of its own (DPD_ECO_PHASE):
+#   all     the clock round's repair, legalization and global route in one session
+#   setup   the timing round's setup and slew repair, both corners loaded
+#   hold    hold repair with the one corner that CORNERS names
+#   finish  legalization of what the phases before changed, and global route
+# Hold is repaired one corner a session because, with both corners loaded, the fast corner's
+# divided clocks take slow-corner delays up to their divider gate, and hold repair then buffers
+# crossings into clk_qtr and clk_half that no single corner needs.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set phase $::env(DPD_ECO_PHASE)
+set step $::env(DPD_ECO_STEP)
+set input [dict get {all 6_final setup 6_final hold "" finish 6_0_eco_hold} $phase]
+if {$phase eq "hold"} {
+  set input $::env(DPD_ECO_INPUT)
+}
 
-# Both corners, the routed database and its extracted parasitics
+# The corners that CORNERS names, the database and the source's extracted parasitics
+# Nets that an earlier phase changed keep the source's parasitics where their names remain,
+# and new nets are estimated by the resizer.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(DPD_ECO_SOURCE)/6_final.odb
+if {$phase in {all setup}} {
+  read_db $::env(DPD_ECO_SOURCE)/$input.odb
+} else {
+  read_db $::env(RESULTS_DIR)/$input.odb
+}
 set spef $::env(DPD_ECO_SOURCE)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -92,45 +113,54 @@ proc footprint {master} {
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-report_slack "before repair"
-report_vt "before repair" $block
+report_slack "$phase phase, before repair"
+report_vt "$phase phase, before repair" $block
 
 # Fillers make room for new and resized cells, and are placed again at the end.
-remove_fillers
-set before_state [instance_state $block]
-set before_pins [net_pins $block]
+if {$phase in {all setup}} {
+  remove_fillers
+}
 
 # The incremental global route is started ahead of every change. On the routed database the
 # resizer's buffer removal stopped with RSZ-0074 (no global route of the whole net), and
 # without that start its pin swap and sizing crashed in the global router's callbacks.
 global_route -start_incremental
 source $::env(DPD_FLOW)/scripts/eco_clock.tcl
-set step $::env(DPD_ECO_STEP)
+
+# Hold phase: one corner
+if {$phase eq "hold"} {
+  repair_timing -hold -hold_margin $::env(DPD_ECO_HOLD_MARGIN) -setup_margin $::env(DPD_ECO_SETUP_MARGIN) \
+    -verbose
+  report_slack "$phase phase, after repair, new nets estimated"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$::env(CORNERS).rpt
+  orfs_write_db $::env(RESULTS_DIR)/$::env(DPD_ECO_OUTPUT).odb
+  exit
+}
 
 # Clock round: branches balanced on extracted arrivals
-if {$step eq "clock"} {
+if {$phase eq "finish"} {
+  report_vt "before legalization" $block
+} elseif {$step eq "clock"} {
   set clock_counts [eco_clock::plan $block $::env(DPD_ECO_SKEW_GOAL)]
   set clock_buffers [eco_clock::apply $block $clock_counts [$db findMaster $::env(DPD_CLOCK_BUFFER)]]
   puts "eco: $clock_buffers clock delay buffers added"
 } elseif {$step eq "timing"} {
   eco_clock::plan $block inf
 
-  # Timing round: setup, then hold, then slew
+  # Timing round: setup, then slew, then hold in the phases that follow
+  if {$phase ne "setup"} {
+    error "eco: the timing round runs in phases, not in phase $phase"
+  }
+
   # Setup is repaired by Vt swap and sizing only. Rebuffering and cloning would move more wires
   # than an ECO should.
-  set setup_margin $::env(DPD_ECO_SETUP_MARGIN)
-  set hold_margin $::env(DPD_ECO_HOLD_MARGIN)
-
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
+  repair_timing -setup -setup_margin $::env(DPD_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
     -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
   report_slack "after setup repair, new nets estimated"
 
   # Slew is repaired in the tree and global route stages, not here: on run full-2's routed
   # database repair_design stopped with RSZ-0074 (no global route of a whole net), as buffer
   # removal does.
-
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-  report_slack "after repair, new nets estimated"
 
   # Nets over the slew limit
   # On the release run's layout a 105-load select net held the slew limit with margin after
@@ -183,7 +213,20 @@ if {$step eq "clock"} {
 } else {
   error "eco: unknown step $step"
 }
-report_vt "after repair" $block
+report_vt "$phase phase, after repair" $block
+if {$phase eq "setup"} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_setup.rpt
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_setup.odb
+  exit
+}
+
+# State of the source layout, against which changes are found. Its fillers are gone from this
+# one, and nothing else is removed.
+set source_db [odb::dbDatabase_create]
+odb::read_db $source_db $::env(DPD_ECO_SOURCE)/6_final.odb
+set source_block [[$source_db getChip] getBlock]
+set before_state [instance_state $source_block]
+set before_pins [net_pins $source_block]
 
 # New cells, and cells whose new master has another footprint
 # A Vt swap keeps the layout of the cell, so its wires stay.

@@ -1,13 +1,17 @@
 # Hold repair with one corner loaded, on the tree or the global-routed database
+#
+# With both corners loaded, the fast corner's divided clocks take slow-corner delays up to their
+# divider gate, and hold repair then buffers crossings that no single corner needs. Each stage
+# therefore repairs setup with both corners, and hold afterwards in sessions of one corner each.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
-  error "holdsplit: CORNERS must name one corner, not '$corner'"
+  error "hold repair: CORNERS must name one corner, not '$corner'"
 }
-set routed [expr {$::env(DPD_SPLIT_STAGE) eq "grt"}]
-set repair [expr {$::env(DPD_SPLIT_OUTPUT) ne "none"}]
-load_design $::env(DPD_SPLIT_INPUT).odb $::env(DPD_SPLIT_SDC)
+set routed [expr {$::env(DPD_REPAIR_STAGE) eq "grt"}]
+set repair [expr {$::env(DPD_REPAIR_OUTPUT) ne "none"}]
+load_design $::env(DPD_REPAIR_INPUT).odb $::env(DPD_REPAIR_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -32,12 +36,12 @@ proc summary {when} {
     }
   }
   set line [format "%s %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f hold_buffers %d" \
-    $::env(DPD_SPLIT_STAGE) $::corner $when \
+    $::env(DPD_REPAIR_STAGE) $::corner $when \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
     $hold_buffers]
-  puts "HOLDSPLIT $line"
-  set file [open $::env(DPD_SPLIT_SUMMARY) a]
+  puts "HOLD REPAIR $line"
+  set file [open $::env(DPD_REPAIR_SUMMARY) a]
   puts $file $line
   close $file
 }
@@ -58,7 +62,7 @@ if {$routed} {
 detailed_placement
 if {$routed} {
   global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(DPD_SPLIT_OUTPUT).rpt
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(DPD_REPAIR_OUTPUT).rpt
 }
 check_placement -verbose
 estimate
@@ -66,8 +70,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 summary exit
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(DPD_SPLIT_OUTPUT).odb
-orfs_write_sdc $::env(RESULTS_DIR)/$::env(DPD_SPLIT_OUTPUT).sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(DPD_REPAIR_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(DPD_REPAIR_OUTPUT).sdc
 if {$routed} {
   write_guides $::env(RESULTS_DIR)/route.guide
 }
