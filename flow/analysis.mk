@@ -58,3 +58,9 @@ grt-report: $(FLOW_RESULTS)/5_1_grt.odb
 	    DPD_REPORT_SDC=5_1_grt.sdc DPD_REPORT_STEM=grt_report_$$corner run RUN_LOG_NAME_STEM=grt_report_$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_report.tcl || exit 1; \
 	done
+
+# Shapes and stored access points of the pins above against the global routing grid
+.PHONY: eco-route-plain-probe
+eco-route-plain-probe:
+	DPD_PROBE_DB=$(FLOW_WORK)/results/asap7/urmia_dpd/eco_plain/6_0_eco_repair.odb DPD_PROBE_PINS='$(PLAIN_PINS)' \
+	  $(PLAIN_ORFS) run RUN_LOG_NAME_STEM=eco_plain_probe RUN_SCRIPT=$(CURDIR)/flow/scripts/access_probe.tcl
