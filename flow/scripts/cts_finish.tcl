@@ -755,7 +755,54 @@ set_output_delay {*}[at_mean_arrival hclk] -min -$port_hold_guard \
 # hold is lifted for this repair only. The margin covers the slew that detailed routing adds.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# New buffers sized for routing
+# The resizer gives each buffer that it adds the smallest size within the slew margin (256 ps
+# at SS) at the placement estimate, so a net that it splits for the fanout limit leaves the
+# stage just under it. On run full-4's placement, global routing raised 32 such nets by 16 to
+# 39 ps and 27 broke the margin there. Each new buffer is sized up until its net stays within
+# 216 ps at this estimate.
+proc worst_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+set routing_slew 216
+set resized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repair [$inst getName]]
+      || ![regexp {^BUFx(\w+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size suffix]} {
+    continue
+  }
+  set index [lsearch -exact $buffer_sizes $size]
+  if {$index < 0} {
+    error "new buffer [$inst getName] is a [[$inst getMaster] getName], which has no place among the sizes"
+  }
+  set net [get_nets -of_objects [get_pins [$inst getName]/Y]]
+  set before [worst_net_slew $net]
+  set slew $before
+  foreach bigger [lrange $buffer_sizes [expr {$index + 1}] end] {
+    if {$slew <= $routing_slew} {
+      break
+    }
+    replace_cell [$inst getName] BUFx${bigger}_$suffix
+    set slew [worst_net_slew $net]
+  }
+  if {$slew != $before} {
+    incr resized
+    utl::info FLW 920 [format "%s: BUFx%s now %s, slew %.1f to %.1f ps" [$inst getName] $size \
+      [[$inst getMaster] getName] $before $slew]
+  }
+}
+utl::info FLW 921 "$resized new buffers sized for $routing_slew ps of slew"
 set_case_analysis 0 [get_ports test_mode]
 
 # Setup repair
