@@ -221,8 +221,11 @@ showed it.
        phase counter. The gate's test enable is the bypass.
      - ``urmia_dpd_tb`` workload on RTL and netlist, and the clock-tree
        reports
-     - partly. The workload passes in RTL simulation. The netlist simulation
-       and the clock-tree reports are not run yet
+     - passes. In run full-5 sign-off's gate-level simulation ran the
+       workload and the eight other cases of ``urmia_dpd_tb`` on the
+       synthesized and on the routed netlist (18 of 18 passed), and the skew
+       report traced clk_half and clk_qtr through their gates in both modes
+       (clk_half 270.7 ps, clk_qtr 321.8 ps at SS)
    * - A2
      - With a latency of 31 cycles the first sample of a slot reaches the DAC
        at an odd offset, so every output word and supply entry of a capture
@@ -271,9 +274,11 @@ showed it.
      - Two plain flip-flops follow each reset synchronizer, and they are
        counted in the minimum reset lengths.
      - ``urmia_dpd_ctrl_tb`` reset_sweep and reset_both
-     - passes in RTL simulation. Zero-delay simulation cannot show
-       metastability itself, and the crossing check of the full sign-off run
-       is not run yet
+     - passes in RTL simulation and in sign-off's gate-level simulation of
+       the routed netlist (run full-5). Zero-delay simulation cannot show
+       metastability itself. Sign-off's crossing check of run full-5 passed
+       9 of 9 items, among them the ``rst_n`` reset crossings and the
+       ``u_clock_reset.alive`` synchronizer
    * - B3
      - A shadow write right after ``rst_n`` reached the clk_dpd side before
        the select was replayed, so it went to the copy that was really live.
