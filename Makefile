@@ -34,3 +34,6 @@ ci-early: ci-place
 
 # Implementation flow: synth, floorplan, place, ci-place, check-floorplan
 include flow/flow.mk
+
+# Scan chains restitched by clock-tree leaf, outside the base flow
+include flow/restitch.mk

@@ -105,6 +105,8 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 | `make skew-report`, `skew-report-tight` | insertion and skew per clock and at the crossing registers, both modes, SS and FF; the tight run must fail |
 | `make crossing-report`, `crossing-report-broken` | every path among clk_dpd, clk_half and clk_qtr with its slack and class; the broken SDC must fail |
 | `make hold-buffers` | every hold buffer of the final layout by the path it delays (about 21 minutes) |
+| `make restitch`, `restitch-cts`, `restitch-report` | scan chains restitched by clock-tree leaf on the holdsplit variant's tree database, alone and inside that variant's tree stage, and setup at SS, hold buffers at FF and their classes for both against the database as stitched at placement; `restitch-broken` must fail on an open chain and on a flop left off its chain |
+| `make restitch-scan-shift`, `restitch-scan-shift-broken`, `restitch-check-floorplan`, `restitch-check-floorplan-broken` | the scan shift simulation and the floorplan and scan targets on a restitched database, each with its broken input |
 | `make holdsplit-grt`, `holdsplit-report` | flow variant `holdsplit` from the placed database through global routing, with hold repaired one corner a session and a fanout limit of 64, and its one-corner timing report beside the base variant's; `holdsplit-setup-check-broken` must fail |
 | `make clock-report`, `scan-shift`, `check-final`, `path-report` | own clock, scan shift, final-database and worst-path reports |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC for each mode and corner, scan chain order |
