@@ -176,6 +176,17 @@ macros).
      - not routed
      - 21,243
      - holdsplit-grt.rst
+   * - restitch-1
+     - 607f47a, holdsplit-grt's tree stage again with the scan chains
+       restitched by clock-tree leaf
+     - clock tree (setup repair, then hold at FF alone)
+     - +0.7
+     - 0
+     - +10.0 at FF
+     - not routed
+     - not routed
+     - 20,875 before hold repair, as holdsplit-grt's
+     - restitch-1.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

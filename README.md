@@ -125,9 +125,11 @@ macros, unconnected supplies, and the floorplan and scan targets), and
   `holdsplit` (`make holdsplit-grt`) repairs hold one corner a session and
   ends global routing with 3,893 hold buffers against 5,313, at equal
   one-corner slack (run holdsplit-grt). It has not been routed or signed
-  off, so the base flow does not use it yet. Stitching the scan chains by
-  leaf after the tree (about 946 fewer, measured on full-2's tree database)
-  is not built.
+  off, so the base flow does not use it yet. Restitching the scan chains by
+  clock-tree leaf after the tree (`flow/scripts/scan_restitch.tcl`) cuts the
+  holdsplit variant's tree database from 3,759 to 3,016 hold buffers at FF,
+  747 fewer on scan shift hops, at equal setup once the tree stage has
+  repaired it (run restitch-1). The base flow does not call it yet.
 - Both ECO rounds' routers stop with DRT-1231 on pins of untouched nets (the
   same two pins in full-3, full-4 and full-5), and the stage retries. The
   cause is not known, and the retries cost 63 minutes of run full-5.
