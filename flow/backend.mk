@@ -12,7 +12,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/urmia_dpd/base
 PLACE_INPUTS += flow/scan.mk flow/scripts/scan_stitch.tcl flow/scripts/netlist_edit.tcl
 CTS_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc constraints/urmia_dpd_tree.sdc \
   flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl flow/scripts/netlist_edit.tcl \
-  flow/scripts/hold_repair.tcl
+  flow/scripts/hold_repair.tcl flow/scripts/scan_restitch.tcl
 ROUTE_INPUTS = flow/route.mk flow/scripts/global_route_setup.tcl flow/scripts/hold_repair.tcl
 FINISH_INPUTS = flow/finish.mk flow/scripts/final_layer_rc.tcl
 
@@ -69,6 +69,32 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
 	$(call hold_sessions,cts,4_1_cts,4_1_cts.sdc,$(CTS_HOLD_SUMMARY))
 	cp $(FLOW_RESULTS)/cts_hold_slow.sdc $(FLOW_RESULTS)/4_cts.sdc
 	cp $(FLOW_RESULTS)/cts_hold_slow.odb $@
+
+# The tree stage restitches the scan chains (flow/scripts/scan_restitch.tcl), which must stop
+# on a chain left open and on a scan flop left off its chain. Each fault is written into a
+# copy of the tree database, and the restitch is run on it alone.
+RESTITCH_CHECK_ORFS = $(ORFS) NUM_CORES=4 FLOW_VARIANT=restitch_check
+RESTITCH_CHECK_RESULTS := $(FLOW_WORK)/results/asap7/urmia_dpd/restitch_check
+
+.PHONY: scan-restitch-broken
+scan-restitch-broken: $(FLOW_RESULTS)/4_cts.odb
+	@mkdir -p $(RESTITCH_CHECK_RESULTS)
+	@cp $(FLOW_RESULTS)/4_1_cts.sdc $(RESTITCH_CHECK_RESULTS)/
+	@for fault in open:'chain 3 is open at' skip:'is on no chain'; do \
+	  name=$${fault%%:*}; message=$${fault#*:}; \
+	  DPD_BREAK_INPUT=$(FLOW_RESULTS)/4_1_cts.odb DPD_BROKEN_DB=$(RESTITCH_CHECK_RESULTS)/broken_$$name.odb \
+	    DPD_BREAK_FAULT=$$name $(RESTITCH_CHECK_ORFS) run RUN_LOG_NAME_STEM=break_restitch_$$name \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/break_restitch.tcl > $(RESTITCH_CHECK_RESULTS)/break_$$name.log 2>&1 || \
+	    { echo "scan restitch broken: the $$name fault was not written"; exit 1; }; \
+	  if $(RESTITCH_CHECK_ORFS) run RUN_LOG_NAME_STEM=restitch_broken_$$name \
+	      RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_restitch_run.tcl DPD_RESTITCH_INPUT=broken_$$name \
+	      DPD_RESTITCH_SDC=4_1_cts.sdc DPD_RESTITCH_OUTPUT=broken_$${name}_restitch \
+	      > $(RESTITCH_CHECK_RESULTS)/restitch_$$name.log 2>&1; then \
+	    echo "scan restitch passed the $$name fault"; exit 1; fi; \
+	  grep -m1 "$$message" $(RESTITCH_CHECK_RESULTS)/restitch_$$name.log || \
+	    { echo "scan restitch did not stop on the $$name fault"; exit 1; }; \
+	done
+	@echo "scan restitch stopped on both broken chains, as it must"
 
 # Global routing stops on any overflow. Detailed routing starts only from a global route
 # whose worst setup slack at SS after the hold sessions is within ROUTE_SETUP_FLOOR (ps).
@@ -195,7 +221,7 @@ check-final: $(FINAL_RESULTS)/6_final.odb
 # run whatever the others gave. The view checks compare with sign-off's reports, so they wait
 # for it.
 SIGNOFF_OWN_CHECKS = eco-timing eco-timing-broken scan-shift scan-shift-broken check-final \
-  check-floorplan-broken hold-setup-check-broken xcheck
+  check-floorplan-broken hold-setup-check-broken scan-restitch-broken xcheck
 SIGNOFF_AFTER_CHECKS = check-views check-views-broken
 SIGNOFF_LOG := $(FLOW_WORK)/signoff_run.log
 

@@ -728,6 +728,9 @@ foreach entry $::dpd_sram_clocks {
 
 detailed_placement
 
+# Scan chains in the order of the tree's leaves
+source $::env(DPD_FLOW)/scripts/scan_restitch.tcl
+
 # Constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(DPD_FLOW_SDC)
