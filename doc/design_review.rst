@@ -367,15 +367,17 @@ showed it.
      - medium
      - The ECO route retries and routes the reported pin's net from fresh
        access points.
-     - ``make eco``, runs full-3 and full-4
-     - third attempt routed with 0 markers in full-3. In full-4 the same two
-       pins stopped the clock round, and the SRAM pin the timing round again;
-       each round's last attempt left 0 markers. The clock round changed six
-       clock nets, whose pins all lie at least 40 um from either stopped
-       pin, and the cells around the scan flop stand as in the routed base
-       layout, so the stop does not come from the edit itself. The cause is not known. A detailed route of the
-       unchanged base layout, which would show whether the router stops
-       there too, has not been run.
+     - ``make eco``, runs full-3 to full-5; ``make eco-route-plain`` and
+       ``eco-route-plain-probe``, run eco-plain; run dev-1
+     - open, with its cause found. The ECO's route step on full-5's unedited
+       base layout stops on the same SE pin (run eco-plain), so the layout
+       and not the edit meets it. The pin reaches 3 dbu across a global
+       routing grid line with its only access point 15 dbu on the other
+       side, and the SRAM pin's end lies on a grid line. The router adds a
+       routed net's pin to a work region from the net's wires and stops when
+       none of the pin's access points lies inside that region. On run
+       dev-1's layout both rounds routed in one attempt. The retry stays; a
+       routing grid that steps with the rows was not tried
    * - C6
      - The first hand-off views sourced a file of this machine in their SDC,
        lost the envelope outputs' arcs in the Liberty models, and obstructed
@@ -400,18 +402,15 @@ showed it.
        divided clocks up to their gates, which adds about 36 ps per pin, and
        scan chains stitched before the tree change leaf 3,799 times.
      - low
-     - The flow variant holdsplit repairs hold in sessions of one corner
-       each (FF, then SS with a setup check) after the tree stage and after
-       global routing, and adds a fanout limit of 64. Stitching by leaf after
-       the tree (946 fewer buffers on full-2's tree database) is not built.
-     - ``make hold-buffers`` on full-2 and full-4, ``make holdsplit-grt``
-       (run holdsplit-grt)
-     - open: 5,394 hold buffers in full-4, 3,476 of them into the capture
-       SRAMs, whose worst path keeps 68.7 ps at FF. On full-4's placed
-       database the variant ends global routing with 3,893 hold buffers
-       against 5,313 and equal one-corner slack. It has not been routed or
-       signed off, so the base flow still repairs both corners in one
-       session.
+     - Hold is repaired one corner a session at the tree stage, after global
+       routing and in the ECO's timing round, with the margins unchanged.
+       The tree stage restitches the scan chains by clock-tree leaf.
+     - ``make hold-buffers`` on full-2, full-4 and dev-1; runs
+       holdsplit-grt, restitch-1, dev-1 and grt-2
+     - open until release 1.1 is signed off. Run dev-1 (one-corner hold, no
+       restitch) signed off with 3,985 hold buffers against full-4's 5,394.
+       With the restitch, run grt-2 ends global routing with 3,054 against
+       full-4's 5,313 and 524 leaf changes in the chains
    * - C9
      - The tree's branches are balanced on placement estimates, which put each
        branch late by a different amount. In full-3 the clk_dpd to clk_qtr

@@ -187,6 +187,59 @@ macros).
      - not routed
      - 20,875 before hold repair, as holdsplit-grt's
      - restitch-1.rst
+   * - eco-plain
+     - d7f95d0, the ECO's route step on full-5's unedited base layout
+     - stopped with DRT-1231 in the router's first iteration
+     - not timed
+     -
+     -
+     -
+     - 27 violations when stopped
+     - 21,323 (full-5)
+     - eco-plain.rst
+   * - fanout-1
+     - 1d812d8 holdsplit variant with the split buffers sized for 216 ps,
+       full-4's placed database
+     - global route
+     - +0.9
+     - 0
+     - +10.0 at FF
+     - 0
+     - not routed
+     - 21,227
+     - fanout-1.rst
+   * - dev-1
+     - d7f95d0 from full-5's placed database (placement not rerun)
+     - GDS, two ECO rounds and sign-off (SIGNOFF PASS, every own check
+       passed)
+     - +27.9 (both modes)
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0 (ECO routers 0, one attempt each)
+     - 21,250
+     - dev-1.rst
+   * - grt-1
+     - 3affc4f from full-5's placed database
+     - global route
+     - +0.9
+     - 0
+     - +10.0 at FF
+     - 0
+     - not routed
+     - 21,227
+     - grt-2.rst
+   * - grt-2
+     - 54e02ff (scan restitch in the tree stage) from full-5's placed
+       database
+     - global route
+     - +0.2
+     - 0
+     - +10.1 at FF
+     - 0
+     - not routed
+     - 21,169
+     - grt-2.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

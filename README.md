@@ -28,12 +28,44 @@ rounds and gives **SIGNOFF PASS** in both modes at SS, TT and FF, and every
 check of our own passes and fails on its broken input. Its netlists, layouts
 and parasitics equal `full-4`'s line for line, and so do sign-off's figures.
 `signoff run --release` gives SIGNOFF PASS with the release bars on the
-builds of both runs. The RTL is frozen at commit e059eee's RTL (TAPS = 3). Each figure
-below names the run whose reports it was read from, runs/signoff.csv is
-sign-off's record of `full-5`
-(equal byte for byte to its record of `full-4`), and signoff/pending is empty. The commits
-after a557176 add records, documents and the flow variant `holdsplit`, which
-the base flow does not use.
+builds of both runs. The RTL is frozen at commit e059eee's RTL (TAPS = 3). The table
+below gives release 1.0's figures, each naming the run whose reports it was
+read from. runs/signoff.csv is sign-off's record of `full-5` (equal byte for
+byte to its record of `full-4`), and signoff/pending is empty.
+
+To rebuild release 1.0, check out commit a557176 in a clean clone, link or
+create an empty `build/`, and run `make signoff` (4 h 48 min on 8 threads in
+`full-5`). The flow of later commits differs from it.
+
+### Release 1.1, in progress
+
+The commits after a557176 change the flow from the clock tree on, toward
+release 1.1. The RTL, the constraints of both modes and the sign-off
+configuration are unchanged, and so are the outline, pins, power grid and M7
+bands.
+
+- Hold is repaired one corner a session at the tree stage, after global
+  routing and in the ECO's timing round (doc/plan.rst, "Hold repair"), with
+  release 1.0's margins. Output ports get the 20 ps hold guard of the inputs.
+- A fanout limit of 64 applies from the tree stage on (doc/plan.rst, "Fanout
+  limit"), and the buffers that the tree stage's design repair adds are sized
+  for 216 ps of slew, so that global routing finds 3 slew violations where it
+  found 30 (run fanout-1).
+- The tree stage restitches the scan chains by clock-tree leaf (524 leaf
+  changes against 3,813, run restitch-1).
+- The ECO's router stop (DRT-1231) was traced to the router (run eco-plain);
+  the retry stays.
+
+Run `dev-1` took full-5's placed database through the first of these
+(commit d7f95d0) to **SIGNOFF PASS** with every own check passing, in
+3 h 33 min: 102,224 cells against 103,522, setup +27.9 ps at SS, hold +7.9 ps
+at FF, each ECO round routed in one attempt and none split a net for slew,
+but power 87.77 mW against 87.75 (runs/dev-1.rst). Runs `grt-1` and `grt-2`
+took the same database through global routing with the buffer sizing and the
+restitch: 3,054 hold buffers at global route against 3,893 in dev-1 and
+5,313 in release 1.0 (runs/grt-2.rst). Release 1.1 is not signed off: it
+needs one `make signoff` of a single commit from an empty `build/`, then
+`signoff run --record` and `--release`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -100,12 +132,15 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 | `make check-floorplan-broken` | the same check on a damaged copy, which must fail |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make cts`, `grt`, `route`, `final` | stages after placement, to the final database and GDS |
-| `make eco` | two rounds on the routed database: clock branches balanced on extracted arrivals (variant `eco_clock`), then hold repair and slew splitting on its parasitics (variant `eco`, which sign-off and every later report read) |
+| `make eco` | two rounds on the routed database: clock branches balanced on extracted arrivals (variant `eco_clock`), then setup repair and slew splitting with both corners, and hold repair one corner a session, on its parasitics (variant `eco`, which sign-off and every later report read) |
+| `make hold-setup-check-broken` | the check that stops a stage whose hold sessions cost setup, on a summary that lost 22 ps, where it must fail |
+| `make scan-restitch-broken` | the tree stage's scan restitch on copies of the tree database with an open chain and with a flop left off its chain, where it must stop |
+| `make grt-report` | timing, slew, cells, hold buffers and nets above the fanout limit of the global-routed database, one corner a session |
+| `make eco-route-plain`, `eco-route-plain-probe` | the ECO's route step on a routed layout with no edit (about 30 GB), and the shapes and access points of the pins on which it stopped against the routing grid |
 | `make eco-timing`, `eco-timing-broken` | worst slack before and after the ECO, each mode and corner; the broken tables must fail |
 | `make skew-report`, `skew-report-tight` | insertion and skew per clock and at the crossing registers, both modes, SS and FF; the tight run must fail |
 | `make crossing-report`, `crossing-report-broken` | every path among clk_dpd, clk_half and clk_qtr with its slack and class; the broken SDC must fail |
 | `make hold-buffers` | every hold buffer of the final layout by the path it delays (about 21 minutes) |
-| `make holdsplit-grt`, `holdsplit-report` | flow variant `holdsplit` from the placed database through global routing, with hold repaired one corner a session and a fanout limit of 64, and its one-corner timing report beside the base variant's; `holdsplit-setup-check-broken` must fail |
 | `make clock-report`, `scan-shift`, `check-final`, `path-report` | own clock, scan shift, final-database and worst-path reports |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC for each mode and corner, scan chain order |
 | `make check-views` | the views against each other and against sign-off's reports |
@@ -118,21 +153,16 @@ macros, unconnected supplies, and the floorplan and scan targets), and
   against about 50,000 planned) at TAPS = 3, with every unit at its
   specified size. The die is therefore 204.5 x 204.7 um, not the planned
   190 x 150 um.
-- 5,394 hold buffers, 3,476 of them on the packer registers into the capture
-  SRAMs, whose worst path keeps 68.7 ps at FF (run full-4). The flow variant
-  `holdsplit` (`make holdsplit-grt`) repairs hold one corner a session and
-  ends global routing with 3,893 hold buffers against 5,313, at equal
-  one-corner slack (run holdsplit-grt). It has not been routed or signed
-  off, so the base flow does not use it yet. Stitching the scan chains by
-  leaf after the tree (about 946 fewer, measured on full-2's tree database)
-  is not built.
-- Both ECO rounds' routers stop with DRT-1231 on pins of untouched nets (the
-  same two pins in full-3, full-4 and full-5), and the stage retries. The
-  cause is not known, and the retries cost 63 minutes of run full-5.
-- A fanout limit before routing would remove the cause of the one net that
-  the ECO splits for slew. The variant `holdsplit` sets one of 64, which
-  leaves no signal net above 64 loads at global route; the base flow has
-  none.
+- Release 1.1 is not signed off (see Status). Its flow has reached sign-off
+  only without the restitch and the buffer sizing (run dev-1, from a copied
+  placement), and with them only global routing (run grt-2).
+- In run dev-1 power rose by 0.02 mW against release 1.0 while cells fell by
+  1,298, so "less power than release 1.0" is not met there.
+- The ECO's router stops with DRT-1231 where a pin crosses or touches a
+  global routing grid line and its only access point lies on the far side
+  (run eco-plain). It happened in every run of release 1.0's layout and in
+  no round of run dev-1. The stage retries, routing the stopped pin's net
+  afresh. A grid that steps with the rows was not tried.
 - Five mutants survive (see `runs/mutants-2.rst`). Each was examined and
   changes nothing at the ports that the specification pins down. The
   main-bench check on the OKAY time limit of a cut write fails only after
