@@ -56,8 +56,9 @@ bands.
 - The ECO's router stop (DRT-1231) was traced to the router (run eco-plain);
   the retry stays.
 
-Run `dev-1` took full-5's placed database through the first of these
-(commit d7f95d0) to **SIGNOFF PASS** with every own check passing, in
+Run `dev-1` took full-5's placed database through commit d7f95d0 (the
+one-corner hold repair, the output guard and the fanout limit, without the
+buffer sizing and the restitch) to **SIGNOFF PASS** with every own check passing, in
 3 h 33 min: 102,224 cells against 103,522, setup +27.9 ps at SS, hold +7.9 ps
 at FF, each ECO round routed in one attempt and none split a net for slew,
 but power 87.77 mW against 87.75 (runs/dev-1.rst). Runs `grt-1` and `grt-2`
