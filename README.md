@@ -37,6 +37,27 @@ To rebuild release 1.0, check out commit a557176 in a clean clone, link or
 create an empty `build/`, and run `make signoff` (4 h 48 min on 8 threads in
 `full-5`). The flow of later commits differs from it.
 
+| Target (the specification's) | Measured | Run |
+|---|---|---|
+| Throughput at least 983.04 MS/s | 1000 MS/s | `full-5`, `full-4` (signoff bench) |
+| Latency at most 44 clk_dpd cycles | 32 cycles | `full-5`, `full-4` (signoff bench) |
+| Setup at SS and FF, both modes, with OCV | +23.5 ps at SS (both modes) | `full-5`, `full-4` |
+| Hold at SS and FF, both modes | +9.5 ps at FF, +28.4 ps at SS (both modes) | `full-5`, `full-4` |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 289.4, clk_half 270.7, clk_qtr 321.8 ps at SS, extracted, both modes | `full-5`, `full-4` |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 43.0, clk_half 22.9, clk_qtr 53.5, hclk 36.8; crossings 15.1 (clk_dpd to clk_half) and 63.1 ps (clk_dpd to clk_qtr) at SS | `full-5`, `full-4` |
+| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF, worst slew 267 ps against 320 | `full-5`, `full-4` |
+| SLVT at most 35% of cells | 16.2% (16,751 of 103,522) | `full-5`, `full-4` |
+| Static IR drop at most 3% per rail | 2.75% (VDD), 2.66% (VSS), power 87.75 mW | `full-5`, `full-4` |
+| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 | `full-5`, `full-4` |
+| Cells (planned about 50,000) | 101,477 synthesized, 15 macros, TAPS = 3 | `full-5`, `full-4` |
+| DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers) | `full-5`, `full-4` |
+| Mutants caught by the main bench (85% of 30, 70% of 20) | 26 of 30 (86.7%), 19 of 20 (95.0%) | `full-5`, `full-4` |
+| Coverage of lines and branches by the main bench (90%) | 98.9% and 97.2% | `full-5`, `full-4` |
+| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-5`, `full-4` |
+| Scan shift through every chain, four-state reset simulation | pass, 8 chains; each fails on its broken input | `full-5`, `full-4` |
+| Crossing paths among clk_dpd, clk_half and clk_qtr | every path timed, every exception with its reason (runs/crossings-full-4.rst) | `full-5`, `full-4` |
+| Hand-off views agree with sign-off | pass: outline, pins, supplies, M7 bands, netlist, chains, SPEF, SDC within 0.04 ps, models within 25 ps; the broken copy fails | `full-5`, `full-4` |
+
 ### Release 1.1, in progress
 
 The commits after a557176 change the flow from the clock tree on, toward
@@ -67,27 +88,6 @@ restitch: 3,054 hold buffers at global route against 3,893 in dev-1 and
 5,313 in release 1.0 (runs/grt-2.rst). Release 1.1 is not signed off: it
 needs one `make signoff` of a single commit from an empty `build/`, then
 `signoff run --record` and `--release`.
-
-| Target (the specification's) | Measured | Run |
-|---|---|---|
-| Throughput at least 983.04 MS/s | 1000 MS/s | `full-5`, `full-4` (signoff bench) |
-| Latency at most 44 clk_dpd cycles | 32 cycles | `full-5`, `full-4` (signoff bench) |
-| Setup at SS and FF, both modes, with OCV | +23.5 ps at SS (both modes) | `full-5`, `full-4` |
-| Hold at SS and FF, both modes | +9.5 ps at FF, +28.4 ps at SS (both modes) | `full-5`, `full-4` |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 289.4, clk_half 270.7, clk_qtr 321.8 ps at SS, extracted, both modes | `full-5`, `full-4` |
-| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 43.0, clk_half 22.9, clk_qtr 53.5, hclk 36.8; crossings 15.1 (clk_dpd to clk_half) and 63.1 ps (clk_dpd to clk_qtr) at SS | `full-5`, `full-4` |
-| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF, worst slew 267 ps against 320 | `full-5`, `full-4` |
-| SLVT at most 35% of cells | 16.2% (16,751 of 103,522) | `full-5`, `full-4` |
-| Static IR drop at most 3% per rail | 2.75% (VDD), 2.66% (VSS), power 87.75 mW | `full-5`, `full-4` |
-| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 | `full-5`, `full-4` |
-| Cells (planned about 50,000) | 101,477 synthesized, 15 macros, TAPS = 3 | `full-5`, `full-4` |
-| DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers) | `full-5`, `full-4` |
-| Mutants caught by the main bench (85% of 30, 70% of 20) | 26 of 30 (86.7%), 19 of 20 (95.0%) | `full-5`, `full-4` |
-| Coverage of lines and branches by the main bench (90%) | 98.9% and 97.2% | `full-5`, `full-4` |
-| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist | `full-5`, `full-4` |
-| Scan shift through every chain, four-state reset simulation | pass, 8 chains; each fails on its broken input | `full-5`, `full-4` |
-| Crossing paths among clk_dpd, clk_half and clk_qtr | every path timed, every exception with its reason (runs/crossings-full-4.rst) | `full-5`, `full-4` |
-| Hand-off views agree with sign-off | pass: outline, pins, supplies, M7 bands, netlist, chains, SPEF, SDC within 0.04 ps, models within 25 ps; the broken copy fails | `full-5`, `full-4` |
 
 ## Layout of the repository
 
