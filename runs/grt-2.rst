@@ -80,3 +80,16 @@ own database. The restitch takes 839 hold buffers off the global-routed
 database, and the long scan wires that it leaves at chain ends add 12 slew
 violations and 19 buffers to the tree stage's design repair. SS setup at
 global route is +0.2 ps, met, and above the detailed-route gate of -50 ps.
+
+A netlist written from grt-2's global-routed database (``write_verilog``
+without the physical-only cells, in a session run by hand) passes the scan
+shift simulation through all 8 chains with the chain order that the tree
+stage wrote::
+
+  chain 7: 1066 flops, 2402 bits compared, 0 mismatches
+  SCAN PASS: 8 chains, 2402 bits each
+
+``scripts/check_floorplan.tcl`` passes on the same database (scan_flops:
+9,473 scan flops; scan_exclusion: 14 cells off scan; SLVT 16,727 of
+101,277). The broken runs of these two checks were not repeated on it; they
+failed as they must in runs restitch-1 and dev-1.
