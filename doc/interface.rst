@@ -453,11 +453,72 @@ applied to it.
    * - 10:8
      - peak
      - *p* + 4 of the last pass
+   * - 11
+     - output_clipped
+     - ``sat16`` clamped ``dac_i`` or ``dac_q`` in at least one sample that
+       the last capture recorded in OUT_CAPTURE (from release 1.2 on)
 
 Bit 6 is kept on hclk and the others on the clk_dpd side. While the clk_dpd
 family is not ready, STATUS reads as bit 6 alone (ready is 0). When a pass
 follows a capture, correlator_busy rises in the same cycle as capture_busy
 falls, so the two are never both clear between a capture and its pass.
+
+Output clipping flag
+--------------------
+
+Bit 11 exists from release 1.2 on. It tells the DSP whether the last output
+capture holds a clamped sample, which a full-scale value alone cannot show,
+because ``sat16`` of a sum that exactly reaches 32,767 or -32,768 leaves it
+unchanged. A sample is clamped when the rounded sum of the datapath equation
+above lies outside -32,768 to 32,767 for I, for Q or for both. A cycle
+without a valid sample puts zeros on ``dac_*`` and is never clamped.
+
+The bit covers exactly the 1,024 samples of OUT_CAPTURE, those on ``dac_*``
+in cycles *t*\ :sub:`0` + 8 to *t*\ :sub:`0` + 1,031. A clamped sample in
+cycle *t*\ :sub:`0` + 7 or *t*\ :sub:`0` + 1,032, or while no capture
+runs, never sets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Bit 11
+   * - ``rst_n``
+     - cleared, with the rest of STATUS
+   * - capture start (the CAPTURE write of 1 that is accepted)
+     - cleared in the clk_qtr cycle in which capture_busy rises
+   * - clamped sample in a recorded cycle
+     - set, and kept until the next start or ``rst_n``. A STATUS read
+       whose address phase begins more than 8 clk_dpd cycles after the
+       sample's cycle returns it
+   * - capture end
+     - unchanged, and final from then on
+
+The bit is valid once STATUS.capture_done is set. While the capture runs it
+may already read 1, but only from samples that it has recorded. A test can
+find *t*\ :sub:`0` from OUT_CAPTURE[0], which holds the sample of cycle
+*t*\ :sub:`0` + 8. Like the captured samples, the bit is undefined after a
+capture whose samples were computed from table entries never written since
+power-up. Where events meet:
+
+* A clamped sample in the first recorded cycle, *t*\ :sub:`0` + 8, sets the
+  bit, and one in *t*\ :sub:`0` + 7 does not.
+* A clamped sample in the last recorded cycle, *t*\ :sub:`0` + 1,031, sets
+  the bit, and one in *t*\ :sub:`0` + 1,032 does not.
+* A capture start while the bit is set clears it. A STATUS read that shows
+  the new capture's capture_busy shows bit 11 as 0 until a clamped sample of
+  that capture is recorded.
+* ``rst_n`` alone in mid-capture ends the capture and clears the bit. The
+  bit reads 0 while the clk_dpd family replays its configuration and stays
+  0 until a later capture records a clamped sample. ``hresetn`` alone
+  leaves the bit as it was.
+* A STATUS read in the cycle in which the capture ends returns the final
+  bit, whether it still shows capture_busy or already shows capture_done,
+  because the last output sample is recorded about 1,000 cycles before the
+  capture ends.
+* A CAPTURE write of 1 that gets ERROR, while a capture or pass runs, does
+  not start a capture and leaves the bit as it was.
 
 
 Bus behaviour

@@ -898,6 +898,142 @@ database, which must keep every instance's place, orientation, nets and
 wires. The judgement of each session re-times the whole design first.
 
 
+Output clipping flag
+====================
+
+Release 1.2 adds STATUS bit 11, output_clipped, which tells the DSP whether
+``sat16`` clamped a sample of the last output capture (Urmia-DPD interface
+specification, section Output clipping flag). It is made as a functional ECO
+on release 1.1's routed database, so the change is kept to a few registers
+and the gates of their next state.
+
+Where the flag is taken
+-----------------------
+
+The combiner already decides the clamp in sum stage 3, where ``overflow_i``
+and ``overflow_q`` select the limit in place of the shifted sum. We register
+their OR beside ``output_i`` and ``output_q`` and carry it with the sample
+into the DAC register, cleared in cycles without a valid sample, so the flag
+of each cycle sits beside the ``dac_*`` word that the output packer takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 14 34
+
+   * - Register
+     - Clock
+     - Reset
+     - Next state
+   * - ``u_datapath.u_combiner.output_clamped``
+     - clk_dpd
+     - none
+     - ``overflow_i | overflow_q``
+   * - ``u_datapath.u_combiner.dac_clamped``
+     - clk_dpd
+     - ``rst_sync``
+     - ``output_valid & output_clamped``
+   * - ``u_capture.u_output_packer.word_clamped``
+     - packer clock
+     - none
+     - the sample's flag in phase 0, ORed with it in phases 1 to 3
+   * - ``u_capture.u_output_packer.hold_clamped``
+     - packer clock
+     - none
+     - ``word_clamped | sample_clamped`` in phase 3, with ``hold``
+   * - ``u_capture.u_control.output_clipped``
+     - capture control clock
+     - ``rst_sync``
+     - cleared by ``capture_start``, set when ``output_write`` writes a word
+       whose ``hold_clamped`` is 1
+
+The packer clock is clk_dpd gated by capture_busy, and the capture control
+clock is clk_qtr gated by reset, start or busy, as for the registers beside
+them. The feedback packer is the same module with its flag input tied low, so
+synthesis removes its two flag registers.
+
+How the flag follows the sample
+-------------------------------
+
+The holding register and its flag load together at the phase-3 edge, and the
+sequencer writes the word into OUT at the next clk_qtr edge. The flag
+register takes ``hold_clamped`` at that same edge, in the same cycle and
+under the same ``output_write`` as the macro, so it covers exactly the 256
+words, 1,024 samples, that the capture writes. A sample one cycle before the
+first recorded one lies in the packer's previous word, which is never
+written, and one after the last lies in a word that is loaded but not
+written.
+
+The path from ``hold_clamped`` to ``output_clipped`` is a new crossing
+from the packer clock (clk_dpd) into the capture control clock (clk_qtr). It
+is the 4-cycle multicycle path of the holding registers into clk_qtr, for
+the same reason as theirs: the register loads only in phase 3, at a clk_qtr
+edge, and is read at the next clk_qtr edge. The SDC names those registers as
+``u_capture.u_*_packer.hold*``, which takes in the new one, so the
+constraints stay as they are, although their comment speaks of the macro
+only. The assertion ``hold_loads_in_phase_3`` in the packer now covers the
+flag too, which is its proof. The skew of the new pair is measured by the
+skew and crossing reports on the ECO's layout. Every other new path is
+single-cycle in one clock. STATUS reaches hclk through the reply word, which
+is already a qualified crossing.
+
+STATUS bit 11 is the flag in the receiver's status word, and the hclk side
+shows it as it shows the other clk_qtr bits, as 0 while the clk_dpd family
+is not ready. The receiver's ``reply_data[11]`` is therefore the one
+existing register whose next state changes.
+
+Scan
+----
+
+Each new register becomes a scan flop of the release's kind and drive. Its
+clock source is read from the patched synthesis (clk_dpd, the packer gate or
+the capture control gate), and it takes the leaf net of the nearest scan
+flop on that source. The ECO traces that leaf back through the tree and
+stops if it reaches another source, because a leaf of the correlator's or
+the loader's gate is stopped during a capture. The new flop joins its
+neighbour's chain just ahead of it: it takes over the net on the
+neighbour's scan input, after any lockup latch there, drives that input from
+its own output, and takes the neighbour's scan enable. It then shares the
+neighbour's leaf, so no lockup latch is needed, and no scan port is added.
+Hold on the new shift hops is repaired with the scan enable free, as
+elsewhere. The five registers lengthen the chains they join by one flop
+each, and the ECO writes the new chain order with the database.
+
+The ECO on the routed database
+------------------------------
+
+``make`` synthesises the patched RTL with the release's settings. The
+registers that the patch adds or changes are listed in the ECO script
+(``flow/scripts/clip_eco.tcl``), the five above and ``reply_data[11]``,
+because a structural comparison of the two syntheses is of no use: ABC
+restructures the whole netlist, and about 6,000 registers' cones differed in
+form although only six changed in function. The ECO starts from the final
+database after release 1.1's two timing rounds and copies the fan-in cone
+of each listed register from the new netlist, cell by cell, stopping at
+registers, clock gates, ports and macros, which keep their names in both.
+
+One cone is built by hand instead. The cone of ``output_clamped`` would copy
+the sum-stage-3 adder, a stage with little setup slack. The output registers
+already decide the clamp: bits 0 to 14 of ``output_i`` are an AO21 of a
+select that is low on overflow and a term that is high on a positive one,
+and bits 4 to 14 of ``output_q`` an OA21 of a term that is high on a
+positive overflow and one that is low on a negative one. The ECO finds
+these four shared nets on those cells and takes the flag as a NAND2 and an
+OR3 of them. Sign-off's ``equiv`` check proves the result against the
+patched synthesis, and ``rtl`` against the patched RTL.
+
+The old cone of ``reply_data[11]`` is swept where nothing else reads it.
+New cells are placed at the mean of the pins that they connect, and then
+legalized with every other cell locked. Setup is repaired with both corners
+and hold one corner a session, with the timing ECO's margins, which the
+release's own paths keep already, so only the touched paths change. The
+changed nets are routed globally and in detail, with the timing ECO's retry
+on DRT-1231, then fill and GDS follow as in the timing rounds. The script
+writes the registers that it added and the cells that it swept, and the
+finish step the nets that it rerouted. From these lists
+``flow/scripts/clip_frozen.py`` writes the ``[frozen]`` table of the ECO's
+sign-off configuration, so that sign-off checks that nothing else changed.
+
+
 Sign-off
 ========
 

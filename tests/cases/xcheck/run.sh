@@ -18,10 +18,12 @@ elif [ $# -gt 0 ]; then
     exit 2
 fi
 
-work=build/xcheck/$variant
+# XCHECK_RTL names another copy of the RTL, such as the patched one of an ECO.
+rtl=${XCHECK_RTL:-rtl}
+work=build/xcheck/${XCHECK_LABEL:-}$variant
 rm -rf "$work"
 mkdir -p "$work/rtl"
-cp rtl/*.sv "$work/rtl/"
+cp "$rtl"/*.sv "$work/rtl/"
 
 # Icarus 13 cannot parse concurrent properties with implications, so the copy drops every
 # concurrent assertion; they check nothing that this simulation is for.
