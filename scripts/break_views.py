@@ -66,6 +66,20 @@ def break_model(text):
 
 rewrite("urmia_dpd_SS.lib", break_model)
 
+# Early model at SS: the clock-to-output delays of ahb_hresp 100 ps longer, so that its hold
+# slack grows
+def break_early_model(text):
+    def later(match):
+        values = ",".join(f"{float(value) + 100:.5f}" for value in match.group(2).split(","))
+        return f"{match.group(1)}{values}"
+    pattern = r'(pin\("ahb_hresp"\).*?cell_rise\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([-0-9.,]+)'
+    text = re.sub(pattern, later, text, count=1, flags=re.S)
+    pattern = r'(pin\("ahb_hresp"\).*?cell_fall\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([-0-9.,]+)'
+    return re.sub(pattern, later, text, count=1, flags=re.S)
+
+
+rewrite("urmia_dpd_SS_min.lib", break_early_model)
+
 # GDS: the fb_i[3] label 5 um inside the die, and an M7 shape in the second reserved band
 layout = kdb.Layout()
 layout.read(str(views / "urmia_dpd.gds"))

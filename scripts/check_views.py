@@ -236,8 +236,10 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "scan"])
     parser.add_argument("--ports", required=True)
+    parser.add_argument("--interfaces", default="")
     parser.add_argument("--sdc-tolerance", required=True, type=float)
     parser.add_argument("--model-tolerance", required=True, nargs=2, type=float)
+    parser.add_argument("--forwarded-tolerance", required=True, nargs=2, type=float)
     arguments = parser.parse_args()
 
     views = Path(arguments.views)
@@ -509,32 +511,70 @@ def main():
                 print(f"  not judged: {line}")
 
     # Liberty models in a wrapper against sign-off's port slacks in functional mode
+    # Beside the named ports, the tightest input and output of each interface (the name's
+    # first word), setup and hold, at each corner, as sign-off's reports find them. A port
+    # that the wrapper times against a clock leaving the block at one of its outputs (env_clk)
+    # has the forwarded allowance: the model cannot credit the clock tree that the data and
+    # that clock share inside the block.
+    interfaces = arguments.interfaces.split()
+    tightest = {}
+    for corner in arguments.corners:
+        theirs = signoff / "timing" / "func" / corner / "sta.tsv"
+        if not Path(theirs).is_file():
+            continue
+        for (port, side), slack in port_slacks(read_paths(theirs, True), set(ports))[0].items():
+            interface = port.split("_")[0]
+            if interface not in interfaces:
+                continue
+            key = (corner, interface, ports[port], side)
+            if key not in tightest or slack < tightest[key][1]:
+                tightest[key] = (port, slack)
+    added = sorted({port for port, slack in tightest.values()} - set(timing_ports))
+    model_ports = timing_ports + added
+    print(f"liberty: {len(timing_ports)} named ports and {len(added)} tightest of their interface: {' '.join(added)}")
     low, high = arguments.model_tolerance
+    forwarded_low, forwarded_high = arguments.forwarded_tolerance
     for corner in arguments.corners:
         ours = slacks / f"model_{corner}.tsv"
         theirs = signoff / "timing" / "func" / corner / "sta.tsv"
-        problems = missing([views / f"urmia_dpd_{corner}.lib", ours, theirs])
+        problems = missing([views / f"urmia_dpd_{corner}.lib", views / f"urmia_dpd_{corner}_min.lib", ours, theirs])
         rows = []
+        extremes = []
+        unjudged = []
         if not problems:
-            signoff_slacks = port_slacks(read_paths(theirs, True), set(timing_ports))[0]
-            view_slacks = port_slacks(read_paths(ours, False), set(timing_ports))[0]
-            for port in timing_ports:
+            view_paths = read_paths(ours, False)
+            signoff_slacks = port_slacks(read_paths(theirs, True), set(model_ports))[0]
+            view_slacks = port_slacks(view_paths, set(model_ports))[0]
+            forwarded = {(end, side) for side, slack, end, start, launch, capture in view_paths
+                         if capture in ports and ports[capture] == "output"}
+            for port in model_ports:
                 for side in ("max", "min"):
                     key = (port, side)
-                    if key not in signoff_slacks or key not in view_slacks:
-                        timed_by = "the model" if key not in view_slacks else "sign-off"
-                        problems.append(f"{port} {side}: no slack from {timed_by}")
+                    if key not in signoff_slacks:
+                        # Sign-off reports each endpoint's worst path only, and the model's
+                        # pin is an endpoint of its own.
+                        unjudged.append(f"{port} {'setup' if side == 'max' else 'hold'}: on no worst path of sign-off")
+                        continue
+                    if key not in view_slacks:
+                        problems.append(f"{port} {side}: timed by sign-off and not by the model")
                         continue
                     view_slack, signoff_slack = view_slacks[key], signoff_slacks[key]
                     difference = view_slack - signoff_slack
+                    bounds = (forwarded_low, forwarded_high) if key in forwarded else (low, high)
                     rows.append(f"{port:16} {'setup' if side == 'max' else 'hold':5} model {view_slack:8.1f}"
-                                f"  sign-off {signoff_slack:8.1f}  difference {difference:+6.1f} ps")
-                    if not low <= difference <= high:
+                                f"  sign-off {signoff_slack:8.1f}  difference {difference:+6.1f} ps"
+                                f"{'  (forwarded clock)' if key in forwarded else ''}")
+                    extremes.append(difference)
+                    if not bounds[0] <= difference <= bounds[1]:
                         problems.append(rows[-1])
+        spread = f", {min(extremes):+.1f} to {max(extremes):+.1f} ps measured" if extremes else ""
         verdict(f"liberty {corner}", problems,
-                f"{len(rows)} port slacks of the model against sign-off's, {low:+g} to {high:+g} ps allowed")
+                f"{len(rows)} port slacks of the late and early models against sign-off's, {low:+g} to {high:+g} ps "
+                f"allowed ({forwarded_low:+g} to {forwarded_high:+g} ps against the forwarded clock){spread}")
         for row in rows:
             print(f"  {row}")
+        for line in unjudged:
+            print(f"  not judged: {line}")
 
     if failures:
         print(f"check_views: {failures} checks failed")

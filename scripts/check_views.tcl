@@ -63,14 +63,22 @@ if {$step eq "sdc"} {
   exit 0
 }
 
-# Liberty model in a wrapper, under the functional SDC's boundary
-# The model holds the block's clock tree but no derate, because the model writer ignores
-# derates. The global derates are therefore replayed with the boundary and apply to the
-# model's arcs as to any cell's. env_clk leaves the model through its own clock-to-output
-# arc, so it becomes a generated clock at the wrapper's port, with clk_half's waveform.
+# Liberty models in a wrapper, under the functional SDC's boundary
+# The late model is the library of the block and the early one its min library. Both hold
+# the block's clock tree and its derates, so the global derates that are replayed with the
+# boundary apply around the block and the block's instance has a derate of 1, as at the top
+# level. env_clk leaves the model through its own clock-to-output arc, so it becomes a
+# generated clock at the wrapper's port, with clk_half's waveform.
+foreach file [list $::env(DPD_VIEW_LIBERTY) $::env(DPD_VIEW_LIBERTY_MIN)] {
+  if {![file exists $file]} {
+    puts "CHECK VIEWS FAIL: no $file"
+    exit 1
+  }
+}
 read_lef $::env(TECH_LEF)
 read_lef $::env(DPD_VIEW_LEF)
-read_liberty $::env(DPD_VIEW_LIBERTY)
+read_liberty -max $::env(DPD_VIEW_LIBERTY)
+read_liberty -min $::env(DPD_VIEW_LIBERTY_MIN)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
@@ -163,6 +171,8 @@ foreach call $calls {
   incr replayed
 }
 set_propagated_clock [all_clocks]
+set_timing_derate -early 1.0 -cell_delay [get_cells dut]
+set_timing_derate -late 1.0 -cell_delay [get_cells dut]
 
 # The model launches env_data and env_valid at every clk_dpd edge, but the block's
 # registers behind them are on clk_half and launch only at the edges where env_clk rises.
