@@ -374,8 +374,9 @@ the repository, and ``manifest.txt`` gives their checksums.
    * - ``urmia_dpd_SS.spef``, ``urmia_dpd_FF.spef``
      - parasitics, one extraction under two names
      - flat timing with the netlist
-   * - ``urmia_dpd_SS.lib``, ``urmia_dpd_FF.lib``
-     - functional timing models
+   * - ``urmia_dpd_SS.lib``, ``urmia_dpd_FF.lib``, with ``urmia_dpd_SS_min.lib``
+       and ``urmia_dpd_FF_min.lib``
+     - functional timing models, late and early
      - timing of the transceiver with the block as one cell
    * - ``urmia_dpd_func_SS.sdc`` and the other three
      - the block's constraints for each mode and corner
@@ -399,74 +400,111 @@ port delays are replaced by the real paths.
 Timing models
 =============
 
-The Liberty models are written by the timer's model writer from the final
-layout at one corner each, with the functional SDC of that corner. They carry
-setup and hold constraints for the inputs, clock-to-output tables over load for
-the outputs, and the clock-tree delays of clk_dpd and hclk. Four things need
-care at the top level.
+Each corner has two Liberty models of the cell ``urmia_dpd``: the late one,
+``urmia_dpd_SS.lib`` or ``urmia_dpd_FF.lib``, and the early one,
+``urmia_dpd_SS_min.lib`` or ``urmia_dpd_FF_min.lib``. Read the late one as the
+corner's library and the early one as its min library
+(``read_liberty -max urmia_dpd_SS.lib`` and ``read_liberty -min
+urmia_dpd_SS_min.lib`` in OpenSTA), so that setup takes the late arcs and hold
+the early ones. Both carry the same setup and hold constraints for the inputs
+and the same clock tree delays of clk_dpd and hclk; the late model's
+clock-to-output tables hold each output's latest arrival, the early model's
+its earliest. A timer that reads the late model alone times each output's hold
+on its slowest path with the late derate: at the 10 fF load the late arcs are
+42 to 83 ps slower than the early ones at SS, and 23 to 49 ps at FF, which
+would all show as hold slack that the block does not have.
 
-* The model writer ignores the SDC's derates, so the models carry no on-chip
-  variation. Apply the block's derates to the instance
-  (``set_timing_derate -early 0.95 -late 1.05 -cell_delay``), which covers
-  most of the outputs' variation. The scalar constraints of the inputs cannot take a derate, so an
-  input's slack stays optimistic by about 5% of the capture clock's insertion
-  delay plus 5% of the path from its pin to its first register.
+The timer's model writer gives the arcs and the shape of each table over load.
+It sets the SDC's derates aside, and it writes one clock-to-output arc per
+output from the latest arrival, so its own figures carried no on-chip
+variation and timed hold on the slowest path: in run full-6 they gave up to
+24.9 ps more slack than sign-off. ``make views`` therefore replaces every
+figure of the writer with the block's own timing at that corner, with the
+SDC's derates (5% on cells and wires, 10% on the macros), its port drivers and
+its 10 fF output load in force:
+
+* An input's setup constraint is its latest data delay from the pin less the
+  capture clock's earliest delay from the clock pin, plus the register's check;
+  hold is the clock's latest delay less the earliest data delay, plus the check.
+  A register on clk_half or clk_qtr adds the amount by which that clock's
+  uncertainty exceeds clk_dpd's. The resets, which the SDC bounds with
+  ``set_max_delay -ignore_clock_latency``, get the constraint that gives their
+  sign-off slack at the next clock edge.
+* A clock-to-output table goes through the output's arrival with the SDC's load
+  and through its arrival with none, so it holds the wire between the output's
+  driver and its pin, which the writer leaves out (up to 1.9 ps/fF more than
+  the writer's slope, on the DAC outputs).
+* Each figure counts from the pins: the delay of the SDC's port driver is taken
+  off, and the clock reaches the block with that driver's transition, which
+  the top level's own driver replaces.
+
+The models therefore carry the block's derates. Give the instance a derate of
+1 (``set_timing_derate -early 1.0 -cell_delay`` and ``-late 1.0`` on the
+instance) under the top level's own derates, or the block is derated twice.
+Two more things need care at the top level.
+
 * The model writer drops every output on a clock generated inside the block,
   so the models were written with clk_dpd running through the clock gates,
   and the envelope outputs are timed from clk_dpd. Their registers launch
   only at the edges where ``env_clk`` rises, which the top level states with
   ``set_multicycle_path 2 -setup -start`` and
-  ``set_multicycle_path 1 -hold -start`` from clk_dpd to those outputs.
-* The ``env_clk`` pin has a clock-to-output arc from clk_dpd for each edge.
-  The rising edge is the one to use. The falling-edge arc's rise values are
-  negative and have no meaning.
+  ``set_multicycle_path 1 -hold -start`` from clk_dpd to those outputs. The
+  ``env_clk`` pin has a rising arc from clk_dpd's rising edge and a falling arc
+  from its falling edge, and no others.
 * The models are for functional mode only. Scan mode is timed with the
   netlist, the SPEF and the scan SDC.
 
-``make check-views`` times each model in a wrapper under the SDC's port
-constraints, with the derates applied as above, and compares 14 ports against
-sign-off at SS and FF. We allow 25 ps either way. That is 5% of the clk_dpd
-insertion limit of 350 ps plus 5% of about 150 ps of path between a port and
-its register, which is the derate that the models cannot hold. In run full-6
-the path from ``tx_i[0]`` to its register is 168 ps at SS without the derate
-(176.4 ps with the SDC's late derate of 1.05), timed on the hand-off netlist
-and SPEF. The longest such path of the checked inputs is 191.6 ps
-(``fb_q[7]``). By the same rule these give 25.9 and 27.1 ps, so the measured
-paths no longer bear out the tolerance. The largest difference that the check
-measured in run full-6 is 24.9 ps, 0.1 ps inside it.
+``make check-views`` times both models of each corner in a wrapper under the
+SDC's port constraints, with the instance's derate of 1, and compares with
+sign-off the 14 named ports and the tightest input and output of each
+interface (TX, feedback, DAC, envelope, AHB-Lite, scan), setup and hold, at
+SS and at FF, as sign-off's reports find them: 30 ports on full-6's layout.
+The figures below are those of run views-2 (runs/views-2.rst), on run full-6's
+layout, against full-6's sign-off.
 
-.. list-table:: Model slack less sign-off's (ps, run full-6)
+.. list-table:: Model slack less sign-off's (ps, run views-2 on full-6's layout)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Ports
      - SS
      - FF
-   * - TX and feedback inputs
-     - +18.6 to +22.1
-     - +11.3 to +12.4
-   * - AHB-Lite and scan inputs
-     - +10.3 to +20.7
-     - +6.1 to +13.4
-   * - DAC outputs and ``tx_ready``
-     - +6.6 to +17.6
-     - -2.3 to +17.1
-   * - envelope outputs
-     - -15.0 to -8.9
-     - -9.7 to -6.6
-   * - AHB-Lite outputs
-     - +7.7 to +24.9
-     - +4.1 to +12.3
+   * - TX, feedback, AHB-Lite and scan inputs, setup
+     - +1.2 to +1.3
+     - +0.5 to +0.6
+   * - the same inputs, hold
+     - +0.2 to +0.4
+     - -0.0 to +0.3
+   * - DAC, ``tx_ready`` and AHB-Lite outputs, setup
+     - -0.0
+     - -0.0 to +0.0
+   * - the same outputs, hold
+     - +1.1 to +1.2
+     - +0.5 to +0.6
+   * - envelope outputs, setup and hold
+     - -31.5
+     - -20.6
+   * - resets (not checked)
+     - -2.2 to +0.9
+     - -1.1 to +0.5
 
-The models are optimistic on every port but the envelope outputs, where they
-are pessimistic by 6.6 to 15.0 ps. The one other exception is ``dac_valid``
-hold at FF, where the model gives 2.3 ps less slack than sign-off. A
-pessimistic figure only costs margin, so these need no allowance. At FF the
-model gives ``scan_in[2]`` 61.4 ps of hold slack against sign-off's 48.0 ps,
-and the feedback inputs about 12 ps more hold slack than sign-off does. The
-tightest input, ``scan_in[3]``, is not among the 14 ports that the check
-times. Where a top-level path has less than 25 ps of margin at a port of the
-block, it should be timed with the netlist and SPEF instead.
+The ranges hold for every port that sign-off times in functional mode, not
+only for the 30 that the check compares. What is left on the other ports comes
+from the drivers: the top level drives each pin's capacitance as one load,
+where the block's extraction has the wire behind it, which makes the clock
+pin's driver 1.2 ps slower on its early edge at SS (0.6 ps at FF) and moves an
+early capture or launch by that much. The check allows -2 to +2 ps.
+
+The envelope outputs are timed against ``env_clk``, which the block forwards
+from the same clock tree that launches them. Sign-off credits the on-chip
+variation of that shared tree (its clock reconvergence pessimism, 32.7 ps on
+``env_data[10]`` at SS); a Liberty model has no arc from a clock output to a
+data output, so it cannot, and these outputs' slack is short by the credit:
+31.5 ps at SS and 20.6 ps at FF. This costs margin only. Sign-off gives the
+tightest of them, ``env_data[11]``, 95.2 ps of hold slack at SS and 40.1 ps at
+FF, and the models 63.7 and 19.4 ps. Where that margin matters, time the
+envelope interface with the netlist and SPEF. The check allows -33 to +2 ps on
+the ports timed against ``env_clk``.
 
 
 Checks of the views
@@ -512,8 +550,10 @@ reported every fault.
        0.1 ps on the netlist and SPEF
      - this machine's budget procedures sourced, a DAC budget 100 ps off
    * - liberty
-     - 14 ports within 25 ps of sign-off's slack
-     - a setup constraint 100 ps larger
+     - the late and early models of 30 ports within -2 to +2 ps of sign-off's
+       slack, and within -33 to +2 ps on the ports timed against ``env_clk``
+     - a setup constraint 100 ps larger in the late model, an output's
+       clock-to-output delays 100 ps longer in the early one
 
 The 33 nets of one connection (unread inputs, unused macro outputs and
 unloaded drivers) have no wire and no entry in the SPEF, which the check
@@ -538,7 +578,7 @@ Estimates
 The SRAM macros have a typical view only, which both corners read with a
 derate of 10%. Every slack on a path that starts or ends at a macro is
 therefore an estimate, and so are the block's power and IR drop, which take
-the specification's assumed power for each macro. None of the 14 ports of the
+the specification's assumed power for each macro. None of the 30 ports of the
 model check passes through a macro, and the budgets at the pins do not depend
 on one. The kit has no layout for the macros either, so the hand-off GDS holds
 them as empty cells and no layout check of the block covers their insides.
@@ -547,11 +587,12 @@ them as empty cells and no layout check of the block covers their insides.
 Open items
 ==========
 
-* The models' tolerance of 25 ps rests on about 150 ps of port path. Run
-  full-6 measured 168 ps on ``tx_i[0]`` at SS without the derate, and
-  191.6 ps on ``fb_q[7]``, which would call for 25.9 and 27.1 ps.
+* The envelope outputs' model slack is short of sign-off's by the clock
+  reconvergence credit of the tree that they share with ``env_clk``: 31.5 ps
+  at SS and 20.6 ps at FF (section Timing models).
 * The transceiver grid's share of the IR budget is 0.25% on VDD.
 * In scan mode the paths across a held clock gate are not compared with
   sign-off (section Checks of the views).
-* The models hold no on-chip variation and are optimistic by up to 24.9 ps on
-  the ports checked (``ahb_hreadyout`` hold at SS).
+* The models take their figures at the SDC's port drivers and 10 fF load.
+  Away from 10 fF an output's table follows a straight line through the
+  arrivals at 0 and 10 fF, which nothing compares with the block's timing.

@@ -948,12 +948,12 @@ fail.
      - a placed copy with one fault of each kind
    * - hand-off views (``scripts/check_views.py``)
      - outline, pins, supplies and M7 bands of LEF, GDS and netlist, the
-       netlist, parasitics and port slacks against sign-off's, the timing
-       models within 25 ps
+       netlist, parasitics and port slacks against sign-off's, the late and
+       early timing models within their allowance
      - a copy of the views with one fault for each part
 
 ``make views`` writes the hand-off views from the final layout: GDS, abstract
-LEF, Liberty models at SS and FF, netlist, parasitics, the SDC of each mode
+LEF, late and early Liberty models at SS and FF, netlist, parasitics, the SDC of each mode
 and corner and the scan chain order. The Urmia-DPD integration notes say
 which view serves what.
 

@@ -275,6 +275,19 @@ macros).
      - not run
      - 21,171
      - vt-2.rst
+   * - views-2
+     - dd63750 views and their check on full-6's final layout (the ECO's
+       database taken as given)
+     - hand-off views and ``make check-views`` (models within -31.5 to
+       +1.3 ps of sign-off, the envelope outputs' being the low end); not a
+       release
+     - +23.6 (full-6's sign-off)
+     - 0
+     - +10.0 at FF
+     - not routed again
+     - not run
+     - 21,171
+     - views-2.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.
