@@ -80,7 +80,10 @@
       "+test=correlator +seed=6",
       "+test=correlator_limits +seed=7",
       "+test=reset_dpd +seed=8",
-      "+test=reset_host +seed=9"
+      "+test=reset_host +seed=9",
+      "+test=clip_window +seed=10",
+      "+test=clip_events +seed=11",
+      "+test=clip_resets +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
