@@ -1008,28 +1008,39 @@ because a structural comparison of the two syntheses is of no use: ABC
 restructures the whole netlist, and about 6,000 registers' cones differed in
 form although only six changed in function. The ECO starts from the final
 database after release 1.1's two timing rounds and copies the fan-in cone
-of each listed register from the new netlist, cell by cell, stopping at
+of each new register from the new netlist, cell by cell, stopping at
 registers, clock gates, ports and macros, which keep their names in both.
 
-One cone is built by hand instead. The cone of ``output_clamped`` would copy
-the sum-stage-3 adder, a stage with little setup slack. The output registers
+Two changes are built by hand instead, from nets that the layout has
+already. The cone of ``output_clamped`` would copy the sum-stage-3 adder, a
+stage with little setup slack. The output registers
 already decide the clamp: bits 0 to 14 of ``output_i`` are an AO21 of a
 select that is low on overflow and a term that is high on a positive one,
 and bits 4 to 14 of ``output_q`` an OA21 of a term that is high on a
 positive overflow and one that is low on a negative one. The ECO finds
 these four shared nets on those cells and takes the flag as a NAND2 and an
-OR3 of them. Sign-off's ``equiv`` check proves the result against the
-patched synthesis, and ``rtl`` against the patched RTL.
+OR3 of them. The cone of ``reply_data[11]`` holds the whole reply
+multiplexer, 458 cells in the patched synthesis, and a first trial that
+copied it (run clip-1) rerouted 801 nets and left the router with 4,454
+violations after its first pass. The register's old next state is 0
+whenever a STATUS read executes, so the new one is the old one ORed with a
+term that is true only then and only with the flag set: the state is
+EXECUTE, the command is a read, and its address is 0x001C. Synthesis keeps
+the receiver's state one-hot, EXECUTE in ``state[3]``, which is entered from
+IDLE (``state[0]``) on the request, and names the command's write flag and
+address after the receiver's outputs ``loader_write`` and
+``config_address``. Eight cells make the term and the OR. Sign-off's
+``equiv`` check proves both hand-built changes against the patched
+synthesis, and ``rtl`` against the patched RTL.
 
-The old cone of ``reply_data[11]`` is swept where nothing else reads it.
 New cells are placed at the mean of the pins that they connect, and then
 legalized with every other cell locked. Setup is repaired with both corners
 and hold one corner a session, with the timing ECO's margins, which the
 release's own paths keep already, so only the touched paths change. The
 changed nets are routed globally and in detail, with the timing ECO's retry
 on DRT-1231, then fill and GDS follow as in the timing rounds. The script
-writes the registers that it added and the cells that it swept, and the
-finish step the nets that it rerouted. From these lists
+writes the registers that it added, and the finish step the nets that it
+rerouted. From these lists
 ``flow/scripts/clip_frozen.py`` writes the ``[frozen]`` table of the ECO's
 sign-off configuration, so that sign-off checks that nothing else changed.
 

@@ -18,19 +18,22 @@ CLIP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=8 FLOW_VARIANT=$(CLIP_VARIANT)
 
 # Patched copies
-# The copies are made again on every run, which takes a second; what follows them reruns
+# The copies are made again in a folder beside, and replace the old ones only where they
+# differ, so that a run that reads them meanwhile is not disturbed. What follows them reruns
 # only when their content changes.
 .PHONY: clip-sources
 clip-sources:
-	rm -rf $(CLIP_SOURCES) && mkdir -p $(CLIP_SOURCES)
-	cp -r rtl model tb $(CLIP_SOURCES)/
+	rm -rf $(CLIP_SOURCES).new && mkdir -p $(CLIP_SOURCES).new
+	cp -r rtl model tb $(CLIP_SOURCES).new/
 	@for patch in $(CLIP_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch --quiet -d $(CLIP_SOURCES) < $$patch || { echo "clip: $$patch does not apply"; exit 1; }; \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(CLIP_SOURCES).new < $$patch || { echo "clip: $$patch does not apply"; exit 1; }; \
 	done
+	@if diff -r -q $(CLIP_SOURCES).new $(CLIP_SOURCES) > /dev/null 2>&1; then rm -rf $(CLIP_SOURCES).new; \
+	else rm -rf $(CLIP_SOURCES) && mv $(CLIP_SOURCES).new $(CLIP_SOURCES); fi
 	@echo "clip: patched copies in $(CLIP_SOURCES)"
 
 # Synthesis of the patched RTL
-CLIP_SYNTH_INPUTS = $(SYNTH_INPUTS) flow/clip_config.mk $(CLIP_PATCHES)
+CLIP_SYNTH_INPUTS = $(SYNTH_INPUTS) flow/clip_config.mk eco/rtl.patch
 
 $(FLOW_STAMPS)/clip_synth.sum: FORCE
 	$(call write_stamp,$(CLIP_SYNTH_INPUTS),$(SYNTH_SETTINGS) DONT_USE_CELLS $(FLOW_DONT_USE))

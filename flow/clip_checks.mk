@@ -80,6 +80,9 @@ signoff-clip: $(CLIP_RESULTS)/6_final.gds $(CLIP_RESULTS)/6_final.spef
 	wait; \
 	cat $(CLIP_SIGNOFF_LOG); \
 	test "$$(cat $(CLIP_SIGNOFF_LOG).status 2>/dev/null)" = 0 || { echo "make signoff: the ECO's sign-off failed"; status=1; }; \
+	for check in $(CLIP_AFTER_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # Frozen table of the ECO's sign-off, written from the ECO's own lists and compared with the
@@ -111,3 +114,7 @@ clip-image: $(CLIP_RESULTS)/6_final.odb
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen DPD_IMAGE_DB=$(CLIP_RESULTS)/6_final.odb \
 	  DPD_IMAGE=$(FLOW_WORK)/urmia_dpd_clip.png openroad -gui -no_init -no_splash \
 	  $(CURDIR)/flow/scripts/clip_image.tcl
+
+# Hand-off views of the ECO's layout and their check against the ECO's sign-off
+$(eval $(call views_of_final_database,views-clip,$(CLIP_RESULTS),build/signoff/urmia_dpd_clip))
+CLIP_AFTER_CHECKS = check-views-clip check-views-clip-broken

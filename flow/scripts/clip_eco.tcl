@@ -1,11 +1,12 @@
 # Functional ECO of release 1.2 on the timing ECO's final database: STATUS bit 11
 #
-# The registers that the RTL patch adds or changes are listed below. Each gets the fan-in cone
-# of its next state from the synthesis of the patched RTL, copied cell by cell and stopped at
-# registers, clock gates, macros and ports, which keep their names in both netlists. One cone
-# is not copied: the combiner's flag would bring a second copy of the sum-stage-3 adder, so it
-# is taken from the overflow selects that the output registers already use. Sign-off's equiv
-# check proves the result against the patched synthesis.
+# The registers that the RTL patch adds or changes are listed below. The new ones get the
+# fan-in cones of their next state from the synthesis of the patched RTL, copied cell by cell
+# and stopped at registers, clock gates, macros and ports, which keep their names in both
+# netlists. Two changes are built by hand from cells that the layout has already, because a
+# copied cone would be large: the combiner's flag, whose cone holds the sum-stage-3 adder, and
+# the status bit in reply_data[11], whose cone holds the whole reply multiplexer (458 cells).
+# Sign-off's equiv check proves the result against the patched synthesis.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -203,8 +204,12 @@ puts "clip: overflow_i = !$select_i | $positive_i, overflow_q = $positive_q | !$
 
 proc add_gate {master_name inputs} {
   global block db copied new_cells
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clip: no cell $master_name"
+  }
   incr copied
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] clip_cell_$copied]
+  set inst [odb::dbInst_create $block $master clip_cell_$copied]
   lappend new_cells $inst
   set net [odb::dbNet_create $block clip_net_$copied]
   dict for {pin input} $inputs {
@@ -231,54 +236,68 @@ foreach name $added_registers {
   set net_copy([[[$synth_block findInst $name] findITerm QN] getNet]) [[[$block findInst $name] findITerm QN] getNet]
 }
 
-# Changed register: the new cone in, the old one swept where nothing else reads it
-set swept {}
-proc sweep {net} {
-  global swept
-  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-    return
+# STATUS bit 11 in the reply
+# The receiver loads reply_data with the status word when it executes a STATUS read, and bit
+# 11 of that word was 0. The new next state of reply_data[11] is therefore the old one ORed
+# with (state is EXECUTE, a read, address 0x001C, output_clipped), the only case in which it
+# changes. Synthesis keeps the state one-hot, EXECUTE in state[3] (entered from IDLE,
+# state[0], on the request), and names the command's write flag and address after the
+# receiver's outputs loader_write and config_address. Every register here drives QN.
+proc register_output {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clip: no register $name"
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    odb::dbNet_destroy $net
-    return
-  }
-  set inst [$driver getInst]
-  if {[is_boundary [$inst getMaster]]} {
-    return
-  }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
+  return [[$inst findITerm QN] getNet]
+}
+
+set receiver u_ctrl.u_receiver
+set execute_state_n [register_output [format {%s.state\[3\]$_DFF_P_} $receiver]]
+set write_n [register_output [format {%s.loader_write$_DFFE_PP_} $receiver]]
+set address_n {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend address_n [register_output [format {%s.config_address\[%d\]$_DFFE_PP_} $receiver $bit]]
+}
+set clipped_n [[[$block findInst {u_capture.u_control.output_clipped$_SDFFE_PP0P_}] findITerm QN] getNet]
+
+# Low when the state is EXECUTE, address bits 2 to 4 are 1 and the flag is set
+set ones_n [add_gate OR5x1_ASAP7_75t_R [dict create A $execute_state_n B [lindex $address_n 2] \
+  C [lindex $address_n 3] D [lindex $address_n 4] E $clipped_n]]
+
+# High for a read with address bits 0, 1 and 5 to 15 at 0
+set zeros {}
+foreach group {{0 1 5 6} {7 8 9 10 11} {12 13 14 15}} {
+  set inputs [dict create]
+  foreach bit $group pin {A B C D E} {
+    if {$bit ne ""} {
+      dict set inputs $pin [lindex $address_n $bit]
     }
   }
-  $driver disconnect
-  odb::dbNet_destroy $net
-  lappend swept [$inst getName]
-  odb::dbInst_destroy $inst
-  foreach input [lsort -unique $inputs] {
-    sweep $input
+  if {[llength $group] == 4 && [lindex $group 0] == 0} {
+    dict set inputs E $write_n
+    lappend zeros [add_gate AND5x1_ASAP7_75t_R $inputs]
+  } elseif {[llength $group] == 5} {
+    lappend zeros [add_gate AND5x1_ASAP7_75t_R $inputs]
+  } else {
+    lappend zeros [add_gate AND4x1_ASAP7_75t_R $inputs]
   }
 }
+set ones [add_gate INVx1_ASAP7_75t_R [dict create A $ones_n]]
+set status_term [add_gate AND4x1_ASAP7_75t_R [dict create A $ones B [lindex $zeros 0] C [lindex $zeros 1] \
+  D [lindex $zeros 2]]]
 
-foreach name $changed_registers {
-  set inst [$block findInst $name]
-  set d [$inst findITerm D]
-  set old [$d getNet]
-  $d disconnect
-  $d connect [copy_net [[[$synth_block findInst $name] findITerm D] getNet]]
-  sweep $old
-}
-puts "clip: [llength $new_cells] cells added ([llength $added_registers] registers), [llength $swept] cells swept"
+set reply [$block findInst [format {%s.reply_data\[11\]$_DFFE_PP_} $receiver]]
+set reply_d [$reply findITerm D]
+set old_d [$reply_d getNet]
+$reply_d disconnect
+$reply_d connect [add_gate OR2x2_ASAP7_75t_R [dict create A $old_d B $status_term]]
+puts "clip: [llength $new_cells] cells added ([llength $added_registers] registers)"
 
-# What the change added and removed, for the sign-off's frozen table
+# What the change added, for the sign-off's frozen table
 set changes [open $::env(RESULTS_DIR)/clip_changes.txt w]
 foreach name $added_registers {
   puts $changes "register $name"
-}
-foreach name $swept {
-  puts $changes "swept $name"
 }
 close $changes
 
@@ -329,8 +348,10 @@ foreach inst $new_cells {
 }
 
 # Clock and scan of the new registers
-# Each takes the leaf net of the nearest register on the same clock source in the patched
-# synthesis, and joins that register's chain just ahead of it.
+# Each takes the leaf net of the scan flop nearest to the mean of its pins among those on the
+# same clock source in the patched synthesis, moves beside it, and joins its chain just ahead
+# of it. A leaf that traces back to another source, such as a gate that is stopped during a
+# capture, stops the ECO.
 proc clock_source {block net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -391,13 +412,17 @@ foreach name $added_registers {
   }
   [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+
+  # Beside its neighbour, so that its clock wire stays as short as the neighbour's
+  $inst setLocation {*}[$best getLocation]
   set scan_in [$best findITerm SI]
   set previous [$scan_in getNet]
   [$inst findITerm SI] connect $previous
   $scan_in disconnect
   $scan_in connect [[$inst findITerm QN] getNet]
-  puts [format "clip: %s on %s (%s, %.1f um away), ahead of it in its chain" $name [$leaf getName] \
-    $source [expr {$best_distance / double($dbu)}]]
+  puts [format "clip: %s on %s (%s), placed at %s %.1f um from the mean of its pins, ahead of it in its chain;\
+ scan enable %s with %d loads" $name [$leaf getName] $source [$best getName] [expr {$best_distance / double($dbu)}] \
+    [[[$best findITerm SE] getNet] getName] [llength [[[$best findITerm SE] getNet] getITerms]]]
 
   # Chain order: the new flop takes the place of its neighbour, which moves down by one
   set index [lsearch -index 3 -exact $chain_rows [$best getName]]

@@ -47,7 +47,7 @@ with open(args.output, "w") as table:
     table.write("layers = " + "[" + ", ".join(f'"{layer}"' for layer in layers) + "]\n")
     table.write("except = " + literal_list(registers + sorted(swept) + sorted(set(nets) - set(registers))) + "\n")
     table.write(
-        'reason = "the five new registers join clock-tree leaves, the old next-state gates of '
-        'reply_data[11] are removed, and the nets that the ECO connects or reroutes get new wires"\n'
+        'reason = "the five new registers join clock-tree leaves, and the nets that the ECO connects '
+        'or reroutes get new wires"\n'
     )
 print(f"clip frozen: {len(registers)} registers, {len(swept)} swept cells, {len(nets)} rerouted nets")
