@@ -22,10 +22,11 @@ bench-broken:
 xcheck:
 	tests/cases/xcheck/run.sh
 
-# CI: sign-off's function checks, the four-state simulation, the ECO configuration's lock,
-# design and bench checks on the patched copies, the flow through global placement with its
-# own checks, and sign-off's early checks on the placed database
-ci: ci-signoff xcheck ci-clip ci-place ci-early
+# CI: sign-off's function checks, the four-state simulation, the flow through global
+# placement with its own checks, and sign-off's early checks on the placed database. .ci/run
+# runs ci-clip beside it: the ECO configuration's lock, design and bench checks on the patched
+# copies.
+ci: ci-signoff xcheck ci-place ci-early
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
