@@ -439,3 +439,134 @@ showed it.
      - ``make eco`` and ``make eco-timing``, run full-4
      - the timing round reads 63.2 ps for the crossing, as the skew report
        does within 0.1 ps, and hold after the ECO is +9.5 ps at FF
+
+
+Review of the output clipping flag
+==================================
+
+The plan of release 1.2's change (Urmia-DPD specification, section Output
+clipping flag), the interface text of STATUS bit 11 and the RTL patch were
+reviewed once more, against the change request, by reading them and by a
+unit simulation of the patched capture unit with the real clock and reset
+unit. The review confirmed that the flag covers exactly the samples of
+cycles *t*\ :sub:`0` + 8 to *t*\ :sub:`0` + 1,031, that a start and
+``rst_n`` clear it, that a STATUS read at the end of a capture returns the
+final bit, that the hclk side shows it as 0 while the clk_dpd family is not
+ready, and that the SDC's holding-register pattern takes in the new flag
+register and nothing else. Its findings were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 23 21 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - A new register that took the leaf of the nearest register of its
+       clock domain could land on the correlator's or the loader's gated
+       clk_qtr leaf, which is stopped during a capture, so the flag would
+       never set.
+     - high
+     - The ECO takes each register's clock source from the patched
+       synthesis (the packer gate, the capture control gate or clk_dpd),
+       chooses the leaf among that source's registers, and stops if the leaf
+       traces back to any other source.
+     - the trace check in ``flow/scripts/clip_eco.tcl``, and the flag tests
+       of the patched bench in gate-level simulation of the ECO netlist
+     - passes in runs clip-2 and clip-3: every new register's leaf traces to
+       its own source (clk_dpd, the packer gate, the capture control
+       gate), and the gate-level simulation of the patched benches
+       passes on the ECO's netlist (clip-2)
+   * - D2
+     - Copying whole fan-in cones makes the ECO large. The cone of
+       ``reply_data[11]`` has 458 cells, and that of the combiner's flag
+       would copy the sum-stage-3 adder, which has +29 ps at SS.
+     - medium
+     - The combiner's flag is taken from the two overflow selects that the
+       output registers already use, two new cells. The cone of
+       ``reply_data[11]`` was first copied whole (run clip-1), and then
+       built by hand as well: the old next state ORed with (EXECUTE, a
+       read, address 0x001C, the flag).
+     - the ECO's cell and net counts, ECO timing before and after, and
+       sign-off's equiv against the patched synthesis
+     - run clip-1, which copied the cone of ``reply_data[11]``, rerouted 801
+       nets and was stopped with 4,454 router violations. With both
+       changes built by hand, runs clip-2 to clip-4 add 43 cells (3 of
+       them hold buffers) and reroute 88 to 91 nets, and equiv passes. The
+       flag's two gates after the overflow selects leave setup at +2.0 to
+       +3.4 ps at SS, under the ECO's goal of +20; open (README)
+   * - D3
+     - A structural comparison of the two syntheses flags thousands of
+       registers whose function did not change, because ABC restructures
+       the whole netlist.
+     - medium
+     - The ECO takes its six registers from the RTL patch and stops if any
+       is missing; sign-off's equiv proves every other register unchanged.
+     - sign-off's equiv and rtl checks on the ECO's layout
+     - equiv passes in run clip-2 (6 of 6 items). rtl fails on the ECO's
+       netlist (2,411 registers unmatched or differing, most of them in
+       the configuration and reply path), while it passes on the patched
+       synthesis against the patched RTL; open (README)
+   * - D4
+     - ``hold_clamped`` to ``output_clipped`` is a new clk_dpd to clk_qtr
+       register pair whose skew had not been measured, and the SDC's reason
+       for the holding registers' multicycle path speaks of the macro only.
+     - medium
+     - The plan names the pair as a crossing. Its multicycle path is that
+       of the holding registers, with the packer's phase-3 assertion as its
+       proof, and the skew and crossing reports run on the ECO's layout.
+     - ``make skew-report`` and ``make crossing-report`` on the ECO's layout
+     - in run clip-2 the skew report passes with 61.0 ps at the clk_dpd to
+       clk_qtr crossing registers (80 allowed), and the crossing report
+       passes
+   * - D5
+     - No test looked at bit 11. The main bench masks STATUS with 0x7BF.
+     - medium
+     - The patched benches check every case of the interface text with
+       tables that make the output clamp.
+     - the patched main and control benches
+     - the three new runs pass on the patched RTL and fail on the released RTL
+       and on seven damaged copies of the patched RTL, and gatesim
+       passes with them on the ECO's netlist (clip-2)
+   * - D6
+     - The scan insertion needs the new flop spliced after any lockup latch
+       ahead of its neighbour, the neighbour's scan enable, scan-mode hold
+       on the new shift hops, and a new chain record.
+     - low
+     - The ECO does each of these, and the timing ECO's hold phases repair
+       hold with the scan enable free.
+     - ``make scan-shift`` on the ECO's layout, and scan-mode hold in its
+       timing table
+     - scan shift passes through all 8 chains of the ECO's netlist (clip-2),
+       and hold at FF is +10.0 ps in both modes
+   * - D7
+     - In four-state simulation bit 11 is unknown after a capture of
+       samples computed from unwritten tables, unlike every other STATUS
+       bit.
+     - low
+     - The interface specification says so.
+     - the four-state reset simulation of the patched RTL
+     - stated in the interface specification; the four-state simulation of the
+       patched RTL passes (it does not capture before writing the
+       tables)
+   * - D8
+     - "Set at most 8 cycles after the sample" could not be timed at the
+       ports, and *t*\ :sub:`0` can only be found from the capture.
+     - low
+     - Both are reworded in the interface specification.
+     - the patched bench, written to the reworded text
+     - reworded; the patched bench checks reads that begin 8 or more cycles
+       after a clamp
+   * - D9
+     - The ECO's sign-off configuration had no ``[frozen]`` table and no
+       targets of its own.
+     - low
+     - Both were added (signoff/urmia_dpd_clip.toml).
+     - ``signoff run`` of that configuration
+     - added; the frozen check fails in run clip-2 on 47 nets beside the ECO's
+       own 88 that the router rewired, clock trunks among them; open
+       (README)

@@ -1033,10 +1033,12 @@ address after the receiver's outputs ``loader_write`` and
 ``equiv`` check proves both hand-built changes against the patched
 synthesis, and ``rtl`` against the patched RTL.
 
-New cells are placed at the mean of the pins that they connect, and then
-legalized with every other cell locked. Setup is repaired with both corners
-and hold one corner a session, with the timing ECO's margins, which the
-release's own paths keep already, so only the touched paths change. The
+The new registers are placed beside the flops whose leaves they take, and
+each new gate at the mean of its inputs' drivers and its output's loads;
+all are then legalized with every other cell locked. Setup is repaired with
+both corners, keeping 20 ps, and hold one corner a session with the timing
+ECO's margin. The release's own paths keep both already (23.6 ps of setup at
+SS in full-6), so only the touched paths change. The
 changed nets are routed globally and in detail, with the timing ECO's retry
 on DRT-1231, then fill and GDS follow as in the timing rounds. The script
 writes the registers that it added, and the finish step the nets that it

@@ -46,16 +46,19 @@ $(CLIP_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/clip_synth.sum | clip-sources
 clip-synth: $(CLIP_RESULTS)/1_2_yosys.v
 
 # The ECO on the timing ECO's final database
-# Margins as in the timing ECO (flow/eco.mk): the release's paths keep them already, so only
-# paths that the change touched are repaired.
+# Setup keeps the 20 ps that this release asks at SS. The release's paths have 23.6 ps or more
+# (run full-6), so the repair changes only paths that the change touched. Hold keeps the
+# timing ECO's margin, which the release's paths keep already. In run clip-2 setup repair
+# kept 10 ps on estimated wires, and a new path ended with 3.4 ps once routed.
+CLIP_SETUP_MARGIN = 20
 CLIP_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc constraints/urmia_dpd_tree.sdc \
   flow/clip.mk flow/scripts/clip_eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_clock.tcl \
   flow/scripts/eco_route.tcl
 CLIP_ENV = DPD_ECO_SOURCE=$(ECO_RESULTS) DPD_CLIP_SYNTH=$(CLIP_RESULTS)/1_synth.odb \
-  DPD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) DPD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPD_ECO_SKEW_GOAL=$(ECO_SKEW_GOAL)
+  DPD_ECO_SETUP_MARGIN=$(CLIP_SETUP_MARGIN) DPD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPD_ECO_SKEW_GOAL=$(ECO_SKEW_GOAL)
 
 $(FLOW_STAMPS)/$(CLIP_VARIANT).sum: FORCE
-	$(call write_stamp,$(CLIP_INPUTS),setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN))
+	$(call write_stamp,$(CLIP_INPUTS),setup $(CLIP_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN))
 
 # The change, placement at the mean of the connected pins, scan and clock, setup repair
 $(CLIP_RESULTS)/6_0_eco_setup.odb: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt \

@@ -288,6 +288,49 @@ macros).
      - not run
      - 21,171
      - views-2.rst
+   * - clip-1
+     - 0b10b43 functional ECO on copies of full-6's results, every cone copied
+     - detailed route, stopped by hand (4,454 violations after the first
+       pass, 801 nets)
+     - not routed
+     - not routed
+     - +10.0 at FF (estimate)
+     - 0
+     - 4,454 (stopped)
+     - not measured
+     - clip-1.rst
+   * - clip-2
+     - d06689f functional ECO, reply bit and flag built by hand
+     - GDS and sign-off (SIGNOFF FAIL: goals, rtl, frozen, electrical,
+       record)
+     - +3.4
+     - 0
+     - +10.0 at FF
+     - 0
+     - 0
+     - 21,007 (cells and macros, sign-off)
+     - clip-2.rst
+   * - clip-3
+     - ports read behind their buffers, setup margin 20
+     - GDS and sign-off (SIGNOFF FAIL: goals, rtl, frozen, record)
+     - +2.7
+     - 0
+     - +10.0 at FF
+     - 0
+     - 0
+     - 21,007
+     - clip-3.rst
+   * - clip-4
+     - gates placed by drivers and loads, OR3 at x4 (the commit that adds
+       its record)
+     - GDS and sign-off (SIGNOFF FAIL: goals; rtl, frozen and record open)
+     - +2.0
+     - 0
+     - +10.0 at FF
+     - 0
+     - 0
+     - 21,007
+     - clip-4.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

@@ -99,13 +99,21 @@ proc copy_net {synth_net} {
   if {[info exists net_copy($synth_net)]} {
     return $net_copy($synth_net)
   }
+  # A port is read behind the buffer that the flow put on it, as the release's own logic is.
   foreach bterm [$synth_net getBTerms] {
     set port [$block findBTerm [$bterm getName]]
     if {$port eq "NULL"} {
       error "clip: no port [$bterm getName]"
     }
-    set net_copy($synth_net) [$port getNet]
-    return $net_copy($synth_net)
+    set net [$port getNet]
+    foreach iterm [$net getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+        break
+      }
+    }
+    set net_copy($synth_net) $net
+    return $net
   }
   set driver [$synth_net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -220,7 +228,9 @@ proc add_gate {master_name inputs} {
 }
 
 set both_low [add_gate NAND2x1_ASAP7_75t_R [dict create A [$block findNet $select_i] B [$block findNet $negative_q]]]
-set overflow [add_gate OR3x1_ASAP7_75t_R [dict create A $both_low B [$block findNet $positive_i] \
+# The OR3 drives the wire to the flag's register, which sits by its clock leaf about 12 um
+# away: at x1 it gave 54 ps of slew and left the path 2.7 ps of setup slack (run clip-3).
+set overflow [add_gate OR3x4_ASAP7_75t_R [dict create A $both_low B [$block findNet $positive_i] \
   C [$block findNet $positive_q]]]
 set combiner_flag [$block findInst {u_datapath.u_combiner.output_clamped$_DFF_P_}]
 [$combiner_flag findITerm D] connect $overflow
@@ -443,6 +453,48 @@ foreach name $added_registers {
     if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
     return [expr {[lindex $a 1] - [lindex $b 1]}]
   }}} $rows]
+}
+
+# The combinational cells again, with the registers fixed beside their leaves, each at the mean
+# of the drivers of its inputs and the loads of its output. The loads of a shared input net
+# would pull a gate away from the register that it feeds.
+set registers {}
+foreach name $added_registers {
+  dict set registers [$block findInst $name] 1
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $new_cells {
+    if {[dict exists $registers $inst]} {
+      continue
+    }
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        set others [expr {$driver eq "NULL" ? {} : [list $driver]}]
+      } else {
+        set others [$net getITerms]
+      }
+      foreach other $others {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst} {
+          lassign [$other_inst getLocation] x y
+          incr xs $x
+          incr ys $y
+          incr count
+        }
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+    }
+  }
 }
 
 set chains_file [open $::env(RESULTS_DIR)/scan_chains.txt w]

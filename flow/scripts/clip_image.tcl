@@ -23,6 +23,23 @@ foreach pattern {clip_cell_* *clamped* *output_clipped*} {
 }
 puts "clip image: $count cells highlighted"
 
+# The nets that the ECO routed, and a label at each new register
+set file [open [file dirname $::env(DPD_IMAGE_DB)]/eco_reroute_nets.txt]
+set nets [split [string trim [read $file]] \n]
+close $file
+foreach name $nets {
+  gui::highlight_net $name 1
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {(clamped|clipped)\$} [$inst getName]] || [regexp {\.(\w+_(clamped|clipped))\$} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    regexp {\.(\w+)\$} [$inst getName] -> short
+    gui::add_label [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $short
+  }
+}
+puts "clip image: [llength $nets] nets highlighted"
+
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 save_image -area $area -resolution [expr {[lindex $area 3] / 800.0}] $::env(DPD_IMAGE)
