@@ -119,3 +119,21 @@ the ECO's repair cannot see that before the wires are routed. Three runs
 +2.0 ps, the worst path each time the flag's. The next attempt is a sizing
 round on the routed and extracted layout, as release 1.1's timing ECO does,
 which these runs did not have.
+
+Own checks
+==========
+
+``make signoff-clip`` ran release 1.1's own checks on this layout after the
+sign-off command, each with its broken input: scan shift through all 8
+chains (pass; the broken chain fails alone), the floorplan and scan targets
+(pass, 52.8% utilization, SLVT 16,741 of 101,329 cells, 6 M7 bands kept),
+the skew report at SS and FF in both modes (pass; at SS clk_dpd 43.3,
+clk_half 22.6, clk_qtr 59.6, hclk 36.5 ps, crossings 13.9 and 60.9 ps; the
+tight run fails), the crossing report (pass; the broken SDC fails), the
+frozen table against the ECO's lists (equal; the broken lists fail), the ECO
+timing table (after: setup +2.0 ps at SS, hold +10.0 ps at FF; the broken
+tables fail), the four-state simulation of the patched RTL (pass; without
+the datapath's reset it fails), and the hand-off views with their check
+(pass, models -31.5 to +1.3 ps against sign-off at SS and -20.8 to +0.6 ps
+at FF; the broken views fail on every fault). ``make signoff-clip`` exited 2,
+from the sign-off command's verdict alone.

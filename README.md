@@ -37,7 +37,9 @@ included (20 of 20 items). signoff/pending is empty. The
 RTL is frozen at commit e059eee's RTL (TAPS = 3). To rebuild release 1.1,
 check out commit 92ce8ce in a clean clone, link or create an empty `build/`,
 and run `make signoff`. The commits after it add the Vt recovery target,
-which `make signoff` does not run; its stages are those of 92ce8ce.
+which `make signoff` does not run, and release 1.2's functional ECO, which
+`make signoff` runs after release 1.1's sign-off; release 1.1's stages are
+those of 92ce8ce.
 
 | Target (the specification's) | Measured in `full-6` |
 |---|---|
@@ -103,11 +105,12 @@ or `--release` of it has been made. In run clip-4, on the flow of the commit tha
 | No macro, port, power-grid shape, M7 band or clock-tree buffer moved | met: placement, pins, ports, grid and clock-tree items pass, M7 bands checked by the floorplan check |
 | Setup at least +20 ps at SS | not met: +2.0 ps at SS in func mode (scan +4,528 ps), on the flag's own path; +3.4 and +2.7 ps in clip-2 and clip-3 |
 | Hold at least +5 ps at FF and SS | +10.0 ps at FF, +31.7 ps at SS, both modes: met |
-| Skew targets with 10 ps to spare | sign-off's worst clock skew 53.4 ps (at most 70): met; the own skew report ran on clip-2 (crossing skew 61.0 ps at SS) and clip-3, not on clip-4 |
+| Skew targets with 10 ps to spare | met: own skew report at SS, clk_dpd 43.3, clk_half 22.6, clk_qtr 59.6, hclk 36.5, crossings 13.9 (clk_dpd to clk_half) and 60.9 ps (clk_dpd to clk_qtr), 19.1 ps to spare at least; sign-off's worst clock skew 53.4 ps |
 | IR drop and die area as in release 1.1 | IR drop 2.75%, die 41,852.6 um2: met |
 | ECO stage at most 90 min on 8 threads | 38 min 25 s (clip-4) |
-| Hand-off models: no port more than 5 ps optimistic, none more than 20 ps pessimistic | 1.3 ps optimistic at most (met); envelope outputs 31.5 ps pessimistic at SS (not met), run views-2 on full-6's layout |
-| Release 1.1's configuration in the same run, record unchanged | not run in this session |
+| Hand-off models: no port more than 5 ps optimistic, none more than 20 ps pessimistic | 1.3 ps optimistic at most (met); envelope outputs 31.5 ps pessimistic at SS (not met). Run views-2 on full-6's layout, and `make check-views-clip` on clip-4's (pass: -31.5 to +1.3 ps at SS, -20.8 to +0.6 ps at FF; its broken copy fails) |
+| Own checks of release 1.1 on the ECO's layout | pass in clip-4: scan shift through all 8 chains, floorplan and scan targets (M7 bands kept), skew and crossing reports at SS and FF, ECO timing table, frozen table against the ECO's lists, four-state simulation of the patched RTL; each fails on its broken input |
+| Release 1.1's configuration in the same run, record unchanged | not run: the ECO ran on copies of full-6's results |
 
 ### Release 1.1 against release 1.0
 
@@ -190,8 +193,8 @@ macros, unconnected supplies, and the floorplan and scan targets), and
 `signoff run --early` on the placed database. Beside it, in a make of its
 own, `make ci-clip` applies release 1.2's patches and runs the ECO
 configuration's lock, design and bench checks on the patched copies. A dry
-run on a clean clone of commit CI_COMMIT with an empty `HOME` and the
-machine's `PATH` took CI_TIME.
+run on a clean clone of commit bbf0c93 with an empty `HOME` and the
+machine's `PATH` passed in 17 min 35 s.
 
 ## Other targets
 
