@@ -3,12 +3,13 @@
 // The slave takes one transfer at a time. It registers the address phase, registers the
 // write data in the first data-phase cycle and then presents the access until the host
 // answers it, holding HREADYOUT low meanwhile. Every transfer therefore has at least two
-// wait states. While hresetn is low the master drives IDLE and HREADYOUT is high.
+// wait states. While the hresetn pin is low the slave takes nothing, and HREADYOUT is high
+// with OKAY.
 
 module dpd_ahb_slave (
   input  logic        hclk,
   input  logic        hrst,
-  input  logic        hrst_early,
+  input  logic        hresetn_level,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -42,17 +43,24 @@ module dpd_ahb_slave (
   logic bus_ready;
   logic transfer;
 
-  assign bus_ready = state == IDLE || state == OKAY || state == ERROR_SECOND;
+  // A state left from a cycle with the pin low holds nothing.
+  assign bus_ready = !hresetn_level || state == IDLE || state == OKAY || state == ERROR_SECOND;
   assign transfer = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
 
-  // Transfer state. hrst is released a few hclk edges after the hresetn pin, so a transfer
-  // taken in that gap is held in wait states, since the host sequencer answers nothing in
-  // reset. hrst_early comes from the same synchronizer one edge ahead of hrst. While it is
-  // asserted only a transfer taken at the edge before is kept, so the slave goes idle within
-  // three edges of the pin falling, and the random state of a power-up is cleared as well.
+  // Transfer state. A transfer presented while the pin is low is taken at the edge and
+  // dropped in the next cycle, unless that edge saw the pin high: this is the first cycle
+  // after the release, and the transfer is kept. hrst is released a few hclk edges after
+  // the pin, so a transfer taken in that gap is held in wait states, since the host
+  // sequencer answers nothing in reset.
   always_ff @(posedge hclk) begin
-    if (hrst || hrst_early) begin
-      if (state == DATA || (state == ACCESS && !hrst_early)) begin
+    if (!hresetn_level) begin
+      if (transfer) begin
+        state <= DATA;
+      end else begin
+        state <= IDLE;
+      end
+    end else if (hrst) begin
+      if (state == DATA || state == ACCESS) begin
         state <= ACCESS;
       end else if (transfer) begin
         state <= DATA;
@@ -110,8 +118,8 @@ module dpd_ahb_slave (
     end
   end
 
-  assign access_valid = state == ACCESS;
+  assign access_valid = hresetn_level && state == ACCESS;
   assign ahb_hreadyout = bus_ready;
-  assign ahb_hresp = state == ERROR_FIRST || state == ERROR_SECOND;
+  assign ahb_hresp = hresetn_level && (state == ERROR_FIRST || state == ERROR_SECOND);
 
 endmodule

@@ -8,6 +8,7 @@
 
 module dpd_capture (
   input  logic         clk_dpd,
+  input  logic         test_mode,
   input  logic         clk_qtr,
   input  logic         rst_sync,
   input  logic [1:0]   phase,
@@ -108,6 +109,7 @@ module dpd_capture (
   logic [47:0]  supply_hold;
 
   dpd_sample_packer u_output_packer (
+    .test_mode (test_mode),
     .clk    (packer_clock),
     .phase  (phase),
     .sample ({capture_dac_q, capture_dac_i}),
@@ -115,6 +117,7 @@ module dpd_capture (
   );
 
   dpd_sample_packer u_feedback_packer (
+    .test_mode (test_mode),
     .clk    (packer_clock),
     .phase  (phase),
     .sample (feedback_aligned),
@@ -122,6 +125,7 @@ module dpd_capture (
   );
 
   dpd_supply_packer u_supply_packer (
+    .test_mode (test_mode),
     .clk           (packer_clock),
     .phase         (phase),
     .second_period (second_period),

@@ -5,7 +5,8 @@
 // cleared, then lets it run eight cycles with rst_sync still asserted, and releases
 // rst_sync from one register in a phase-3 cycle, so clk_dpd, clk_half and clk_qtr leave
 // reset at the same edge. In test mode both divided clocks are clk_dpd and both resets
-// come straight from their pins.
+// come straight from their pins. The AHB slave also gets the hresetn pin's level as sampled
+// at each hclk edge.
 
 module dpd_clock_reset (
   input  logic       clk_dpd,
@@ -19,7 +20,7 @@ module dpd_clock_reset (
   output logic       rst_sync,
   output logic       alive,
   output logic       hrst,
-  output logic       hrst_early
+  output logic       hresetn_level
 );
 
   localparam logic [3:0] RUN_CYCLES = 4'd8;
@@ -116,7 +117,14 @@ module dpd_clock_reset (
   end
 
   assign hrst = test_mode ? ~hresetn : ~hresetn_stage_2;
-  assign hrst_early = test_mode ? ~hresetn : ~hresetn_stage_1;
+
+  // hresetn level for the AHB slave. AHB-Lite releases hresetn just after an hclk edge, so
+  // this flop sees the release at the next edge, in time for a transfer started in that
+  // cycle. Only the assertion is asynchronous, and whichever value a sample taken during it
+  // settles to, the slave drops the transfer that it holds.
+  always_ff @(posedge hclk) begin
+    hresetn_level <= hresetn;
+  end
 
 `ifndef SYNTHESIS
   // Release rule, checked once the first synchronized reset has cleared the power-up state

@@ -10,12 +10,13 @@ module dpd_command_receiver
   import dpd_map_pkg::*;
 (
   input  logic         clk_qtr,
+  input  logic         test_mode,
   input  logic         rst_sync,
   input  logic         request_sync,
   input  logic         cmd_write,
   input  logic [15:0]  cmd_address,
   input  logic [31:0]  cmd_data,
-  input  logic [3:0]   cmd_gen,
+  input  logic [GEN_BITS-1:0]   cmd_gen,
   output logic         cmd_acknowledge,
   output logic         reply_error,
   output logic [31:0]  reply_data,
@@ -23,7 +24,7 @@ module dpd_command_receiver
   output logic         config_write,
   output logic [15:0]  config_address,
   output logic [31:0]  config_data,
-  output logic [3:0]   config_gen,
+  output logic [GEN_BITS-1:0]   config_gen,
   input  logic [31:0]  config_read_data,
   output logic         loader_start,
   output logic         loader_write,
@@ -61,7 +62,7 @@ module dpd_command_receiver
   logic command_write;
   logic [15:0] command_address;
   logic [31:0] command_data;
-  logic [3:0] command_gen;
+  logic [GEN_BITS-1:0] command_gen;
   logic [1:0] read_count;
   logic engine_busy;
   logic table_command;
@@ -145,7 +146,7 @@ module dpd_command_receiver
       end else if (command_address == ADDRESS_STATUS) begin
         reply_data_next = status_word;
       end else if (is_corr_sum(command_address)) begin
-        reply_error_next = !cfg_ready;
+        reply_error_next = !cfg_ready || correlator_busy;
         reply_data_next = command_address[2] ? {{16{sum[47]}}, sum[47:32]} : sum[31:0];
       end else begin
         reply_error_next = !is_record(command_address) && command_address != ADDRESS_DELAY_GENERATION;
@@ -271,11 +272,11 @@ module dpd_command_receiver
   end
 
   // Receiver rules
-  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+  assert property (@(posedge clk_qtr) disable iff (test_mode || rst_sync || !reset_seen)
     !cmd_acknowledge || (reply_error == $past(reply_error) && reply_data == $past(reply_data)))
     else $error("reply fields changed while the acknowledge was up");
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+  assert property (@(posedge clk_qtr) disable iff (test_mode || rst_sync || !reset_seen)
     !ctrl_read || (!capture_busy && !correlator_busy))
     else $error("capture read while the capture unit or the correlator owns the macros");
 `endif

@@ -7,6 +7,7 @@
 
 module dpd_command_sender (
   input  logic        hclk,
+  input  logic        test_mode,
   input  logic        hrst,
   input  logic        alive_ok,
   input  logic        acknowledge_sync,
@@ -14,7 +15,7 @@ module dpd_command_sender (
   input  logic        start_write,
   input  logic [15:0] start_address,
   input  logic [31:0] start_data,
-  input  logic [3:0]  start_gen,
+  input  logic [dpd_map_pkg::GEN_BITS-1:0]  start_gen,
   output logic        idle,
   output logic        done,
   output logic        aborted,
@@ -22,7 +23,7 @@ module dpd_command_sender (
   output logic        cmd_write,
   output logic [15:0] cmd_address,
   output logic [31:0] cmd_data,
-  output logic [3:0]  cmd_gen
+  output logic [dpd_map_pkg::GEN_BITS-1:0]  cmd_gen
 );
 
   typedef enum logic [1:0] {
@@ -101,12 +102,12 @@ module dpd_command_sender (
   end
 
   // Fields held while the request is up
-  assert property (@(posedge hclk) disable iff (hrst || !reset_seen)
+  assert property (@(posedge hclk) disable iff (test_mode || hrst || !reset_seen)
     !cmd_request || (cmd_write == $past(cmd_write) && cmd_address == $past(cmd_address)
       && cmd_data == $past(cmd_data) && cmd_gen == $past(cmd_gen)))
     else $error("command fields changed while the request was up");
 
-  assert property (@(posedge hclk) disable iff (hrst || !reset_seen)
+  assert property (@(posedge hclk) disable iff (test_mode || hrst || !reset_seen)
     !start || idle)
     else $error("command started while the sender was busy");
 `endif

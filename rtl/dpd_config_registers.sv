@@ -14,14 +14,14 @@ module dpd_config_registers
   input  logic         write_enable,
   input  logic [15:0]  write_address,
   input  logic [31:0]  write_data,
-  input  logic [3:0]   write_gen,
+  input  logic [GEN_BITS-1:0]   write_gen,
   input  logic [15:0]  read_address,
   output logic [31:0]  read_data,
   output logic         corr_enable,
   output logic         update_enable,
   output logic         table_select,
   output logic [10:0]  env_delay,
-  output logic [3:0]   delay_gen,
+  output logic [GEN_BITS-1:0]   delay_gen,
   output logic [7:0]   loop_delay,
   output logic [31:0]  corr_floor,
   output logic [63:0]  fir_coef,
@@ -138,7 +138,7 @@ module dpd_config_registers
           read_data = corr_floor;
         end
         ADDRESS_DELAY_GENERATION: begin
-          read_data[14:0] = {delay_gen, env_delay};
+          read_data[GEN_BITS+10:0] = {delay_gen, env_delay};
         end
         default: begin
         end

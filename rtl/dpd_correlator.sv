@@ -8,6 +8,7 @@
 
 module dpd_correlator (
   input  logic         clk_qtr,
+  input  logic         test_mode,
   input  logic         rst_sync,
   input  logic         scan_en,
   input  logic         capture_start,
@@ -15,7 +16,7 @@ module dpd_correlator (
   input  logic         cfg_update_enable,
   input  logic [31:0]  cfg_corr_floor,
   input  logic [10:0]  cfg_env_delay,
-  input  logic [3:0]   cfg_delay_gen,
+  input  logic [dpd_map_pkg::GEN_BITS-1:0]   cfg_delay_gen,
   // Only samples 4w and 4w+2 of each word enter the correlation.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] out_read_data,
@@ -29,7 +30,7 @@ module dpd_correlator (
   output logic [383:0] corr_sums,
   output logic         corr_update_valid,
   output logic [10:0]  corr_update_delay,
-  output logic [3:0]   corr_update_gen,
+  output logic [dpd_map_pkg::GEN_BITS-1:0]   corr_update_gen,
   output logic         corr_update_sent,
   output logic         corr_update_skipped,
   output logic         corr_update_saturated,
@@ -241,6 +242,7 @@ module dpd_correlator (
   end
 
   dpd_fraction_divider u_divider (
+    .test_mode (test_mode),
     .clk         (clock),
     .rst_sync    (rst_sync),
     .start       (divide_start),

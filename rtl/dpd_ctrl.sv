@@ -10,6 +10,7 @@ module dpd_ctrl #(
   parameter int TAPS = 3
 ) (
   input  logic               clk_qtr,
+  input  logic               test_mode,
   input  logic               rst_sync,
   input  logic               scan_en,
   input  logic               cmd_request,
@@ -17,17 +18,17 @@ module dpd_ctrl #(
   input  logic               cmd_write,
   input  logic [15:0]        cmd_address,
   input  logic [31:0]        cmd_data,
-  input  logic [3:0]         cmd_gen,
+  input  logic [dpd_map_pkg::GEN_BITS-1:0]         cmd_gen,
   output logic               reply_error,
   output logic [31:0]        reply_data,
   output logic               update_request,
   input  logic               update_acknowledge,
   output logic [10:0]        update_delay,
-  output logic [3:0]         update_gen,
+  output logic [dpd_map_pkg::GEN_BITS-1:0]         update_gen,
   output logic               cfg_ready,
   output logic               cfg_table_select,
   output logic [10:0]        cfg_env_delay,
-  output logic [3:0]         cfg_delay_gen,
+  output logic [dpd_map_pkg::GEN_BITS-1:0]         cfg_delay_gen,
   output logic [7:0]         cfg_loop_delay,
   output logic [31:0]        cfg_corr_floor,
   output logic               cfg_corr_enable,
@@ -55,7 +56,7 @@ module dpd_ctrl #(
   input  logic [383:0]       correlator_sums,
   input  logic               correlator_update_valid,
   input  logic [10:0]        correlator_update_delay,
-  input  logic [3:0]         correlator_update_gen,
+  input  logic [dpd_map_pkg::GEN_BITS-1:0]         correlator_update_gen,
   input  logic               correlator_update_sent,
   input  logic               correlator_update_skipped,
   input  logic               correlator_update_saturated,
@@ -67,7 +68,7 @@ module dpd_ctrl #(
   logic config_write;
   logic [15:0] config_address;
   logic [31:0] config_data;
-  logic [3:0] config_gen;
+  logic [dpd_map_pkg::GEN_BITS-1:0] config_gen;
   logic [31:0] config_read_data;
   logic loader_start;
   logic loader_write;
@@ -90,6 +91,7 @@ module dpd_ctrl #(
   );
 
   dpd_command_receiver u_receiver (
+    .test_mode (test_mode),
     .clk_qtr                     (clk_qtr),
     .rst_sync                    (rst_sync),
     .request_sync                (request_sync),
@@ -153,6 +155,7 @@ module dpd_ctrl #(
   dpd_loader #(
     .TAPS (TAPS)
   ) u_loader (
+    .test_mode (test_mode),
     .clk_qtr          (clk_qtr),
     .rst_sync         (rst_sync),
     .scan_en          (scan_en),
@@ -176,6 +179,7 @@ module dpd_ctrl #(
   );
 
   dpd_update_sender u_update_sender (
+    .test_mode (test_mode),
     .clk_qtr          (clk_qtr),
     .rst_sync         (rst_sync),
     .acknowledge_sync (acknowledge_sync),
@@ -202,17 +206,17 @@ module dpd_ctrl #(
   end
 
   // Shadow copy rules
-  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+  assert property (@(posedge clk_qtr) disable iff (test_mode || rst_sync || !reset_seen)
     !shadow_valid || shadow_copy != cfg_table_select)
     else $error("shadow access to the live copy");
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+  assert property (@(posedge clk_qtr) disable iff (test_mode || rst_sync || !reset_seen)
     !(shadow_valid && !$past(shadow_valid))
       || (cfg_table_select == $past(cfg_table_select, 1) && cfg_table_select == $past(cfg_table_select, 2)))
     else $error("shadow access within two clk_qtr periods of a TABLE_SELECT change");
 
   // A pass takes over the macros at the edge that ends its capture
-  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+  assert property (@(posedge clk_qtr) disable iff (test_mode || rst_sync || !reset_seen)
     $fell(capture_busy) |-> correlator_busy == $past(cfg_corr_enable))
     else $error("capture and correlator pass not back to back");
 `endif

@@ -10,8 +10,9 @@ module dpd_host #(
   parameter int TAPS = 3
 ) (
   input  logic        hclk,
+  input  logic        test_mode,
   input  logic        hrst,
-  input  logic        hrst_early,
+  input  logic        hresetn_level,
   input  logic        scan_en,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -28,13 +29,13 @@ module dpd_host #(
   output logic        cmd_write,
   output logic [15:0] cmd_address,
   output logic [31:0] cmd_data,
-  output logic [3:0]  cmd_gen,
+  output logic [dpd_map_pkg::GEN_BITS-1:0]  cmd_gen,
   input  logic        reply_error,
   input  logic [31:0] reply_data,
   input  logic        update_request,
   output logic        update_acknowledge,
   input  logic [10:0] update_delay,
-  input  logic [3:0]  update_gen,
+  input  logic [dpd_map_pkg::GEN_BITS-1:0]  update_gen,
   input  logic        alive,
   input  logic        cfg_ready
 );
@@ -55,15 +56,15 @@ module dpd_host #(
   logic record_write_enable;
   logic [15:0] record_write_address;
   logic [31:0] record_write_data;
-  logic [3:0] record_write_gen;
+  logic [dpd_map_pkg::GEN_BITS-1:0] record_write_gen;
   logic [15:0] record_read_address;
   logic [31:0] record_read_data;
-  logic [3:0] record_gen;
+  logic [dpd_map_pkg::GEN_BITS-1:0] record_gen;
   logic sender_start;
   logic sender_write;
   logic [15:0] sender_address;
   logic [31:0] sender_data;
-  logic [3:0] sender_gen;
+  logic [dpd_map_pkg::GEN_BITS-1:0] sender_gen;
   logic sender_idle;
   logic sender_done;
   logic sender_aborted;
@@ -100,7 +101,7 @@ module dpd_host #(
   dpd_ahb_slave u_slave (
     .hclk           (hclk),
     .hrst           (hrst),
-    .hrst_early     (hrst_early),
+    .hresetn_level  (hresetn_level),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -124,6 +125,7 @@ module dpd_host #(
   dpd_host_sequencer #(
     .TAPS (TAPS)
   ) u_sequencer (
+    .test_mode (test_mode),
     .hclk                 (hclk),
     .hrst                 (hrst),
     .alive_sync           (alive_sync),
@@ -186,6 +188,7 @@ module dpd_host #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   dpd_command_sender u_sender (
+    .test_mode (test_mode),
     .hclk             (hclk),
     .hrst             (hrst),
     .alive_ok         (alive_ok),

@@ -13,6 +13,7 @@ module dpd_host_sequencer
   parameter int TAPS = 3
 ) (
   input  logic        hclk,
+  input  logic        test_mode,
   input  logic        hrst,
   input  logic        alive_sync,
   input  logic        cfg_ready_sync,
@@ -30,22 +31,22 @@ module dpd_host_sequencer
   output logic        record_write_enable,
   output logic [15:0] record_write_address,
   output logic [31:0] record_write_data,
-  output logic [3:0]  record_write_gen,
+  output logic [GEN_BITS-1:0]  record_write_gen,
   output logic [15:0] record_read_address,
   input  logic [31:0] record_read_data,
-  input  logic [3:0]  record_gen,
+  input  logic [GEN_BITS-1:0]  record_gen,
   output logic        sender_start,
   output logic        sender_write,
   output logic [15:0] sender_address,
   output logic [31:0] sender_data,
-  output logic [3:0]  sender_gen,
+  output logic [GEN_BITS-1:0]  sender_gen,
   input  logic        sender_idle,
   input  logic        sender_done,
   input  logic        sender_aborted,
   input  logic        reply_error,
   input  logic [31:0] reply_data,
   input  logic [10:0] update_delay,
-  input  logic [3:0]  update_gen,
+  input  logic [GEN_BITS-1:0]  update_gen,
   output logic        update_acknowledge
 );
 
@@ -238,14 +239,14 @@ module dpd_host_sequencer
       sender_start = update_match;
       sender_address = ADDRESS_ENV_DELAY;
       sender_data = {21'd0, update_delay};
-      sender_gen = record_gen + 4'd1;
+      sender_gen = record_gen + GEN_BITS'(1);
     end else begin
       sender_start = access_take;
       sender_write = access_write;
       sender_address = access_address;
       sender_data = access_wdata;
       if (access_write && access_address == ADDRESS_ENV_DELAY) begin
-        sender_gen = record_gen + 4'd1;
+        sender_gen = record_gen + GEN_BITS'(1);
       end
     end
   end
@@ -255,12 +256,12 @@ module dpd_host_sequencer
     record_write_enable = 1'b0;
     record_write_address = access_address;
     record_write_data = access_wdata;
-    record_write_gen = record_gen + 4'd1;
+    record_write_gen = record_gen + GEN_BITS'(1);
     if (state == READBACK) begin
       record_write_enable = sender_done;
       record_write_address = step_address;
       record_write_data = reply_data;
-      record_write_gen = reply_data[14:11];
+      record_write_gen = reply_data[11 +: GEN_BITS];
     end else if (update_take) begin
       record_write_enable = update_match;
       record_write_address = ADDRESS_ENV_DELAY;
@@ -338,15 +339,15 @@ module dpd_host_sequencer
   end
 
   // Service rules
-  assert property (@(posedge hclk) disable iff (hrst || !reset_seen)
+  assert property (@(posedge hclk) disable iff (test_mode || hrst || !reset_seen)
     !(state == START || state == REPLAY || state == READBACK) || !access_done)
     else $error("access answered during start, replay or readback");
 
-  assert property (@(posedge hclk) disable iff (hrst || !reset_seen)
+  assert property (@(posedge hclk) disable iff (test_mode || hrst || !reset_seen)
     !sender_start || alive_ok || state == READY)
     else $error("command started while the clk_dpd family was out of service");
 
-  assert property (@(posedge hclk) disable iff (hrst || !reset_seen)
+  assert property (@(posedge hclk) disable iff (test_mode || hrst || !reset_seen)
     !(access_done && !access_error && is_table(access_address)) || state == READY)
     else $error("table access answered OKAY out of service");
 `endif

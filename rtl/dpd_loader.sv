@@ -9,6 +9,7 @@ module dpd_loader #(
   parameter int TAPS = 3
 ) (
   input  logic               clk_qtr,
+  input  logic               test_mode,
   input  logic               rst_sync,
   input  logic               scan_en,
   input  logic               start,
@@ -105,22 +106,22 @@ module dpd_loader #(
   end
 
   // Bus rules
-  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+  assert property (@(posedge clk_qtr) disable iff (test_mode || rst_sync || !reset_seen)
     !(shadow_valid && !$past(shadow_valid)) || $past(start))
     else $error("shadow bus raised without a start");
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+  assert property (@(posedge clk_qtr) disable iff (test_mode || rst_sync || !reset_seen)
     !($past(shadow_valid) && !$past(shadow_valid, 2)) || shadow_valid)
     else $error("shadow bus held for less than two clk_qtr periods");
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+  assert property (@(posedge clk_qtr) disable iff (test_mode || rst_sync || !reset_seen)
     !(shadow_valid && $past(shadow_valid)) || (shadow_write == $past(shadow_write)
       && shadow_tap == $past(shadow_tap) && shadow_parity == $past(shadow_parity)
       && shadow_copy == $past(shadow_copy) && shadow_address == $past(shadow_address)
       && shadow_data == $past(shadow_data)))
     else $error("shadow bus fields changed while the bus was held");
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+  assert property (@(posedge clk_qtr) disable iff (test_mode || rst_sync || !reset_seen)
     !start || (!shadow_valid && !done))
     else $error("loader started while busy");
 `endif

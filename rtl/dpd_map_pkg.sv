@@ -14,6 +14,11 @@ package dpd_map_pkg;
   localparam logic [15:0] ADDRESS_CAPTURE = 16'h0018;
   localparam logic [15:0] ADDRESS_STATUS = 16'h001C;
 
+  // ENV_DELAY generation. A capture and its pass take at most 1,056 clk_qtr periods and every
+  // ENV_DELAY change takes at least four on the command channel, so the count cannot come
+  // round to an outstanding update's generation.
+  localparam int GEN_BITS = 10;
+
   // Internal command addresses, refused from AHB
   localparam logic [15:0] ADDRESS_DELAY_GENERATION = 16'hFFF8;
   localparam logic [15:0] ADDRESS_CONFIG_DONE = 16'hFFFC;

@@ -2,6 +2,7 @@
 
 module dpd_supply_packer (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic [1:0]  phase,
   input  logic        second_period,
   input  logic [11:0] supply,
@@ -29,7 +30,8 @@ module dpd_supply_packer (
 
 `ifndef SYNTHESIS
   // The gated clock can first run long after power-up, and on its first edge $past holds
-  // no sample of this clock, so the check starts from its second edge.
+  // no sample of this clock, so the check starts from its second edge. Scan shift loads the
+  // register in every cycle, so the check is off in test mode.
   logic clock_seen;
 
   initial begin
@@ -41,7 +43,7 @@ module dpd_supply_packer (
   end
 
   hold_loads_in_phase_3 : assert property (
-    @(posedge clk) disable iff (!clock_seen)
+    @(posedge clk) disable iff (test_mode || !clock_seen)
     !$stable(hold) |-> $past(phase) == 2'd3
   ) else $error("supply holding register loaded outside phase 3");
 `endif

@@ -9,6 +9,7 @@ module dpd_tap #(
   parameter int TAP_INDEX = 0
 ) (
   input  logic        clk_dpd,
+  input  logic        test_mode,
   input  logic        rst_sync,
   input  logic [1:0]  phase,
   input  logic [15:0] sample_i,
@@ -355,25 +356,26 @@ module dpd_tap #(
     end
   end
 
-  // Phase checks of the multicycle paths and of the live copy
+  // Phase checks of the multicycle paths and of the live copy. They hold in functional mode
+  // only, since scan shift loads every register in every cycle.
   bus_loads_in_phase_2 : assert property (
-    @(posedge clk_dpd) disable iff (rst_sync || !reset_seen)
+    @(posedge clk_dpd) disable iff (test_mode || rst_sync || !reset_seen)
     !$stable({bus_valid, bus_write, bus_tap, bus_parity, bus_copy, bus_address, bus_data})
       |-> $past(phase) == 2'd2
   ) else $error("shadow bus register loaded outside phase 2");
 
   read_back_loads_in_phase_0 : assert property (
-    @(posedge clk_dpd) disable iff (rst_sync || !reset_seen)
+    @(posedge clk_dpd) disable iff (test_mode || rst_sync || !reset_seen)
     !$stable(shadow_read_data) |-> $past(phase) == 2'd0
   ) else $error("shadow read register loaded outside phase 0");
 
   live_copy_never_written : assert property (
-    @(posedge clk_dpd) disable iff (rst_sync || !reset_seen)
+    @(posedge clk_dpd) disable iff (test_mode || rst_sync || !reset_seen)
     (write_ram & live_ram) == 4'b0000
   ) else $error("shadow write to the live copy of tap %0d", TAP_INDEX);
 
   shadow_access_avoids_live_copy : assert property (
-    @(posedge clk_dpd) disable iff (rst_sync || !reset_seen)
+    @(posedge clk_dpd) disable iff (test_mode || rst_sync || !reset_seen)
     access |-> bus_copy != select
   ) else $error("shadow access to the live copy of tap %0d", TAP_INDEX);
 `endif

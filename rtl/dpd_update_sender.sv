@@ -6,14 +6,15 @@
 
 module dpd_update_sender (
   input  logic        clk_qtr,
+  input  logic        test_mode,
   input  logic        rst_sync,
   input  logic        acknowledge_sync,
   input  logic        update_valid,
   input  logic [10:0] new_delay,
-  input  logic [3:0]  new_gen,
+  input  logic [dpd_map_pkg::GEN_BITS-1:0]  new_gen,
   output logic        update_request,
   output logic [10:0] update_delay,
-  output logic [3:0]  update_gen
+  output logic [dpd_map_pkg::GEN_BITS-1:0]  update_gen
 );
 
   typedef enum logic [1:0] {
@@ -78,7 +79,7 @@ module dpd_update_sender (
     end
   end
 
-  assert property (@(posedge clk_qtr) disable iff (rst_sync || !reset_seen)
+  assert property (@(posedge clk_qtr) disable iff (test_mode || rst_sync || !reset_seen)
     !update_request || (update_delay == $past(update_delay) && update_gen == $past(update_gen)))
     else $error("update fields changed while the request was up");
 `endif

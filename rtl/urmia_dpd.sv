@@ -62,13 +62,13 @@ module urmia_dpd #(
   logic       rst_sync;
   logic       alive;
   logic       hrst;
-  logic       hrst_early;
+  logic       hresetn_level;
 
   // Configuration
   logic         cfg_ready;
   logic         cfg_table_select;
   logic [10:0]  cfg_env_delay;
-  logic [3:0]   cfg_delay_gen;
+  logic [dpd_map_pkg::GEN_BITS-1:0]   cfg_delay_gen;
   logic [7:0]   cfg_loop_delay;
   logic [31:0]  cfg_corr_floor;
   logic         cfg_corr_enable;
@@ -128,7 +128,7 @@ module urmia_dpd #(
   logic [383:0] corr_sums;
   logic         corr_update_valid;
   logic [10:0]  corr_update_delay;
-  logic [3:0]   corr_update_gen;
+  logic [dpd_map_pkg::GEN_BITS-1:0]   corr_update_gen;
   logic         corr_update_sent;
   logic         corr_update_skipped;
   logic         corr_update_saturated;
@@ -140,13 +140,13 @@ module urmia_dpd #(
   logic        cmd_write;
   logic [15:0] cmd_address;
   logic [31:0] cmd_data;
-  logic [3:0]  cmd_gen;
+  logic [dpd_map_pkg::GEN_BITS-1:0]  cmd_gen;
   logic        reply_error;
   logic [31:0] reply_data;
   logic        update_request;
   logic        update_acknowledge;
   logic [10:0] update_delay;
-  logic [3:0]  update_gen;
+  logic [dpd_map_pkg::GEN_BITS-1:0]  update_gen;
 
   dpd_clock_reset u_clock_reset (
     .clk_dpd    (clk_dpd),
@@ -160,7 +160,7 @@ module urmia_dpd #(
     .rst_sync   (rst_sync),
     .alive      (alive),
     .hrst       (hrst),
-    .hrst_early (hrst_early)
+    .hresetn_level (hresetn_level)
   );
 
   dpd_datapath #(
@@ -203,6 +203,7 @@ module urmia_dpd #(
     dpd_tap #(
       .TAP_INDEX (k)
     ) u_tap (
+      .test_mode (test_mode),
       .clk_dpd          (clk_dpd),
       .rst_sync         (rst_sync),
       .phase            (phase),
@@ -249,6 +250,7 @@ module urmia_dpd #(
   );
 
   dpd_capture u_capture (
+    .test_mode (test_mode),
     .clk_dpd             (clk_dpd),
     .clk_qtr             (clk_qtr),
     .rst_sync            (rst_sync),
@@ -276,6 +278,7 @@ module urmia_dpd #(
   );
 
   dpd_correlator u_correlator (
+    .test_mode (test_mode),
     .clk_qtr               (clk_qtr),
     .rst_sync              (rst_sync),
     .scan_en               (scan_en),
@@ -308,6 +311,7 @@ module urmia_dpd #(
   dpd_ctrl #(
     .TAPS (TAPS)
   ) u_ctrl (
+    .test_mode (test_mode),
     .clk_qtr                     (clk_qtr),
     .rst_sync                    (rst_sync),
     .scan_en                     (scan_en),
@@ -364,9 +368,10 @@ module urmia_dpd #(
   dpd_host #(
     .TAPS (TAPS)
   ) u_host (
+    .test_mode (test_mode),
     .hclk               (hclk),
     .hrst               (hrst),
-    .hrst_early         (hrst_early),
+    .hresetn_level      (hresetn_level),
     .scan_en            (scan_en),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),

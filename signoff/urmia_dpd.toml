@@ -70,6 +70,13 @@ reason = "the slave treats every beat as a single access, ignores protection and
 
 # clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_clock_reset.hresetn_level"]
+modes = ["func"]
+reason = "the AHB slave's sample of the hresetn pin: AHB-Lite releases hresetn after an hclk edge, which the input delay and the one-period maximum delay of the SDC time into this flop; only the assertion is asynchronous, and either value that a sample taken then settles to ends the transfer in progress"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
