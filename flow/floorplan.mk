@@ -37,7 +37,7 @@ export DPD_MACRO_STACK_GAP = 0.96
 export PRE_PDN_TCL = $(DPD_FLOW)/scripts/m7_reserve.tcl
 export PDN_TCL = $(DPD_FLOW)/scripts/pdn.tcl
 export POST_PDN_TCL = $(DPD_FLOW)/scripts/pdn_m7_pads.tcl
-export DPD_M7_RESERVED = 0.3333
+export DPD_M7_RESERVED = 1/3
 export DPD_M7_BANDS = 6
 
 # Routing layers

@@ -117,13 +117,21 @@ odb::dbBox_create $bpin [$tech findLayer M8] {*}$box_corners
 $bpin setPlacementStatus PLACED
 puts "broken: dac_valid on M8"
 
-# m7_reservation: one reserved band removed
+# m7_reservation: every reserved band one track narrower, just under a third of the tracks
+set m7 [$tech findLayer M7]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set m7_pitch [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
+set narrowed {}
 foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend narrowed [list [$box xMin] [$box yMin] [expr {[$box xMax] - $m7_pitch}] [$box yMax]]
     odb::dbObstruction_destroy $obstruction
-    puts "broken: one M7 band removed"
-    break
   }
 }
+foreach box $narrowed {
+  odb::dbObstruction_create $block $m7 {*}$box
+}
+puts "broken: [llength $narrowed] M7 bands one track narrower"
 
 write_db $::env(DPD_BROKEN_DB)

@@ -21,14 +21,15 @@ def rewrite(name, change):
     (broken / name).write_text(changed)
 
 
-# LEF: the die grown by 1 um, tx_i[0] moved to the east edge, the fourth M7 band half
-# closed and the VSS pin left out
+# LEF: the die grown by 1 um, tx_i[0] moved to the east edge, four M7 tracks of the fourth
+# band closed, which leaves the bands just under a third of the width, and the VSS pin left
+# out
 def break_lef(text):
     text = re.sub(r"SIZE (\S+) BY", lambda match: f"SIZE {float(match.group(1)) + 1:g} BY", text, count=1)
     text = re.sub(r"(PIN tx_i\[0\].*?RECT\s+)0 (\S+) 0\.084 (\S+)", r"\g<1>204.414 \2 204.498 \3", text,
                   count=1, flags=re.S)
     text = re.sub(r"(    LAYER M7 ;\n(?:     RECT [^\n]*\n){3}     RECT  \S+ 0 )(\S+)",
-                  lambda match: f"{match.group(1)}{float(match.group(2)) + 5.664:g}", text)
+                  lambda match: f"{match.group(1)}{float(match.group(2)) + 0.256:g}", text)
     return re.sub(r"  PIN VSS\n.*?  END VSS\n", "", text, flags=re.S)
 
 

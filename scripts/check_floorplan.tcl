@@ -326,9 +326,10 @@ foreach band $bands {
   }
 }
 set share [expr {[llength $tracks] ? double($blocked) / [llength $tracks] : 0.0}]
-if {$share < $::env(DPD_M7_RESERVED) - 0.01} {
-  lappend problems [format "%.1f%% of the M7 tracks reserved, planned %.1f%%" \
-    [expr {100 * $share}] [expr {100.0 * $::env(DPD_M7_RESERVED)}]]
+lassign [split $::env(DPD_M7_RESERVED) /] numerator denominator
+if {$blocked * $denominator < [llength $tracks] * $numerator} {
+  lappend problems [format "%d of %d M7 tracks reserved, under %s of them" \
+    $blocked [llength $tracks] $::env(DPD_M7_RESERVED)]
 }
 if {[llength $bands] != $::env(DPD_M7_BANDS)} {
   lappend problems "[llength $bands] bands, planned $::env(DPD_M7_BANDS)"

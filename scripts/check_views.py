@@ -7,6 +7,7 @@ import math
 import re
 import sys
 import tomllib
+from fractions import Fraction
 from pathlib import Path
 
 import klayout.db as kdb
@@ -232,7 +233,7 @@ def main():
     parser.add_argument("--tech", required=True)
     parser.add_argument("--die", required=True, nargs=2, type=float)
     parser.add_argument("--bands", required=True, type=int)
-    parser.add_argument("--reserved", required=True, type=float)
+    parser.add_argument("--reserved", required=True, type=Fraction)
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "scan"])
     parser.add_argument("--ports", required=True)
@@ -360,8 +361,8 @@ def main():
         problems.append("no M7 obstruction in the LEF")
     if len(open_bands) != arguments.bands:
         problems.append(f"{len(open_bands)} open M7 bands, planned {arguments.bands}")
-    if share < arguments.reserved - 0.01:
-        problems.append(f"{100 * share:.1f}% of the M7 width open, planned {100 * arguments.reserved:.1f}%")
+    if share < arguments.reserved:
+        problems.append(f"{100 * share:.2f}% of the M7 width open, under {arguments.reserved}")
     m7_layers = [index for index in layout.layer_indexes()
                  if layer_names.get((layout.get_info(index).layer, layout.get_info(index).datatype), "").startswith("M7")]
     if not m7_layers:

@@ -7,8 +7,11 @@ set tracks [[$block findTrackGrid $layer] getGridX]
 set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 set die [$block getDieArea]
 
+# The share is a fraction, and each band gets its part rounded up, so that the bands
+# together hold at least that share of the tracks.
 set bands $::env(DPD_M7_BANDS)
-set per_band [expr {int(round([llength $tracks] * $::env(DPD_M7_RESERVED) / $bands))}]
+lassign [split $::env(DPD_M7_RESERVED) /] numerator denominator
+set per_band [expr {([llength $tracks] * $numerator + $denominator * $bands - 1) / ($denominator * $bands)}]
 set period [expr {double([llength $tracks]) / $bands}]
 
 # Each band blocks whole track cells, centred in its share of the die width.
