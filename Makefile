@@ -7,7 +7,7 @@ export PDK_ROOT ?= /opt/pdk
 SIGNOFF_CONFIG := signoff/urmia_dpd.toml
 PLACED_DB = build/flow/results/asap7/urmia_dpd/base/3_3_place_gp.odb
 
-.PHONY: all bench bench-broken xcheck ci ci-signoff ci-clip ci-early
+.PHONY: all bench bench-broken xcheck ci ci-signoff ci-early
 
 all: place
 
@@ -23,16 +23,11 @@ xcheck:
 	tests/cases/xcheck/run.sh
 
 # CI: sign-off's function checks, the four-state simulation, the flow through global
-# placement with its own checks, and sign-off's early checks on the placed database. .ci/run
-# runs ci-clip beside it: the ECO configuration's lock, design and bench checks on the patched
-# copies.
+# placement with its own checks, and sign-off's early checks on the placed database.
 ci: ci-signoff xcheck ci-place ci-early
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-
-ci-clip: clip-sources
-	signoff run signoff/urmia_dpd_clip.toml --only lock,design,bench --out build/signoff/urmia_dpd_clip_ci
 
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)

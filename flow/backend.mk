@@ -225,16 +225,8 @@ SIGNOFF_OWN_CHECKS = eco-timing eco-timing-broken scan-shift scan-shift-broken c
 SIGNOFF_AFTER_CHECKS = check-views check-views-broken
 SIGNOFF_LOG := $(FLOW_WORK)/signoff_run.log
 
-# make signoff signs off release 1.1's layout as before, then builds the functional ECO of
-# release 1.2 on it and signs that off with the same checks (flow/clip.mk).
-.PHONY: signoff signoff-release
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-clip || status=1; \
-	exit $$status
-
-signoff-release: $(FINAL_RESULTS)/6_final.gds
+.PHONY: signoff
+signoff: $(FINAL_RESULTS)/6_final.gds
 	@rm -f $(SIGNOFF_LOG).status; \
 	{ signoff run $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } & \
 	status=0; \
@@ -253,5 +245,3 @@ include flow/reports.mk
 include flow/views.mk
 include flow/analysis.mk
 include flow/vt.mk
-include flow/clip.mk
-include flow/clip_checks.mk
