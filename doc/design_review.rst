@@ -92,8 +92,10 @@ showed it.
      - Software reads the feedback capture as soon as the capture ends, while
        the correlator reads the same single-port macro.
      - low
-     - The correlator owns the capture macros during its pass. A capture read
-       while its macro is in use gets ERROR, and STATUS shows the pass.
+     - The capture unit and then the correlator own the capture macros. A
+       capture read gets ERROR from the start of a capture until
+       STATUS.capture_busy clears, and during a correlator pass, which
+       STATUS shows.
      - ``urmia_dpd_ctrl_tb`` errors, capture reads during a capture and during
        a pass, and ``urmia_dpd_tb`` correlator_limits, a capture read during a
        pass

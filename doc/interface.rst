@@ -102,14 +102,15 @@ Ports
      - in
      - 1
      -
-     - 5.0 ns
+     - 5.0 ns or longer
      - AHB-Lite clock, asynchronous to clk_dpd
    * - ``hresetn``
      - in
      - 1
-     - async
+     - hclk
      -
-     - reset of the hclk side, active low
+     - reset of the hclk side, active low, asserted asynchronously and
+       released synchronously to hclk, as in AHB-Lite
    * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
      - in
      - 1
@@ -320,8 +321,9 @@ Registers
 
 Every access is a 32-bit word at a word-aligned address. Bits not listed read
 as 0 and are ignored on write. The reset values of the record apply after
-``hresetn``. STATUS and CORR_SUM are cleared by ``rst_n``, except STATUS bit
-6, which ``hresetn`` clears.
+``hresetn`` when the clk_dpd family is in reset or not configured, and
+otherwise the record is read back (section Resets). STATUS and CORR_SUM are
+cleared by ``rst_n``, except STATUS bit 6, which ``hresetn`` clears.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +417,8 @@ three taps). Every other address is unmapped.
 CTRL, TABLE_SELECT, ENV_DELAY, LOOP_DELAY, CORR_FLOOR, FIR_COEF0 to 3 and
 DETROUGH form the record, the copy of record of the configuration. The
 record is kept on hclk, and the clk_dpd family holds a copy that follows it.
-With ENV_DELAY the record keeps a 4-bit generation, which software cannot
-see. It increments on every write of ENV_DELAY and on every correlator update
+With ENV_DELAY the record keeps a generation, which software cannot see. It
+increments on every write of ENV_DELAY and on every correlator update
 applied to it.
 
 .. list-table:: STATUS
@@ -455,23 +457,27 @@ applied to it.
      - *p* + 4 of the last pass
    * - 11
      - output_clipped
-     - ``sat16`` clamped ``dac_i`` or ``dac_q`` in at least one sample that
-       the last capture recorded in OUT_CAPTURE (from release 1.2 on)
+     - reads 0 in this release (section Output clipping flag)
 
 Bit 6 is kept on hclk and the others on the clk_dpd side. While the clk_dpd
 family is not ready, STATUS reads as bit 6 alone (ready is 0). When a pass
 follows a capture, correlator_busy rises in the same cycle as capture_busy
 falls, so the two are never both clear between a capture and its pass.
+Bits 3, 4, 5 and 10:8 keep the previous pass's values until the last clk_qtr
+period of a running pass, in which they take its own, one period before
+correlator_busy clears.
 
 Output clipping flag
 --------------------
 
-Bit 11 exists from release 1.2 on. It tells the DSP whether the last output
-capture holds a clamped sample, which a full-scale value alone cannot show,
-because ``sat16`` of a sum that exactly reaches 32,767 or -32,768 leaves it
-unchanged. A sample is clamped when the rounded sum of the datapath equation
-above lies outside -32,768 to 32,767 for I, for Q or for both. A cycle
-without a valid sample puts zeros on ``dac_*`` and is never clamped.
+This flag is not in this release. It is a change planned for release 1.2,
+which has been deferred, and this section describes it as planned. Bit 11
+tells the DSP whether the last output capture holds a clamped sample, which a
+full-scale value alone cannot show, because ``sat16`` of a sum that exactly
+reaches 32,767 or -32,768 leaves it unchanged. A sample is clamped when the
+rounded sum of the datapath equation above lies outside -32,768 to 32,767 for
+I, for Q or for both. A cycle without a valid sample puts zeros on ``dac_*``
+and is never clamped.
 
 The bit covers exactly the 1,024 samples of OUT_CAPTURE, those on ``dac_*``
 in cycles *t*\ :sub:`0` + 8 to *t*\ :sub:`0` + 1,031. A clamped sample in
@@ -564,7 +570,7 @@ between hclk and clk_dpd, so a testbench must not count on a fixed number.
      - waits, OKAY
      - ERROR
    * - capture window read
-     - waits, OKAY, or ERROR while its macro is in use
+     - waits, OKAY, or ERROR while a capture or pass runs
      - ERROR
    * - CORR_SUM read
      - waits, OKAY, or ERROR while a pass runs
@@ -634,14 +640,12 @@ taken at the start, so a write during a capture applies to the next one.
 
 The capture is busy (STATUS.capture_busy) from the start until the last entry
 of all three is written, which follows the supply entry of cycle
-*t*\ :sub:`0` + 2,046, about 2.05 us. A capture read gets ERROR while its
-macro is in use, from the start until that capture's last entry is written
-(after cycle *t*\ :sub:`0` + 1,031 for the output, *t*\ :sub:`0` + 1,031 + L
-for the feedback and *t*\ :sub:`0` + 2,046 for the supply) and during a
-correlator pass. Once STATUS shows capture_busy and correlator_busy both
-clear, every capture read returns data. The macros are not reset, so a
-capture read returns the last capture's data, or undefined data if there has
-been none since power-up.
+*t*\ :sub:`0` + 2,046, and capture_busy is clear from cycle
+*t*\ :sub:`0` + 2,056. A capture read gets ERROR from the start of a capture
+until STATUS.capture_busy clears, and during a correlator pass. The macros are
+not reset, so a capture read returns the last capture's data, or undefined
+data if there has been none since power-up or the last one was abandoned by
+``rst_n``.
 
 
 Correlator and envelope delay
@@ -651,7 +655,8 @@ Pass
 ----
 
 If ``CTRL.corr_enable`` is 1 when a capture ends, a correlator pass runs
-(STATUS.correlator_busy, about 2 us). With OUT, FB and SUP the three
+(STATUS.correlator_busy). A pass holds correlator_busy for at most 542
+clk_qtr periods (2,168 clk_dpd cycles). With OUT, FB and SUP the three
 captures::
 
    P16(x) = (xI*xI + xQ*xQ) >> 16
@@ -693,10 +698,16 @@ equals the record's. Then ``ENV_DELAY`` takes the new value, the generation
 increments, and the new value is sent to the clk_dpd family before any later
 access crosses. Otherwise the update is dropped and STATUS.update_dropped is
 set. A software write of ``ENV_DELAY`` made after a capture started therefore
-always wins over that capture's update. The generation has 4 bits, so if
-``ENV_DELAY`` changes exactly 16 times (or a multiple of 16) between a
-capture's start and its update, the generations match again and the update
-is applied.
+always wins over that capture's update.
+
+The generation has 10 bits and cannot wrap between a capture's start and its
+update's check. The capture and its pass last at most 514 + 542 = 1,056
+clk_qtr periods (4,224 ns), and the update then waits for at most the one
+command already on the channel. While an update is outstanding, every change
+of ``ENV_DELAY`` is a command on the channel, and the four-phase handshake
+keeps two commands at least 6 clk_qtr and 6 hclk periods apart (54 ns with
+hclk at 5.0 ns), so at most about 80 changes fit in that window against 1,024
+generations.
 
 A read of ``ENV_DELAY`` returns the record, which after an applied update is
 the new value. The clk_dpd family changes its delay only when the record
@@ -729,20 +740,27 @@ Where requests meet
        new generation
    * - applied update, then a CAPTURE write
      - the new capture starts from the updated delay and generation
+   * - CAPTURE write while the previous pass's update is on its way to the
+       record
+     - the capture starts from the delay and generation before the update or
+       after it, which is free. If before, its own update is dropped with
+       STATUS.update_dropped set
    * - STATUS read and a dropped update in the same cycle
      - the read returns the old bit 6, and the new drop stays set for the
        next read
    * - CAPTURE write of 1 while a capture or pass runs
      - ERROR, the running capture or pass is not disturbed
    * - capture read during a capture or pass
-     - ERROR while its macro is in use (section Captures)
+     - ERROR
    * - CORR_SUM read during a pass
      - ERROR
    * - write of ``DETROUGH``, ``FIR_COEF`` or ``ENV_DELAY`` while traffic
        runs
      - the clk_dpd family takes the new value at one clock edge, so each slot
-       uses either the old or the new value, and every slot that reaches the
-       register's stage after the write's OKAY uses the new one
+       uses either the old or the new value, and every slot *k* whose first
+       cycle *c*\ :sub:`k` follows the write's OKAY uses the new value,
+       ``ENV_DELAY`` in the envelope output slot that begins at
+       *c*\ :sub:`k` + 24
    * - ``LOOP_DELAY``, ``ENV_DELAY`` written during a capture
      - the capture and its pass keep the values taken at the start
    * - any access during replay or readback
@@ -755,11 +773,11 @@ Where requests meet
      - ERROR, or the record for a record register, as in the table of
        section Bus behaviour
    * - access to the hclk side while ``hresetn`` is low
-     - not taken (``ahb_hreadyout`` high, OKAY), as AHB-Lite requires of a
-       master in reset
-   * - access in the cycles after ``hresetn`` rises
-     - held in wait states until the hclk side is out of reset and the
-       record is read back (section Resets)
+     - not taken (``ahb_hreadyout`` high, OKAY) from the first hclk edge
+       after ``hresetn`` falls
+   * - access from the first cycle after ``hresetn`` rises
+     - taken and held in wait states until the hclk side is out of reset and
+       the readback has ended, then completed as in service (section Resets)
    * - sub-word or misaligned access
      - ERROR
 
@@ -768,7 +786,9 @@ Resets
 ======
 
 ``rst_n`` resets the clk_dpd family and ``hresetn`` the hclk side. Each may be
-asserted at any time, asynchronously, and each is released internally
+asserted at any time, asynchronously. ``rst_n`` may also be released at any
+time, while ``hresetn`` is released as AHB-Lite requires: it rises after an
+hclk rising edge, in time for the next one. Each is released internally
 through a synchronizer. The clocks must run during a reset. No port takes a
 transfer while the logic behind it is in reset.
 
@@ -779,7 +799,7 @@ transfer while the logic behind it is in reset.
    * - Reset
      - Minimum length
    * - ``rst_n``
-     - 16 clk_dpd cycles
+     - 16 clk_dpd cycles and at least 3 hclk cycles
    * - ``hresetn``
      - 4 hclk cycles
 
@@ -814,30 +834,33 @@ is 1 and ``tx_ready`` rises in a phase-0 cycle.
 Reset of the hclk side alone
 ----------------------------
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY.
-Traffic continues unchanged: samples, DAC and envelope outputs, captures and
-correlator passes run on, and the tables and the clk_dpd side's configuration
-stay as they are.
+From the first hclk edge after ``hresetn`` falls (the second, if the fall
+comes within that edge's setup time) until it rises, ``ahb_hreadyout`` is
+high, ``ahb_hresp`` is OKAY and no transfer is taken. Traffic continues
+unchanged: samples, DAC and envelope outputs, captures and correlator passes
+run on, and the tables and the clk_dpd side's configuration stay as they are.
 
 The hclk side leaves its own reset a few hclk cycles after ``hresetn``
 rises, because the pin passes a synchronizer and two more flops. A transfer
 whose address phase comes in that gap, even in the first cycle after
-``hresetn`` rises, is taken and held in wait states, and it completes only
-once the hclk side is out of reset and the readback below has ended.
+``hresetn`` rises, is taken and held in wait states, and it completes as in
+service once the hclk side is out of reset and the readback below has ended.
 
 Out of reset, if the clk_dpd family is configured, the hclk side reads the
 record back from it before any access completes. ``TABLE_SELECT``,
 ``ENV_DELAY`` and its generation are read back with the rest, so reads return
 the values in use. Accesses wait during the readback. A transfer cut short by
 ``hresetn`` may or may not have reached the clk_dpd side, and the readback
-shows the outcome. STATUS.update_dropped is cleared. A correlator update that
-is waiting is taken after the readback and is applied if its generation
-matches. An update that the hclk side took in its last cycles before the
-reset but had not yet sent may be lost, and the record read back then holds
-the delay in use.
+shows the outcome. A cut ``CAPTURE`` write of 1 starts a capture or not, and
+if it does, *t*\ :sub:`0` comes no later than 3 hclk cycles plus 28 clk_dpd
+cycles after ``hresetn`` falls. STATUS.update_dropped is cleared. A correlator
+update that is waiting is taken after the readback and is applied if its
+generation matches. An update is lost only if ``hresetn`` falls within 60
+hclk cycles after correlator_busy clears. The record read back then holds the
+delay in use.
 
-If the clk_dpd family is in reset or not yet configured, the record keeps its
-reset values and is replayed when the family is ready.
+If the clk_dpd family is in reset or not yet configured, the record is
+replayed when the family is ready.
 
 Both resets
 -----------
