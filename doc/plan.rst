@@ -329,8 +329,10 @@ closes.
 
 Both P16 values are 0 to 32,768, so *e* fits 16 bits. Each product is at most
 4,095 x 32,768, and a sum of 512 of them stays below 2\ :sup:`37`, well inside
-the 48-bit accumulators. One multiply-accumulate unit per lag makes a pass of
-512 clk_qtr cycles, about 2 us.
+the 48-bit accumulators. One multiply-accumulate unit per lag accumulates the
+512 terms in 512 clk_qtr cycles. A pass takes at most 542: 520 cycles to
+stream the captures, 5 to drain the pipeline, 8 for the peak scan, 1 for the
+floor and peak test, 6 for the fraction's division and 2 to finish.
 
 Update rule
 -----------
@@ -385,6 +387,11 @@ a reset of the family or reads it back after a reset of its own. The outcomes
 at the ports are given in the Urmia-DPD interface specification (sections
 Resets and Where requests meet).
 
+The receiver on clk_qtr answers a capture read with ERROR while a capture or
+a pass runs, because the capture sequencer and then the correlator own the
+capture macros' single ports. It answers a CORR_SUM read with ERROR while a
+pass runs, because the sums are still accumulating.
+
 The table loader on clk_qtr carries shadow accesses to the tiles over the
 shadow write bus. A tile never writes the copy that is live in it, and the
 loader issues no shadow access within 2 clk_qtr periods after a change of
@@ -420,7 +427,7 @@ Clocks
      - captures, correlator, table loader, configuration
    * - hclk
      - port ``hclk``, asynchronous
-     - 5.0 ns
+     - 5.0 ns or longer
      - 150 ps
      - AHB-Lite slave and register record
 
@@ -498,8 +505,9 @@ Resets
 
 ``rst_n`` resets the clk_dpd family (clk_dpd, clk_half and clk_qtr) and
 ``hresetn`` the hclk side. Both may be asserted at any time, asynchronously.
-ASAP7 has no scan flip-flop with an asynchronous reset, so every functional
-flip-flop has a synchronous reset.
+``hresetn`` is released as AHB-Lite requires, just after an hclk rising edge
+and in time for the next. ASAP7 has no scan flip-flop with an asynchronous
+reset, so every functional flip-flop has a synchronous reset.
 
 Each reset pin enters a ``dpd_reset_sync`` (two flip-flops with asynchronous
 clear, released synchronously) and then two plain flip-flops. The plain
@@ -518,6 +526,15 @@ domains leave reset at the same clk_qtr edge and the first cycle out of reset
 is phase 0. ``rst_sync`` is a timed single-cycle path to every functional
 flip-flop of the family. A unit may register it again locally only if the
 release reaches all its flip-flops at the same edge.
+
+The AHB slave also samples the ``hresetn`` pin itself in one flip-flop at
+every hclk rising edge, which sees the release at the next edge without a
+synchronizer. While the sample is low the slave takes no transfer and drives
+``ahb_hreadyout`` high with ``ahb_hresp`` OKAY. A sample taken as the pin
+falls may settle either way, so this begins at the first or the second edge
+after the fall. A transfer presented in the first cycle after the pin rises
+is taken and held in wait states until ``hrst`` is released and the readback
+has ended, and then completes as in service.
 
 In test mode both synchronizers and the sequencer are bypassed, so
 ``rst_sync`` follows ``rst_n`` and ``hrst`` follows ``hresetn`` directly. The
@@ -538,7 +555,7 @@ before that edge.
    :header-rows: 1
    :widths: 64 18 18
 
-   * - Step after the pin falls (worst case)
+   * - Step after the pin falls (worst case, hclk at 5.0 ns)
      - rst_n
      - hresetn
    * - synchronizer cleared
@@ -553,17 +570,19 @@ before that edge.
      - 15 ns
    * - ``alive`` through the hclk synchronizer, one edge possibly lost to
        metastability
-     - 13 ns
+     - 13 ns (3 ns and 2 hclk periods)
      -
    * - minimum length
-     - 16 clk_dpd cycles
+     - 16 clk_dpd cycles and at least 3 hclk cycles
      - 4 hclk cycles
 
 For ``rst_n`` the slowest step is the hclk side learning of the reset, which
 it needs in order to drop its own request and stop trusting the other side's
-levels. We round 13 ns up to 16 clk_dpd cycles, which leaves 3 ns for
-clock-to-output delay and wiring. For ``hresetn`` the hclk registers are
-cleared at the third hclk edge, and four cycles leave one period of margin.
+levels. We round 13 ns up to 16 clk_dpd cycles and ask for at least 3 hclk
+cycles as well, so that a slower hclk is covered. At any hclk period of
+5.0 ns or longer this leaves at least 2.3 ns (at 5.33 ns) for clock-to-output
+delay and wiring. For ``hresetn`` the hclk registers are cleared at the third
+hclk edge, and four cycles leave one period of margin.
 The divided clocks' edges in reset do not depend on the length, because the
 sequencer provides them after the pin rises, and the divided domains are
 cleared at those edges. After ``rst_n`` rises, the first clk_qtr edge out of
@@ -604,8 +623,13 @@ the SDC and an assertion in the RTL that the load happens only in its phase.
        macro at the next clk_qtr edge
 
 Each multicycle setup comes with the matching hold setting, so that hold is
-still checked against the launch edge. Every other path among the three is an
-ordinary single-cycle path. The main ones are P into the decimation register
+still checked against the launch edge. The RTL's assertions, among them
+these phase checks in the taps and packers and the protocol checks of the
+command channel, loader, receiver, host sequencer, update sender and divider,
+are disabled in test mode (``test_mode`` 1), because scan shift loads every
+register with arbitrary data and scan mode does not use the functional
+multicycle paths. Every other path among the three is an ordinary
+single-cycle path. The main ones are P into the decimation register
 (clk_dpd to clk_half, 1 ns), the supply estimate into clk_dpd (1 ns), the
 configuration registers on clk_qtr into clk_dpd and clk_half logic, and
 ``rst_sync`` and ``phase`` into all three domains.
@@ -834,13 +858,14 @@ way.
 Routing and power
 -----------------
 
-Signals use M1 to M7 and cross the macros only on M5 to M7. A third of the M7
-tracks is kept free for the other chains' DAC buses, as routing blockages in
-evenly spaced vertical bands. Power uses M1 and M2 rails, M5 and M6 straps
+Signals use M1 to M7 and cross the macros only on M5 to M7. At least a third
+of the M7 tracks is kept free for the other chains' DAC buses, as routing
+blockages in evenly spaced vertical bands. Each of the 6 bands takes a sixth
+of a third of the 3,195 M7 tracks, rounded up to 178, which reserves 1,068
+tracks (33.4%). The floorplan check and the views check fail if the bands
+hold less than exactly a third. Power uses M1 and M2 rails, M5 and M6 straps
 and a mesh on M8 and M9, with M7 carrying only the vias between them outside
-the reserved bands. On the placed floorplan the reservation is 6 bands,
-1,062 of about 3,190 M7 tracks (33.3%). M6 and M8 both run east to west, so
-the M8 straps lie
+the reserved bands. M6 and M8 both run east to west, so the M8 straps lie
 directly over M6 straps, where M7 can join them, and the macros' M4 supply
 pins are joined by M5 straps. Static IR drop must stay within 3% on each rail
 with the macros at 2.5 mW per 256x32, 3 mW per 256x128 and 2 mW for the
@@ -901,11 +926,15 @@ wires. The judgement of each session re-times the whole design first.
 Output clipping flag
 ====================
 
-Release 1.2 adds STATUS bit 11, output_clipped, which tells the DSP whether
-``sat16`` clamped a sample of the last output capture (Urmia-DPD interface
-specification, section Output clipping flag). It is made as a functional ECO
-on release 1.1's routed database, so the change is kept to a few registers
-and the gates of their next state.
+This section describes a planned change that is not in this release. STATUS
+bit 11, output_clipped, was planned for release 1.2, which has been
+deferred. The change exists only as patches to the RTL and tests and as a
+functional ECO of release 1.1's routed database, and this release's RTL and
+layout do not contain it. As planned, the bit tells the DSP whether ``sat16``
+clamped a sample of the last output capture (Urmia-DPD interface
+specification, section Output clipping flag). The change is kept to a few
+registers and the gates of their next state, because it is made as an ECO on
+the routed database.
 
 Where the flag is taken
 -----------------------
