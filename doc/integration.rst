@@ -128,11 +128,12 @@ Each hand-off SDC lists the register that it used at its end.
 
 The envelope outputs need no conversion, because their budget counts from
 ``env_clk`` at its own pin. Every input is driven by a BUFx4_ASAP7_75t_R and
-every output drives 10 fF in these numbers. ``rst_n`` and ``hresetn`` are
-asynchronous. In scan mode every port has 2.0 ns each way at 10 ns, which
-becomes 2,258.6 ps in and 1,741.4 ps out on clk_dpd at SS (2,170.5 and
-1,829.5 ps at FF), and 2,176.8 and 1,823.2 ps on hclk (2,106.4 and 1,893.6
-ps at FF), with the same arrivals as in functional mode.
+every output drives 10 fF in these numbers. ``rst_n`` is asynchronous, and
+``hresetn`` is asserted asynchronously and released synchronously to hclk. In
+scan mode every port has 2.0 ns each way at 10 ns, which becomes 2,258.6 ps in
+and 1,741.4 ps out on clk_dpd at SS (2,170.5 and 1,829.5 ps at FF), and
+2,176.8 and 1,823.2 ps on hclk (2,106.4 and 1,893.6 ps at FF), with the same
+arrivals as in functional mode.
 
 Sign-off's slacks on these ports give the windows in which the main outputs
 change, counted from the rising edge of their clock at the block's pins. The
@@ -204,7 +205,8 @@ Its latency then comes from the block, through the netlist or through the
 model's clock-to-output arc, which gives 294.1 ps at SS and 187.3 ps at FF
 into 23 fF in run full-6's models.
 
-``hclk`` enters on the north edge at 200 MHz and is asynchronous to clk_dpd.
+``hclk`` enters on the north edge at 200 MHz or slower (a period of 5.0 ns or
+longer) and is asynchronous to clk_dpd.
 No port path runs between the two clocks. Inside the block only request and
 acknowledge levels cross, each into a two-flop synchronizer, and the held
 fields beside them are bounded to one period of the receiving clock by the
@@ -217,9 +219,10 @@ Resets
 ======
 
 ``rst_n`` (west) resets the clk_dpd family and ``hresetn`` (north) the hclk
-side. Both are active low, may be asserted at any time and in either order,
-and are synchronized inside the block, so the top level only has to deliver a
-clean level. The clocks must run during a reset.
+side. Both are active low and may be asserted at any time and in either
+order. ``rst_n`` is synchronized inside the block, so the top level only has
+to deliver a clean level. ``hresetn`` must be released synchronously to hclk,
+as AHB-Lite requires. The clocks must run during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +231,7 @@ clean level. The clocks must run during a reset.
    * - Reset
      - Minimum length
    * - ``rst_n``
-     - 16 clk_dpd cycles
+     - 16 clk_dpd cycles and at least 3 hclk cycles
    * - ``hresetn``
      - 4 hclk cycles
 
@@ -292,10 +295,11 @@ the form that the shift simulation reads.
 Routing over the block
 ======================
 
-M7 runs north to south. The block leaves a third of its M7 tracks free for
-the other chains' DAC buses in six bands, each 11.328 um wide (177 tracks at
-the 64 nm pitch) and running over the full height of the die. The abstract
-LEF obstructs M7 everywhere else, and M1 to M6, M8 and M9 over the whole die.
+M7 runs north to south. The block leaves at least a third of its M7 tracks
+free for the other chains' DAC buses in six bands, each 11.392 um wide (178
+tracks at the 64 nm pitch) and running over the full height of the die. The
+abstract LEF obstructs M7 everywhere else, and M1 to M6, M8 and M9 over the
+whole die.
 
 .. list-table:: Reserved M7 bands (x, um)
    :header-rows: 1
@@ -308,23 +312,25 @@ LEF obstructs M7 everywhere else, and M1 to M6, M8 and M9 over the whole die.
      - 5
      - 6
    * - From
-     - 11.376
+     - 11.312
      - 45.424
-     - 79.536
+     - 79.472
      - 113.584
-     - 147.696
+     - 147.632
      - 181.744
    * - To
      - 22.704
-     - 56.752
+     - 56.816
      - 90.864
-     - 124.912
+     - 124.976
      - 159.024
-     - 193.072
+     - 193.136
 
-That is 1,062 M7 tracks, 33.2% of them. The block has no shape of its own on M7
-inside the bands, which ``make check-views`` confirms on the GDS. A bus that
-crosses an instance must stay inside the bands.
+That is 1,068 of the 3,195 M7 tracks, 33.4% of them. The positions follow from
+the reservation rule on the M7 track grid of the frozen die (offset 16 nm,
+pitch 64 nm). The block has no shape of its own on M7 inside the bands, which
+``make check-views`` confirms on the GDS. A bus that crosses an instance must
+stay inside the bands.
 
 
 Power
@@ -533,7 +539,8 @@ reported every fault.
      - VDD and VSS pins on M9 with their GDS labels
      - VSS removed
    * - m7_reservation
-     - six open bands with a third of the width, no GDS M7 shape in them
+     - six open bands with at least a third of the width, no GDS M7 shape in
+       them
      - a band half closed, an M7 shape in a band
    * - netlist
      - the netlist against the one that sign-off exported
