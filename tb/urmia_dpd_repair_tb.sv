@@ -778,10 +778,12 @@ module urmia_dpd_repair_tb;
     // Transfers presented while hresetn is low, after the hclk registers were cleared: the
     // slave answers every cycle with HREADYOUT high and OKAY and takes none of them
     int reset_bad_cycles = 0;
+    bit reset_reported = 1'b0;
 
     function automatic void check_reset_cycle(string when);
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
-            if (reset_bad_cycles == 0) begin
+            if (!reset_reported) begin
+                reset_reported = 1'b1;
                 fail($sformatf("hresetn low, %s: hreadyout %b, hresp %b, expected 1 and OKAY", when, ahb_hreadyout, ahb_hresp));
             end
             reset_bad_cycles++;
@@ -810,18 +812,18 @@ module urmia_dpd_repair_tb;
         schedule_data = {32'h0, 0, 0, 0, 0, 0, 32'h3FF, 32'h1, 32'h0, 32'h0, 32'h1234_5678, 0, 0, 0, 32'h3, 0, 0, 0, 0};
 
         // The hclk registers are cleared by the third edge in reset
+        presented = 0;
         direct_take();
         @(posedge hclk);
         #(0.1);
         hresetn = 1'b0;
         for (int edge_count = 1; edge_count <= 8; edge_count++) begin
             @(posedge hclk);
-            if (edge_count >= 4) begin
-                check_reset_cycle($sformatf("edge %0d with the bus idle", edge_count));
+            if (edge_count >= 2) begin
+                check_reset_cycle($sformatf("edge %0d after the fall, bus idle", edge_count));
             end
         end
 
-        presented = 0;
         previous = "idle cycle";
         pending_write = 1'b0;
         pending_data = '0;
@@ -867,6 +869,30 @@ module urmia_dpd_repair_tb;
         check_equal("capture bits after a CAPTURE write presented while hresetn was low",
                     {status[CAPTURE_DONE], status[CAPTURE_BUSY]}, 2'b00);
         expect_delay_in_use("after hresetn", 1000.0);
+
+        // A write presented right after the first edge in reset is not taken either
+        reset_reported = 1'b0;
+        direct_take();
+        @(posedge hclk);
+        #(0.1);
+        hresetn = 1'b0;
+        @(posedge hclk);
+        #(0.2);
+        direct_address(1'b1, ADDR_ENV_DELAY);
+        @(posedge hclk);
+        check_reset_cycle("edge 2 after the fall, with a write of 0x000c presented");
+        #(0.2);
+        direct_idle();
+        direct_hwdata = 32'h3FF;
+        for (int edge_count = 3; edge_count <= 6; edge_count++) begin
+            @(posedge hclk);
+            check_reset_cycle($sformatf("edge %0d after the fall, after a write of 0x000c presented at edge 2", edge_count));
+        end
+        #(0.1);
+        hresetn = 1'b1;
+        direct_release();
+        expect_read(ADDR_ENV_DELAY, 32'h200, "ENV_DELAY after a write presented right after hresetn fell");
+        $display("hresetn low: %0d cycles in all without HREADYOUT high and OKAY", reset_bad_cycles);
     endtask
 
     // CORR_SUM reads while STATUS shows correlator_busy get ERROR
