@@ -7,6 +7,10 @@ export DPD_ASPECT_MIN = 1.0
 export DPD_ASPECT_MAX = 1.3
 export DPD_CORE_MARGIN = 2.16
 
+# The outline was fixed at RTL freeze, from release 1.0's synthesis. A later RTL change keeps
+# this core (x and y, um), and its utilization follows the new synthesized area.
+export DPD_FROZEN_CORE = 200.178 200.340
+
 # Taps, buffers and repair add up to this many points by the end of placement. Repair at
 # the floorplan also removes synthesis buffers, which can take up to this many away.
 export DPD_UTILIZATION_GROWTH = 15

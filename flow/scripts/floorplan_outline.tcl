@@ -67,6 +67,12 @@ if {$aspect < $::env(DPD_ASPECT_MIN)} {
   set die_height [expr {($core_width + 2 * $margin) / $::env(DPD_ASPECT_MAX)}]
   set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height) * $row_height}]
 }
+# Frozen outline
+if {[info exists ::env(DPD_FROZEN_CORE)]} {
+  puts [format "Outline: derived core %.3f x %.3f um, kept at the frozen %s um" \
+    $core_width $core_height $::env(DPD_FROZEN_CORE)]
+  lassign $::env(DPD_FROZEN_CORE) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set utilization [expr {100.0 * $total_area / ($core_width * $core_height)}]
