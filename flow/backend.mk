@@ -221,7 +221,7 @@ check-final: $(FINAL_RESULTS)/6_final.odb
 # run whatever the others gave. The view checks compare with sign-off's reports, so they wait
 # for it.
 SIGNOFF_OWN_CHECKS = eco-timing eco-timing-broken scan-shift scan-shift-broken check-final \
-  check-floorplan-broken hold-setup-check-broken scan-restitch-broken xcheck
+  check-floorplan-broken hold-setup-check-broken scan-restitch-broken xcheck repair-gates repair-gates-broken
 SIGNOFF_AFTER_CHECKS = check-views check-views-broken
 SIGNOFF_LOG := $(FLOW_WORK)/signoff_run.log
 
@@ -245,3 +245,4 @@ include flow/reports.mk
 include flow/views.mk
 include flow/analysis.mk
 include flow/vt.mk
+include flow/repair.mk

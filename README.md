@@ -219,6 +219,7 @@ machine's `PATH` passed in 17 min 35 s.
 | `make vt-recovery` | not part of `make signoff`: SLVT cells of the ECO's final layout swapped to their LVT twins where setup at SS keeps 25 ps, checked in scan mode and for hold at FF, written as variant `eco_vt` with its own final report and GDS (runs vt-1, vt-2) |
 | `make vt-recovery-broken`, `vt-timing` | the stage's database check and timing judgement on planted faults, where both must fail; worst slack of the `eco_vt` layout, one mode and corner a session |
 | `make clock-report`, `scan-shift`, `check-final`, `path-report` | own clock, scan shift, final-database and worst-path reports |
+| `make repair-gates`, `repair-gates-broken` | every run of the repair bench on the final netlist in Verilator, with the kit's cell models. The broken copy has the D input of the slave's hresetn sample flop tied high, and its run reset_low must fail there |
 | `make views` | hand-off views: GDS, abstract LEF, late and early Liberty at SS and FF, netlist, SPEF, SDC for each mode and corner, scan chain order |
 | `make check-views` | the views against each other and against sign-off's reports |
 | `make check-views-broken` | the same check on a damaged copy of the views, which must fail |
