@@ -328,7 +328,7 @@ whole die.
 
 That is 1,068 of the 3,195 M7 tracks, 33.4% of them. The positions follow from
 the reservation rule on the M7 track grid of the frozen die (offset 16 nm,
-pitch 64 nm). The block has no shape of its own on M7 inside the bands, which
+pitch 64 nm), and they are the bands of run full-8's placed database. The block has no shape of its own on M7 inside the bands, which
 ``make check-views`` confirms on the GDS. A bus that crosses an instance must
 stay inside the bands.
 

@@ -1141,10 +1141,12 @@ Status
 RTL freeze
 ----------
 
-The RTL is frozen at commit e059eee, whose RTL is unchanged through the
-commits that followed it. ``TAPS`` is 3. Synthesis gives 101,477 cells, about
-twice the planned 50,000 with every unit at its specified size, and run full-1
-placed 102,285 standard cells and 15 macros. The outline is a die of 204.498 x
+The RTL was frozen at commit e059eee for releases 1.0 and 1.1. Commit d74ac14
+changes it for release 1.1.1: the AHB slave's sample of ``hresetn``, ERROR for
+CORR_SUM reads during a pass, the 10-bit ``ENV_DELAY`` generation and the
+assertions' test-mode condition. ``TAPS`` is 3. Synthesis gives 101,587 cells
+(run full-7), about twice the planned 50,000 with every unit at its specified
+size, and run full-1 placed 102,285 standard cells and 15 macros. The outline is a die of 204.498 x
 204.660 um (ratio 1.001) around a core of 200.178 x 200.340 um, at 51.4%
 utilization after placement with the macros counted. A later RTL change needs a
 reason from a report, a review case or a failing test.

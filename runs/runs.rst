@@ -331,6 +331,30 @@ macros).
      - 0
      - 21,007
      - clip-4.rst
+   * - full-7
+     - 1a69db2 (the repaired RTL and the M7 reservation of a third), every
+       stage from an empty ``build/``
+     - GDS, two ECO rounds and sign-off (SIGNOFF FAIL on the die-area goal
+       alone, the die one site wider than the frozen outline); own checks
+       pass but the views check (outline, envelope models)
+     - +26.9 (both modes)
+     - 0
+     - +9.8 at FF
+     - 0
+     - 0 (ECO routers 0, one attempt each)
+     - 21,205
+     - full-7.rst
+   * - full-8
+     - 00b6199 (full-7's inputs with the frozen outline), from an empty
+       ``build/``
+     - global route when this work landed, not signed off
+     - +0.2 (flow's estimate after the tree)
+     - 0
+     - +10.0 at FF (flow's estimate)
+     - not read yet
+     - not routed
+     - not read
+     - full-8.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

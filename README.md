@@ -11,106 +11,117 @@ supply estimate serve the transceiver DSP, and an on-block correlator keeps the
 envelope delay aligned. The block is one flat level in ASAP7 with 15 SRAM
 macros, four clocks and two modes (func, scan).
 
-![routed layout](runs/layout_full-6.png)
+![routed layout](runs/layout_full-7.png)
 
-The picture is the final layout of run `full-6` after its ECO: die 204.5 x
-204.7 um, the twelve table macros and the two capture macros in a band across
-the middle, the supply capture at the bottom, and the M7 wires between the
-reserved bands.
+The picture is the final layout of run `full-7` after its ECO rounds: the
+twelve table macros and the two capture macros in a band across the middle,
+the supply capture at the bottom, and the M7 wires between the reserved
+bands.
 
 ## Status
 
-This is **release 1.1**, commit 92ce8ce, built and signed off by run `full-6`
-(runs/full-6.rst). In `full-6`, `make signoff` ran in a clean clone of commit
-b182ac3 with an empty `build/`, an empty `HOME` and the machine's `PATH`
-only, 8 threads, 3 h 29 min. The RTL, flow, constraint and sign-off files of
-92ce8ce are those of b182ac3; the commits between add records and
-documents. Every stage ran, from synthesis through the two ECO rounds. Every
-check of our own passed and failed on its broken input. The sign-off command
-passed every check but `record`, which compared the run with release 1.0's
-record and found one figure moved (`excepted_endpoints` 5,126 against 5,124,
-with the restitched scan chains). `signoff run --record` (own `--out`) then
-wrote runs/signoff.csv from this build, and `signoff run --release` (own
-`--out`) on the same build, in a clone of 92ce8ce, gives **SIGNOFF PASS**
-with the release bars in both modes at SS, TT and FF, its record check
-included (20 of 20 items). signoff/pending is empty. The
-RTL is frozen at commit e059eee's RTL (TAPS = 3). To rebuild release 1.1,
-check out commit 92ce8ce in a clean clone, link or create an empty `build/`,
-and run `make signoff`. The commits after it add the Vt recovery target,
-which `make signoff` does not run, and release 1.2's functional ECO, which
-`make signoff` runs after release 1.1's sign-off; release 1.1's stages are
-those of 92ce8ce.
+Release 1.1 (commit 92ce8ce, run `full-6`) is the last release signed off.
+The work since then repairs five faults of its RTL and the M7 reservation
+(release 1.1.1 below), and it is laid out once, in run `full-7`
+(runs/full-7.rst). **Release 1.1.1 is not signed off**: full-7 passes every
+check of the sign-off command but the die-area target, because its floorplan
+derived the outline from the repaired RTL's synthesis and made the die one
+site (0.054 um) wider than the outline fixed at RTL freeze. The flow now
+keeps the frozen outline (commit 00b6199), and the run of that flow from
+an empty folder has not been made. The miss stands in signoff/pending.
 
-| Target (the specification's) | Measured in `full-6` |
+### Release 1.1.1, the RTL repairs
+
+- The AHB slave samples the `hresetn` pin at each hclk edge
+  (`u_clock_reset.hresetn_level`), so a transfer in the first cycle after the
+  release is taken and held until the readback ends, and no transfer is taken
+  while the pin is low. The pin's release is timed against hclk, as AHB-Lite
+  releases it (doc/interface.rst, "Resets").
+- A CORR_SUM read gets ERROR while a correlator pass runs.
+- The ENV_DELAY generation has 10 bits, more than a capture and its pass can
+  wrap, so an update never matches the record after a round of writes.
+- The RTL's assertions are off in test mode, where scan shift loads every
+  register.
+- At least a third of the M7 tracks is reserved: 6 bands of 178 tracks, 1,068
+  of 3,196 (33.4%), where release 1.1 had 177 a band (1,062, 33.2%). The
+  floorplan check and the views check fail under an exact third.
+- A third bench, `urmia_dpd_repair_tb` (tb/urmia_dpd_repair_tb.sv), tests each
+  repair: every run fails on release 1.1's RTL and passes on the repaired RTL.
+  The sign-off command runs it on RTL in its coverage and mutant checks, and
+  `make repair-gates` runs it on the final netlist. The released benches are
+  unchanged.
+- The interface specification, the plan and the integration notes are brought
+  to the repaired block, with the additions and corrections of the capture,
+  pass, reset and update rules (doc/interface.rst).
+
+In `full-7`, `make signoff` ran in the main checkout with an empty `build/`
+at commit 1a69db2's RTL, constraints and flow, 8 threads, from 11:46 to
+15:49 UTC on 2026-12-26 (4 h 3 min). The sign-off command read the files of commit
+dff1db4, which adds the repair bench and the documents.
+
+| Target (the specification's) | Measured in `full-7` |
 |---|---|
 | Throughput at least 983.04 MS/s | 1000 MS/s (signoff bench) |
 | Latency at most 44 clk_dpd cycles | 32 cycles (signoff bench) |
-| Setup at SS and FF, both modes, with OCV | +23.6 ps at SS (both modes) |
-| Hold at SS and FF, both modes | +10.0 ps at FF, +31.7 ps at SS (both modes) |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 283.3, clk_half 265.3, clk_qtr 317.7 ps at SS, extracted, both modes |
-| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 42.8, clk_half 22.6, clk_qtr 59.3, hclk 36.2; crossings 14.6 (clk_dpd to clk_half) and 60.6 ps (clk_dpd to clk_qtr) at SS |
-| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF, worst slew 272.5 ps against 320 |
-| SLVT at most 35% of cells | 16.5% (16,727 of 101,286) |
-| Static IR drop at most 3% per rail | 2.75% (VDD), 2.66% (VSS), power 87.73 mW |
-| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 |
-| Cells (planned about 50,000) | 101,477 synthesized, 101,286 placed, 15 macros, TAPS = 3 |
+| Setup at SS and FF, both modes, with OCV | +26.9 ps at SS (both modes) |
+| Hold at SS and FF, both modes | +9.8 ps at FF, +27.8 ps at SS (both modes) |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 286.1, clk_half 266.2, clk_qtr 314.8 ps at SS, extracted, both modes |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 61.8, clk_half 31.6, clk_qtr 54.5, hclk 38.8; crossings 46.3 (clk_dpd to clk_half) and 55.4 ps (clk_dpd to clk_qtr) at SS |
+| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF |
+| SLVT at most 35% of cells | 13.0% (13,149 of 101,367) |
+| Static IR drop at most 3% per rail | 2.76%, power 87.89 mW |
+| Die area at most 41,853 um2 (outline frozen at RTL freeze) | **not met**: 204.552 x 204.660 um, 41,863.6 um2 (one site wider than the frozen 204.498 um); the flow of commit 00b6199 keeps the frozen outline, not yet run |
+| Cells (planned about 50,000) | 101,572 synthesized, 101,367 placed, 15 macros, TAPS = 3 |
 | DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers, each in one attempt) |
-| Mutants caught by the main bench (85% of 30, 70% of 20) | 26 of 30 (86.7%), 19 of 20 (95.0%) |
-| Coverage of lines and branches by the main bench (90%) | 99.3% and 97.7% |
-| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist |
-| Scan shift through every chain, four-state reset simulation | pass, 8 restitched chains; each fails on its broken input |
-| Crossing paths among clk_dpd, clk_half and clk_qtr | every path timed, every exception with its reason (`make crossing-report`) |
-| Hand-off views agree with sign-off | pass: outline, pins, supplies, M7 bands, netlist, chains, SPEF, SDC within 0.05 ps, models within 25 ps; the broken copy fails |
+| Mutants (85% of 30, 70% of 20) | main bench 90.0%, control and repair benches 95.0% |
+| Coverage of lines and branches (90%) | 99.3% and 98.5% |
+| Gate-level simulation, equivalence, RTL proof, crossings, structure | pass on the routed netlist |
+| Scan shift through every chain, four-state reset simulation | pass, 8 restitched chains of 2,410 bits; each fails on its broken input |
+| Repair bench on the routed netlist (`make repair-gates`) | pass, 7 of 7 runs on full-7's final netlist (run by hand, see runs/full-7.rst); the broken copy fails reset_low |
+| M7 reservation | 6 bands, 1,068 of 3,196 tracks (33.4%); the broken copy (bands one track narrower) fails |
+| Hand-off views agree with sign-off | **not met**: pins, supplies, M7 bands, netlist, chains, SPEF and SDC (within 0.05 ps) pass; the outline item fails on the die, and the models of the envelope outputs are 42.3 ps pessimistic at SS against the 33 ps allowed there; the broken copy fails |
 
-### Release 1.2, in progress
+### Release 1.1.1 against release 1.1
 
-Release 1.2 adds STATUS bit 11, output_clipped, which tells the
-transceiver DSP whether `sat16` clamped a sample of the last output capture
-(doc/interface.rst, "Output clipping flag"). It is made as a functional ECO
-on release 1.1's final database (doc/plan.rst, "Output clipping flag"), and
-it brings hand-off timing models that follow sign-off (run views-2).
+| Figure | 1.1 (`full-6`) | 1.1.1 (`full-7`) |
+|---|---|---|
+| Synthesized / placed cells | 101,477 / 101,286 | 101,572 / 101,367 |
+| Die (um) | 204.498 x 204.660 | 204.552 x 204.660 (frozen outline restored in the flow, not yet run) |
+| M7 tracks reserved | 1,062 of 3,195 (33.2%) | 1,068 of 3,196 (33.4%) |
+| Setup at SS, both modes | +23.6 ps | +26.9 ps |
+| Hold at FF / SS, both modes | +10.0 / +31.7 ps | +9.8 / +27.8 ps |
+| Power at TT (sign-off) | 87.73 mW | 87.89 mW |
+| Static IR drop | 2.75% | 2.76% |
+| ECO route attempts, clock / timing round | 1 / 1 | 1 / 1 |
+| `make signoff` from an empty folder | 3 h 29 min | 4 h 3 min, beside other jobs |
 
-- The change exists only as patches in eco/ (RTL, reference model and
-  benches), which `make clip-sources` applies to copies in `build/clip/src`.
-  The RTL, benches and flow of release 1.1 are unchanged, so `make` still
-  builds release 1.1's database.
-- `make clip` synthesises the patched RTL with the release's settings and
-  runs the ECO (`flow/scripts/clip_eco.tcl`) on release 1.1's final
-  database: 40 new cells, five of them scan registers on clock leaves of
-  their own clock sources, 88 nets rerouted, 0 cells moved, in 38 min 41 s
-  (run clip-2).
-- signoff/urmia_dpd_clip.toml signs the result off with the same locked
-  limits, its own design file on the patched copies, the patched synthesis
-  as `files.synth`, a `[frozen]` table generated from the ECO's own lists
-  (signoff/urmia_dpd_clip.frozen.toml) and its own goals. `make signoff`
-  signs off release 1.1 as before and then builds and signs off the ECO
-  with release 1.1's own checks repeated on its layout (flow/clip_checks.mk).
-- The models: each corner has a late and an early Liberty library whose
-  arcs carry the block's derates and port load, and the check times 30 ports
-  (run views-2, on full-6's layout).
+The track counts differ in their total because full-6's figure is the count
+of its floorplan check and full-7's of the same check on a die one site
+wider.
 
-Release 1.2 is not signed off. Its ECO was run four times on copies of
-full-6's results (runs clip-1 to clip-4, each record in runs/), and no
-`make signoff` from an empty folder of one commit, `signoff run --record`
-or `--release` of it has been made. In run clip-4, on the flow of the commit that adds its record
-(runs/clip-4.rst):
+### Release 1.2, deferred
 
-| Target of release 1.2 | Measured in `clip-4` |
-|---|---|
-| ECO configuration SIGNOFF PASS in func and scan at SS, TT and FF | not met: SIGNOFF FAIL on `goals` (setup); `rtl`, `frozen` and `record` open in signoff/pending; 26 checks pass |
-| `equiv` against the patched synthesis, patched benches, gate-level simulation, coverage, mutants | pass: equiv 6 of 6, 12 main-bench and 8 control-bench runs on RTL and on the routed netlist, coverage 99.3% of lines and 97.7% of branches (98.9% and 97.3% by the main bench alone), mutants 27 of 30 and 19 of 20 |
-| `rtl` against the patched RTL | fails on the ECO's netlist (registers left without a partner); passes on the patched synthesis (run clip-3); open, signoff/pending |
-| `frozen`: pins, pin order, outline, ports, placement, clock tree; M1 to M7 and vias | pins, pin order, outline, ports, placement, clock tree (5 new sinks excepted), M7, V6 and V7 pass; M1 to M6 and V1 to V5 fail on nets that the router rewired beside the ECO's own; open |
-| At most 1,000 cells moved, 2,000 nets rerouted (frozen figures) | 0 cells moved (43 added, 3 resized, 0 removed), 125 nets rerouted (91 by the ECO, 34 beside them by the router): met |
-| No macro, port, power-grid shape, M7 band or clock-tree buffer moved | met: placement, pins, ports, grid and clock-tree items pass, M7 bands checked by the floorplan check |
-| Setup at least +20 ps at SS | not met: +2.0 ps at SS in func mode (scan +4,528 ps), on the flag's own path; +3.4 and +2.7 ps in clip-2 and clip-3 |
-| Hold at least +5 ps at FF and SS | +10.0 ps at FF, +31.7 ps at SS, both modes: met |
-| Skew targets with 10 ps to spare | met: own skew report at SS, clk_dpd 43.3, clk_half 22.6, clk_qtr 59.6, hclk 36.5, crossings 13.9 (clk_dpd to clk_half) and 60.9 ps (clk_dpd to clk_qtr), 19.1 ps to spare at least; sign-off's worst clock skew 53.4 ps |
-| IR drop and die area as in release 1.1 | IR drop 2.75%, die 41,852.6 um2: met |
-| ECO stage at most 90 min on 8 threads | 38 min 25 s (clip-4) |
-| Hand-off models: no port more than 5 ps optimistic, none more than 20 ps pessimistic | 1.3 ps optimistic at most (met); envelope outputs 31.5 ps pessimistic at SS (not met). Run views-2 on full-6's layout, and `make check-views-clip` on clip-4's (pass: -31.5 to +1.3 ps at SS, -20.8 to +0.6 ps at FF; its broken copy fails) |
-| Own checks of release 1.1 on the ECO's layout | pass in clip-4: scan shift through all 8 chains, floorplan and scan targets (M7 bands kept), skew and crossing reports at SS and FF, ECO timing table, frozen table against the ECO's lists, four-state simulation of the patched RTL; each fails on its broken input |
-| Release 1.1's configuration in the same run, record unchanged | not run: the ECO ran on copies of full-6's results |
+Release 1.2 was to add STATUS bit 11, output_clipped, as a functional ECO on
+release 1.1's routed database. It is deferred and not in release 1.1.1:
+STATUS bit 11 reads 0 (doc/interface.rst, "Output clipping flag", describes
+the planned bit). Its patches (eco/), ECO script (flow/scripts/clip_eco.tcl),
+make files (flow/clip.mk, flow/clip_checks.mk, flow/clip_config.mk) and
+sign-off configuration (signoff/urmia_dpd_clip.toml) stay in the tree,
+outside `make signoff` and CI. They run at commit 06c874e, on release 1.1's
+database: `make signoff` there builds release 1.1 and then the ECO. Runs
+clip-1 to clip-4 (runs/) are their records, and the configuration's open
+items stay in signoff/pending. The hand-off models that came with that work
+(late and early Liberty per corner, run views-2) are part of the flow and of
+release 1.1.1's views.
+
+### Release 1.1
+
+Release 1.1 is commit 92ce8ce, signed off by run `full-6` (runs/full-6.rst):
+`signoff run --release` gave SIGNOFF PASS with the release bars in both modes
+at SS, TT and FF, and every own check passed. Its record of sign-off is
+runs/signoff.csv, which this work keeps. To rebuild release 1.1, check out
+commit 92ce8ce in a clean clone, link or create an empty `build/`, and run
+`make signoff` (3 h 29 min on 8 threads in `full-6`).
 
 ### Release 1.1 against release 1.0
 
@@ -165,8 +176,8 @@ that commit.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `urmia_dpd` |
 | model/ | bit-exact reference model used by the benches |
-| tb/ | main bench `urmia_dpd_tb`, control bench `urmia_dpd_ctrl_tb`, AHB master, SRAM models |
-| tests/ | cases/: four-state reset simulation (xcheck), scan shift simulation (scan) and the main bench on damaged RTL (bench_broken); no fixture is taken from elsewhere |
+| tb/ | main bench `urmia_dpd_tb`, control bench `urmia_dpd_ctrl_tb`, repair bench `urmia_dpd_repair_tb`, AHB master, SRAM models |
+| tests/ | cases/: four-state reset simulation (xcheck), scan shift simulation (scan), the repair bench on the final netlist (repair) and the main bench on damaged RTL (bench_broken); no fixture is taken from elsewhere |
 | constraints/ | SDC for the func and scan modes |
 | flow/ | Tcl flow on OpenROAD-flow-scripts, one make file per stage |
 | scripts/ | own checks: floorplan and scan targets, clock insertion and skew |
@@ -190,9 +201,7 @@ It runs `make ci`: signoff's lock, design, bench, coverage and mutant checks, th
 four-state reset simulation, the flow through global placement with its own
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), and
-`signoff run --early` on the placed database. Beside it, in a make of its
-own, `make ci-clip` applies release 1.2's patches and runs the ECO
-configuration's lock, design and bench checks on the patched copies. A dry
+`signoff run --early` on the placed database. A dry
 run on a clean clone of commit bbf0c93 with an empty `HOME` and the
 machine's `PATH` passed in 17 min 35 s.
 
@@ -223,52 +232,52 @@ machine's `PATH` passed in 17 min 35 s.
 | `make views` | hand-off views: GDS, abstract LEF, late and early Liberty at SS and FF, netlist, SPEF, SDC for each mode and corner, scan chain order |
 | `make check-views` | the views against each other and against sign-off's reports |
 | `make check-views-broken` | the same check on a damaged copy of the views, which must fail |
-| `make signoff` | the whole flow to GDS, then the sign-off command and our own checks, each also run on a broken input; then the same for release 1.2's functional ECO (`signoff-release`, `signoff-clip`) |
-| `make clip-sources`, `clip-synth`, `clip` | release 1.2: patched copies of the RTL, model and benches in `build/clip/src`, their synthesis with the release's settings (variant `clip`), and the functional ECO on release 1.1's final database to GDS |
-| `make clip-checks` | release 1.1's own checks on the ECO's layout (scan shift, floorplan and scan targets, skew and crossing reports, each with its broken input), the ECO's timing table before and after, the four-state simulation of the patched RTL, and the frozen table against the ECO's own lists |
-| `make views-clip`, `check-views-clip`, `check-views-clip-broken` | hand-off views of the ECO's layout and their check against the ECO's sign-off |
-| `make clip-image` | the ECO's final layout with its cells highlighted |
+| `make signoff` | the whole flow to GDS, then the sign-off command and our own checks, each also run on a broken input, then the views and their check |
 
 ## Open items
 
-- The design is about twice its planned size (101,477 synthesized cells
+- Release 1.1.1 is not signed off. Run full-7's die is one site wider than
+  the outline fixed at RTL freeze (41,863.6 um2 against 41,853), because its
+  floorplan derived the outline from the repaired RTL's synthesized area. The
+  flow now keeps the frozen outline (`DPD_FROZEN_CORE`, commit 00b6199);
+  `make signoff` from an empty folder with that flow, `signoff run --record`
+  and `signoff run --release` are the next steps. signoff/pending lists the
+  miss.
+- The design is about twice its planned size (101,572 synthesized cells
   against about 50,000 planned) at TAPS = 3, with every unit at its
   specified size. The die is therefore 204.5 x 204.7 um, not the planned
   190 x 150 um.
-- Power is lower than release 1.0's by only 0.018 mW (0.02%) in full-6,
-  less than a later change of the flow could move it either way. The Vt
-  recovery stage takes 0.24 mW more (run vt-2, SIGNOFF PASS on full-6's
-  layout), but it is not in `make signoff`, and its search reads an
-  incremental timing state whose worst slack was seen wrong (its judgement
-  re-times the design; runs/vt-2.rst, "Weaknesses"). A release with it needs
-  it in `make signoff` and one run from an empty folder.
+- The AHB slave's sample of `hresetn` relies on the pin's release coming
+  after an hclk edge and in time for the next, as AHB-Lite releases it. A
+  release inside the setup window of that flop is outside the specification
+  and untested. The assertion of the pin stays asynchronous, and a sample
+  taken as it falls may settle either way.
+- The RTL's assertions are off for the whole of test mode, not only during
+  scan shift, so functional checks such as `live_copy_never_written` are not
+  made in scan capture cycles either.
+- The sign-off command runs the repair bench on RTL only (coverage and
+  mutants), not at a release and not on netlists; `make repair-gates` runs it
+  on the final netlist.
 - `make signoff` ends with exit status 2 whenever the run's figures have moved
-  from the committed runs/signoff.csv by more than the record check allows,
-  as in full-6 against release 1.0's record; `signoff run --record` then
-  writes the record again, and only a run that matches it passes.
+  from the committed runs/signoff.csv by more than the record check allows;
+  `signoff run --record` then writes the record again, and only a run that
+  matches it passes.
 - The ECO's router stops with DRT-1231 where a pin crosses or touches a
   global routing grid line and its only access point lies on the far side
   (run eco-plain). It happened in every run of release 1.0's layout and in
-  no round of runs dev-1 and full-6. The stage retries, routing the stopped pin's net
-  afresh. A grid that steps with the rows was not tried.
-- Release 1.2 is not signed off (see "Release 1.2, in progress"). Its ECO
-  ran on copies of full-6's results (runs clip-1 to clip-4), not from an
-  empty folder, and the ECO's configuration has open items in
-  signoff/pending: the frozen check of M1 to M6 and their vias fails on
-  nets that the detailed router rewires beside the ECO's own, clock trunks
-  among them, which the ECO does not yet hold; the `rtl` check reports
-  registers of the ECO's netlist as differing from the patched RTL while
-  `equiv` proves the netlist equal to the patched synthesis and the same
-  `rtl` check proves that synthesis equal to the patched RTL (run clip-3);
-  and the record has no rows for the configuration yet. No `make signoff`
-  from an empty folder, `--record` or `--release` run of release 1.2 was
-  made.
-- The hand-off models of run views-2 give the envelope outputs 31.5 ps (SS)
-  and 20.6 ps (FF) less slack than sign-off, over the 20 ps allowed for
-  pessimism: sign-off credits the clock tree that they share with
-  `env_clk`, which a Liberty model cannot carry. One attempt was made. The
-  check allows -33 to +2 ps on those ports and -2 to +2 ps on the others.
-- Five mutants survive (see `runs/mutants-2.rst`). Each was examined and
-  changes nothing at the ports that the specification pins down. The
-  main-bench check on the OKAY time limit of a cut write fails only after
-  another check (runs/bench-broken.rst).
+  no round of runs dev-1, full-6 and full-7. The stage retries, routing the
+  stopped pin's net afresh.
+- Release 1.2's functional ECO (deferred, see above) has open items of its
+  own in signoff/pending: the frozen check of M1 to M6 and V1 to V5 fails on
+  nets that the detailed router rewires beside the ECO's own, `rtl` reports
+  registers of the ECO's netlist as differing (a tool row), the record has no
+  rows, and setup at SS is +2.0 ps against its goal of +20 (run clip-4).
+- The hand-off models give the envelope outputs 42.3 ps (SS, run full-7; 31.5 ps in run views-2 on full-6's layout) less slack than
+  sign-off, over the 20 ps allowed for pessimism: sign-off credits the clock
+  tree that they share with `env_clk`, which a Liberty model cannot carry.
+  The check allows -33 to +2 ps on those ports and -2 to +2 ps on the others.
+- Three mutants of the main bench survive in full-7 (numbers 18, 22 and 25
+  of sign-off's mutant check: output packer, tap 0's bus clock gate, a table
+  macro's enable). They are three of the five that run mutants-2 examined
+  (runs/mutants-2.rst), and none changes what the specification pins down at
+  the ports.
