@@ -1198,6 +1198,21 @@ table, and runs/ has their records.
    * - full-3, full-2 and full-1
      - earlier passes to GDS, with the misses that later runs closed
        (runs/full-3.rst, runs/full-2.rst, runs/full-1.rst)
+   * - full-7, ``make signoff`` from an empty ``build/`` (commit 1a69db2,
+       the repaired RTL)
+     - Every stage ran. The sign-off command passes every check but the
+       die-area goal (41,863.6 against 41,853 um\ :sup:`2`), because the
+       floorplan derived a core one site wider than the frozen outline.
+       Setup +26.9 ps at SS, hold +9.8 ps at FF, power 87.89 mW. The flow now
+       keeps the frozen outline (commit 00b6199); run full-8 of it had not
+       reached sign-off when this was written (runs/full-7.rst,
+       runs/full-8.rst).
+   * - repair bench ``urmia_dpd_repair_tb``, RTL
+     - first_cycle, reset_low, corr_sum_busy, generation (16, 32, and 1, 2,
+       15, 17 writes) and scan pass in run full-7, on RTL in sign-off's
+       coverage check and on the final netlist by
+       ``tests/cases/repair/run.sh``. Each run but the control of 1, 2, 15
+       and 17 writes fails on release 1.1's RTL.
 
 The five surviving mutants were examined (run mutants-2). None changes what
 the specification pins down at the ports, and two of them are caught by RTL

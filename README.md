@@ -26,9 +26,15 @@ The work since then repairs five faults of its RTL and the M7 reservation
 (runs/full-7.rst). **Release 1.1.1 is not signed off**: full-7 passes every
 check of the sign-off command but the die-area target, because its floorplan
 derived the outline from the repaired RTL's synthesis and made the die one
-site (0.054 um) wider than the outline fixed at RTL freeze. The flow now
-keeps the frozen outline (commit 00b6199), and the run of that flow from
-an empty folder has not been made. The miss stands in signoff/pending.
+site (0.054 um) wider than the outline fixed at RTL freeze. Our views check
+fails on the same outline and on the envelope outputs' models (42.3 ps
+pessimistic at SS). The flow now keeps the frozen outline (commit 00b6199).
+Run `full-8` of that flow from an empty folder (runs/full-8.rst) gives the
+frozen die and M7 bands, and it had reached global routing when this work
+landed, so it is not signed off. Both misses stand in signoff/pending. The
+next step is one `make signoff` from an empty folder at this commit, then
+`signoff run --record` and `signoff run --release` (each with its own
+`--out`).
 
 ### Release 1.1.1, the RTL repairs
 
