@@ -209,6 +209,12 @@ them, ``reset_low`` among them::
 
     repair broken: MISMATCH at 5800.853 ns, cycle 5801: hresetn low, cycle 1 of the transfers, after a read of 0x000c: hreadyout 0, hresp 0, expected 1 and OKAY
 
+The script ran again from the tree that merges it (commit 155924e), on the
+same netlist, with the same results::
+
+    repair: PASS
+    repair broken: reset_low failed with the D input of hresetn_level tied high, as it must
+
 What failed or was not checked
 ==============================
 

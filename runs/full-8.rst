@@ -36,7 +36,11 @@ Stages
      - FF alone inserted 2,863 hold buffers, SS alone nothing; setup at SS
        +0.2 ps in the flow's estimate
    * - global route and its repairs
-     - from 15:51, running when this work landed
+     - to 16:01 (10 min)
+     - 0 overflow; FF alone added 57 hold buffers (2,920 in all); setup at
+       SS +0.7 ps in the flow's estimate (full-7: -0.3)
+   * - detailed route
+     - from 16:01, running when this work landed
      -
 
 The M7 bands of the placed database lie at x = 11.312 to 22.704, 45.424 to

@@ -347,13 +347,13 @@ macros).
    * - full-8
      - 00b6199 (full-7's inputs with the frozen outline), from an empty
        ``build/``
-     - global route when this work landed, not signed off
-     - +0.2 (flow's estimate after the tree)
+     - detailed route when this work landed, not signed off
+     - +0.7 (flow's estimate at global route)
      - 0
-     - +10.0 at FF (flow's estimate)
-     - not read yet
+     - +10.1 at FF (flow's estimate)
+     - 0
      - not routed
-     - not read
+     - 21,194 (global route)
      - full-8.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote

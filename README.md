@@ -30,7 +30,7 @@ site (0.054 um) wider than the outline fixed at RTL freeze. Our views check
 fails on the same outline and on the envelope outputs' models (42.3 ps
 pessimistic at SS). The flow now keeps the frozen outline (commit 00b6199).
 Run `full-8` of that flow from an empty folder (runs/full-8.rst) gives the
-frozen die and M7 bands, and it had reached global routing when this work
+frozen die and M7 bands, and it had reached detailed routing when this work
 landed, so it is not signed off. Both misses stand in signoff/pending. The
 next step is one `make signoff` from an empty folder at this commit, then
 `signoff run --record` and `signoff run --release` (each with its own
