@@ -95,8 +95,9 @@ set_output_delay {*}[at_mean_arrival clk_dpd] -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival clk_dpd] -min 0 [get_ports {scan_out[*]}]
 
 # Resets
-# rst_n and hresetn are asynchronous. Each is bounded to one period of the clock that it
-# resets, and neither has a hold check.
+# rst_n and hresetn are asserted asynchronously. Each is bounded to one period of the clock
+# that it resets, and neither has a hold check. hresetn is released just after an hclk edge,
+# as AHB-Lite releases it, and the AHB slave's own sample of the pin relies on that bound.
 set_input_delay -clock clk_dpd 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 # rst_n within one clk_dpd period

@@ -73,18 +73,18 @@ dff1db4, which adds the repair bench and the documents.
 | Hold at SS and FF, both modes | +9.8 ps at FF, +27.8 ps at SS (both modes) |
 | Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 286.1, clk_half 266.2, clk_qtr 314.8 ps at SS, extracted, both modes |
 | Skew at most 80 ps in each domain and at crossing registers | clk_dpd 61.8, clk_half 31.6, clk_qtr 54.5, hclk 38.8; crossings 46.3 (clk_dpd to clk_half) and 55.4 ps (clk_dpd to clk_qtr) at SS |
-| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF |
+| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF (electrical, 13 of 13 items) |
 | SLVT at most 35% of cells | 13.0% (13,149 of 101,367) |
 | Static IR drop at most 3% per rail | 2.76%, power 87.89 mW |
 | Die area at most 41,853 um2 (outline frozen at RTL freeze) | **not met**: 204.552 x 204.660 um, 41,863.6 um2 (one site wider than the frozen 204.498 um); the flow of commit 00b6199 keeps the frozen outline, not yet run |
 | Cells (planned about 50,000) | 101,572 synthesized, 101,367 placed, 15 macros, TAPS = 3 |
 | DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers, each in one attempt) |
-| Mutants (85% of 30, 70% of 20) | main bench 90.0%, control and repair benches 95.0% |
-| Coverage of lines and branches (90%) | 99.3% and 98.5% |
+| Mutants (85% of 30, 70% of 20) | 27 of 30 (90.0%) by the main bench, 19 of 20 (95.0%) by the control and repair benches (18 by the control bench alone) |
+| Coverage of lines and branches (90%) | 99.3% and 98.5% by all benches, 98.5% and 97.0% by the main bench alone |
 | Gate-level simulation, equivalence, RTL proof, crossings, structure | pass on the routed netlist |
 | Scan shift through every chain, four-state reset simulation | pass, 8 restitched chains of 2,410 bits; each fails on its broken input |
 | Repair bench on the routed netlist (`make repair-gates`) | pass, 7 of 7 runs on full-7's final netlist (run by hand, see runs/full-7.rst); the broken copy fails reset_low |
-| M7 reservation | 6 bands, 1,068 of 3,196 tracks (33.4%); the broken copy (bands one track narrower) fails |
+| M7 reservation, at least a third | 6 bands, 1,068 of 3,196 tracks (33.4%); the broken copy (bands one track narrower) fails. On the frozen die, 1,068 of 3,195 (run full-8's floorplan) |
 | Hand-off views agree with sign-off | **not met**: pins, supplies, M7 bands, netlist, chains, SPEF and SDC (within 0.05 ps) pass; the outline item fails on the die, and the models of the envelope outputs are 42.3 ps pessimistic at SS against the 33 ps allowed there; the broken copy fails |
 
 ### Release 1.1.1 against release 1.1
