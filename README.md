@@ -207,9 +207,12 @@ It runs `make ci`: signoff's lock, design, bench, coverage and mutant checks, th
 four-state reset simulation, the flow through global placement with its own
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), and
-`signoff run --early` on the placed database. A dry
-run on a clean clone of commit bbf0c93 with an empty `HOME` and the
-machine's `PATH` passed in 17 min 35 s.
+`signoff run --early` on the placed database. The sign-off step's coverage
+and mutant checks also run the repair bench. A dry run on a clean clone of
+commit a1e37f0 with an empty `HOME` and the machine's `PATH`, on 7 cores
+while run full-8 used the others, passed in 20 min 43 s; its floorplan
+check read the frozen outline (`PASS m7_reservation: 6 bands, 1068 of 3195
+M7 tracks (33.4%)`).
 
 ## Other targets
 
