@@ -39,8 +39,12 @@ Stages
      - to 16:01 (10 min)
      - 0 overflow; FF alone added 57 hold buffers (2,920 in all); setup at
        SS +0.7 ps in the flow's estimate (full-7: -0.3)
-   * - detailed route
-     - from 16:01, running when this work landed
+   * - detailed route, fill, final report
+     - to 16:53 (52 min, 42 of them detailed route)
+     - 0 markers (26,342, 2,843, 1,726, 27, 1, 1 and 0 after each
+       iteration); the flow's worst setup slack +23.1 ps (full-7: +26.9)
+   * - ECO clock round (variant ``eco_clock``)
+     - from 16:53, running when this work landed
      -
 
 The M7 bands of the placed database lie at x = 11.312 to 22.704, 45.424 to
@@ -50,6 +54,6 @@ The M7 bands of the placed database lie at x = 11.312 to 22.704, 45.424 to
 What was not done
 =================
 
-The run was stopped with the session, before detailed routing ended, so it
-has no final layout, sign-off or own checks. The next run of this flow from
+The run stops with the session in its ECO clock round, so it has no final
+layout after the ECO rounds, no GDS, no sign-off and no own checks. The next run of this flow from
 an empty folder is the one to sign off.

@@ -347,12 +347,13 @@ macros).
    * - full-8
      - 00b6199 (full-7's inputs with the frozen outline), from an empty
        ``build/``
-     - detailed route when this work landed, not signed off
-     - +0.7 (flow's estimate at global route)
+     - detailed route and final report (ECO clock round running when this
+       work landed), not signed off
+     - +23.1 (flow's final report before the ECO rounds)
      - 0
-     - +10.1 at FF (flow's estimate)
+     - +10.1 at FF (flow's estimate at global route)
      - 0
-     - not routed
+     - 0
      - 21,194 (global route)
      - full-8.rst
 

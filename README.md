@@ -30,8 +30,8 @@ site (0.054 um) wider than the outline fixed at RTL freeze. Our views check
 fails on the same outline and on the envelope outputs' models (42.3 ps
 pessimistic at SS). The flow now keeps the frozen outline (commit 00b6199).
 Run `full-8` of that flow from an empty folder (runs/full-8.rst) gives the
-frozen die and M7 bands, and it had reached detailed routing when this work
-landed, so it is not signed off. Both misses stand in signoff/pending. The
+frozen die and M7 bands and routed with 0 markers, and it was in its ECO
+clock round when this work landed, so it is not signed off. Both misses stand in signoff/pending. The
 next step is one `make signoff` from an empty folder at this commit, then
 `signoff run --record` and `signoff run --release` (each with its own
 `--out`).
@@ -208,9 +208,10 @@ four-state reset simulation, the flow through global placement with its own
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), and
 `signoff run --early` on the placed database. The sign-off step's coverage
-and mutant checks also run the repair bench. A dry run on a clean clone of
-commit a1e37f0 with an empty `HOME` and the machine's `PATH`, on 7 cores
-while run full-8 used the others, passed in 20 min 43 s; its floorplan
+and mutant checks also run the repair bench. Dry runs on clean clones of
+commits a1e37f0 and c5f123d with an empty `HOME` and the machine's `PATH`,
+each on 7 cores while run full-8 used the others, passed in 20 min 43 s and
+22 min 42 s, a little over the 20 minutes that CI aims at. Their floorplan
 check read the frozen outline (`PASS m7_reservation: 6 bands, 1068 of 3195
 M7 tracks (33.4%)`).
 
