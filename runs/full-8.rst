@@ -40,11 +40,11 @@ Stages
      - 0 overflow; FF alone added 57 hold buffers (2,920 in all); setup at
        SS +0.7 ps in the flow's estimate (full-7: -0.3)
    * - detailed route, fill, final report
-     - to 16:53 (52 min, 42 of them detailed route)
+     - to 16:51 (50 min, 42 of them detailed route)
      - 0 markers (26,342, 2,843, 1,726, 27, 1, 1 and 0 after each
        iteration); the flow's worst setup slack +23.1 ps (full-7: +26.9)
    * - ECO clock round (variant ``eco_clock``)
-     - from 16:53, running when this work landed
+     - from 16:51, running when this work landed
      -
 
 The M7 bands of the placed database lie at x = 11.312 to 22.704, 45.424 to
