@@ -503,14 +503,20 @@ early capture or launch by that much. The check allows -2 to +2 ps.
 
 The envelope outputs are timed against ``env_clk``, which the block forwards
 from the same clock tree that launches them. Sign-off credits the on-chip
-variation of that shared tree (its clock reconvergence pessimism, 32.7 ps on
-``env_data[10]`` at SS); a Liberty model has no arc from a clock output to a
-data output, so it cannot, and these outputs' slack is short by the credit:
-31.5 ps at SS and 20.6 ps at FF. This costs margin only. Sign-off gives the
-tightest of them, ``env_data[11]``, 95.2 ps of hold slack at SS and 40.1 ps at
-FF, and the models 63.7 and 19.4 ps. Where that margin matters, time the
-envelope interface with the netlist and SPEF. The check allows -33 to +2 ps on
-the ports timed against ``env_clk``.
+variation of the part of the tree that the two share (clock reconvergence
+pessimism removal); a Liberty model has no arc from a clock output to a data
+output, so it cannot, and these outputs' model slack is short of sign-off's by
+that credit. The credit follows the layout's tree. In run views-3, on run
+full-7's layout, it is 43.4 ps at SS and 29.0 ps at FF on ``env_data[0]`` to
+``env_data[3]``, ``env_data[10]`` and ``env_data[11]``, whose registers hang
+on the same last clock buffer as the ``env_clk`` output, and 32.2 and 20.7 ps
+on the other envelope outputs. This costs margin only, but the margin is
+small at FF: sign-off gives the tightest of them, ``env_data[1]``, 62.2 ps of
+hold slack at SS and 28.7 ps at FF, and the models 19.9 and 0.3 ps. Where that
+margin matters, time the envelope interface with the netlist and SPEF.
+``make check-views`` measures each such port's credit on the netlist and SPEF
+(its slack with the removal less its slack without it) and holds the models to
+sign-off's slack less that credit, within the -2 to +2 ps of every other port.
 
 
 Checks of the views
@@ -558,9 +564,11 @@ reported every fault.
      - this machine's budget procedures sourced, a DAC budget 100 ps off
    * - liberty
      - the late and early models of 30 ports within -2 to +2 ps of sign-off's
-       slack, and within -33 to +2 ps on the ports timed against ``env_clk``
+       slack, on the ports timed against ``env_clk`` after their clock
+       reconvergence credit
      - a setup constraint 100 ps larger in the late model, an output's
-       clock-to-output delays 100 ps longer in the early one
+       clock-to-output delays 100 ps longer in the early one, and an
+       envelope output's 10 ps shorter there
 
 The 33 nets of one connection (unread inputs, unused macro outputs and
 unloaded drivers) have no wire and no entry in the SPEF, which the check
@@ -595,8 +603,9 @@ Open items
 ==========
 
 * The envelope outputs' model slack is short of sign-off's by the clock
-  reconvergence credit of the tree that they share with ``env_clk``: 31.5 ps
-  at SS and 20.6 ps at FF (section Timing models).
+  reconvergence credit of the tree that they share with ``env_clk``: up to
+  43.4 ps at SS and 29.0 ps at FF in run views-3, which leaves the model
+  0.3 ps of hold slack on ``env_data[1]`` at FF (section Timing models).
 * The transceiver grid's share of the IR budget is 0.25% on VDD.
 * In scan mode the paths across a held clock gate are not compared with
   sign-off (section Checks of the views).

@@ -54,9 +54,10 @@ endef
 # whose session left no file. The Liberty ports are a few of each interface, and the check
 # adds the tightest input and output of each interface in VIEW_INTERFACES, setup and hold, at
 # each corner, as sign-off's reports find them. A model may be off sign-off's slack by
-# VIEW_MODEL_TOLERANCE (ps, below and above), and on a port timed against the clock that the
-# block forwards (env_clk) by VIEW_FORWARDED_TOLERANCE: the Urmia-DPD integration notes derive
-# both in section Timing models.
+# VIEW_MODEL_TOLERANCE (ps, below and above); on a port timed against the clock that the
+# block forwards (env_clk), off sign-off's slack less the clock reconvergence credit that the
+# functional session on the netlist and SPEF measures for it. The Urmia-DPD integration notes
+# derive both in section Timing models.
 PYTHON_EXE ?= python3
 # Die frozen at RTL freeze (um)
 VIEW_DIE = 204.498 204.660
@@ -67,12 +68,10 @@ VIEW_TIMING_PORTS = tx_i[0] tx_q[15] fb_i[3] fb_q[7] scan_in[2] ahb_hwdata[0] da
 VIEW_INTERFACES = tx fb dac env ahb scan
 VIEW_SDC_TOLERANCE = 0.1
 VIEW_MODEL_TOLERANCE = -2 2
-VIEW_FORWARDED_TOLERANCE = -33 2
 VIEW_CHECK = $(PYTHON_EXE) scripts/check_views.py --config $(SIGNOFF_CONFIG) \
   --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --die $(VIEW_DIE) --bands $(word 1,$(VIEW_M7)) \
   --reserved $(word 2,$(VIEW_M7)) --ports "$(VIEW_TIMING_PORTS)" --interfaces "$(VIEW_INTERFACES)" \
-  --sdc-tolerance $(VIEW_SDC_TOLERANCE) --model-tolerance $(VIEW_MODEL_TOLERANCE) \
-  --forwarded-tolerance $(VIEW_FORWARDED_TOLERANCE)
+  --sdc-tolerance $(VIEW_SDC_TOLERANCE) --model-tolerance $(VIEW_MODEL_TOLERANCE)
 
 # Port timing of the views, one session per mode and corner and one per corner for the
 # models: $(1) the views of the netlist, SPEF and LEF, $(2) the views of the SDC and Liberty,
@@ -104,7 +103,7 @@ VIEW_FAULTS = 'FAIL outline' 'LEF size' 'FAIL pins' 'LEF pin tx_i\[0\] on the ea
   'LEF pin dac_valid is no port of the netlist' 'GDS label fb_i\[3\]' 'FAIL supply' 'no GROUND pin VSS' \
   'FAIL m7_reservation' 'of the M7 width open' 'GDS M7 shape' 'FAIL netlist' 'FAIL scan_chains' \
   'is no instance of the netlist' 'FAIL parasitics SS' 'has no \*D_NET' 'FAIL sdc func SS' 'needs this machine' \
-  'dac_i\[0\] max' 'FAIL liberty SS' 'tx_i\[0\] *setup' 'ahb_hresp *hold'
+  'dac_i\[0\] max' 'FAIL liberty SS' 'tx_i\[0\] *setup' 'ahb_hresp *hold' 'env_data\[3\] *hold'
 
 # Views, check and broken check of one final database: $(1) the target of its views, beside
 # which check-$(1) and check-$(1)-broken are made, $(2) the results folder of the database,

@@ -68,7 +68,7 @@ def break_model(text):
 rewrite("urmia_dpd_SS.lib", break_model)
 
 # Early model at SS: the clock-to-output delays of ahb_hresp 100 ps longer, so that its hold
-# slack grows
+# slack grows, and env_data[3]'s 10 ps shorter
 def break_early_model(text):
     def later(match):
         values = ",".join(f"{float(value) + 100:.5f}" for value in match.group(2).split(","))
@@ -76,7 +76,20 @@ def break_early_model(text):
     pattern = r'(pin\("ahb_hresp"\).*?cell_rise\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([-0-9.,]+)'
     text = re.sub(pattern, later, text, count=1, flags=re.S)
     pattern = r'(pin\("ahb_hresp"\).*?cell_fall\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([-0-9.,]+)'
-    return re.sub(pattern, later, text, count=1, flags=re.S)
+    text = re.sub(pattern, later, text, count=1, flags=re.S)
+
+    # env_data[3], timed against the forwarded clock: its clock-to-output delays 10 ps
+    # shorter, so that its hold slack shrinks by less than its clock reconvergence credit
+    def earlier(match):
+        values = ",".join(f"{float(value) - 10:.5f}" for value in match.group(2).split(","))
+        return f"{match.group(1)}{values}"
+    for table in ("cell_rise", "cell_fall"):
+        pattern = (r'(pin\("env_data\[3\]"\).*?' + table +
+                   r'\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([-0-9.,]+)')
+        text, count = re.subn(pattern, earlier, text, count=1, flags=re.S)
+        if count != 1:
+            sys.exit(f"break_views: no {table} table of env_data[3] in the early model")
+    return text
 
 
 rewrite("urmia_dpd_SS_min.lib", break_early_model)

@@ -240,7 +240,6 @@ def main():
     parser.add_argument("--interfaces", default="")
     parser.add_argument("--sdc-tolerance", required=True, type=float)
     parser.add_argument("--model-tolerance", required=True, nargs=2, type=float)
-    parser.add_argument("--forwarded-tolerance", required=True, nargs=2, type=float)
     arguments = parser.parse_args()
 
     views = Path(arguments.views)
@@ -515,8 +514,10 @@ def main():
     # Beside the named ports, the tightest input and output of each interface (the name's
     # first word), setup and hold, at each corner, as sign-off's reports find them. A port
     # that the wrapper times against a clock leaving the block at one of its outputs (env_clk)
-    # has the forwarded allowance: the model cannot credit the clock tree that the data and
-    # that clock share inside the block.
+    # is judged against sign-off's slack less its clock reconvergence credit: sign-off credits
+    # the clock tree that the data and that clock share inside the block, and a Liberty model
+    # cannot. The credit is the port's slack with the removal less its slack without it, both
+    # from the functional session on the netlist and SPEF at that corner.
     interfaces = arguments.interfaces.split()
     tightest = {}
     for corner in arguments.corners:
@@ -534,20 +535,25 @@ def main():
     model_ports = timing_ports + added
     print(f"liberty: {len(timing_ports)} named ports and {len(added)} tightest of their interface: {' '.join(added)}")
     low, high = arguments.model_tolerance
-    forwarded_low, forwarded_high = arguments.forwarded_tolerance
     for corner in arguments.corners:
         ours = slacks / f"model_{corner}.tsv"
         theirs = signoff / "timing" / "func" / corner / "sta.tsv"
-        problems = missing([views / f"urmia_dpd_{corner}.lib", views / f"urmia_dpd_{corner}_min.lib", ours, theirs])
+        with_removal = slacks / f"sdc_func_{corner}.tsv"
+        without_removal = slacks / f"sdc_func_{corner}.tsv.nocrpr"
+        problems = missing([views / f"urmia_dpd_{corner}.lib", views / f"urmia_dpd_{corner}_min.lib", ours, theirs,
+                            with_removal, without_removal])
         rows = []
         extremes = []
         unjudged = []
+        credits = []
         if not problems:
             view_paths = read_paths(ours, False)
             signoff_slacks = port_slacks(read_paths(theirs, True), set(model_ports))[0]
             view_slacks = port_slacks(view_paths, set(model_ports))[0]
             forwarded = {(end, side) for side, slack, end, start, launch, capture in view_paths
                          if capture in ports and ports[capture] == "output"}
+            removed = port_slacks(read_paths(with_removal, False), set(model_ports))[0]
+            kept = port_slacks(read_paths(without_removal, False), set(model_ports))[0]
             for port in model_ports:
                 for side in ("max", "min"):
                     key = (port, side)
@@ -561,17 +567,28 @@ def main():
                         continue
                     view_slack, signoff_slack = view_slacks[key], signoff_slacks[key]
                     difference = view_slack - signoff_slack
-                    bounds = (forwarded_low, forwarded_high) if key in forwarded else (low, high)
+                    note = ""
+                    if key in forwarded:
+                        if key not in removed or key not in kept:
+                            problems.append(f"{port} {side}: no reconvergence credit measured")
+                            continue
+                        credit = removed[key] - kept[key]
+                        if credit < -0.05:
+                            problems.append(f"{port} {side}: reconvergence credit {credit:.2f} ps, below zero")
+                        credits.append(credit)
+                        difference += credit
+                        note = f"  (forwarded clock, after a reconvergence credit of {credit:.1f} ps)"
                     rows.append(f"{port:16} {'setup' if side == 'max' else 'hold':5} model {view_slack:8.1f}"
-                                f"  sign-off {signoff_slack:8.1f}  difference {difference:+6.1f} ps"
-                                f"{'  (forwarded clock)' if key in forwarded else ''}")
+                                f"  sign-off {signoff_slack:8.1f}  difference {difference:+6.1f} ps{note}")
                     extremes.append(difference)
-                    if not bounds[0] <= difference <= bounds[1]:
+                    if not low <= difference <= high:
                         problems.append(rows[-1])
         spread = f", {min(extremes):+.1f} to {max(extremes):+.1f} ps measured" if extremes else ""
+        credit_range = (f"; on the ports timed against the forwarded clock, sign-off's slack less its reconvergence "
+                        f"credit of {min(credits):.1f} to {max(credits):.1f} ps" if credits else "")
         verdict(f"liberty {corner}", problems,
                 f"{len(rows)} port slacks of the late and early models against sign-off's, {low:+g} to {high:+g} ps "
-                f"allowed ({forwarded_low:+g} to {forwarded_high:+g} ps against the forwarded clock){spread}")
+                f"allowed{credit_range}{spread}")
         for row in rows:
             print(f"  {row}")
         for line in unjudged:

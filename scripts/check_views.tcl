@@ -15,11 +15,12 @@ foreach file [list $sdc $netlist] {
 }
 
 # One line per timing path: side, check, slack (ns), endpoint, startpoint, launching and
-# capturing clock
-proc write_slacks {file} {
+# capturing clock; with a list of pins, only the paths that end there
+proc write_slacks {file {ends {}}} {
   set output [open $file w]
+  set to [expr {[llength $ends] ? [list -to $ends] : {}}]
   foreach side {max min} {
-    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+    foreach end [sta::find_timing_paths {*}$to -path_delay $side -group_path_count 10000000] {
       set launch [get_property $end startpoint_clock]
       set capture [$end target_clk]
       puts $output [join [list $side [$end check_role] [format %.6f [expr {[$end slack] * 1e9}]] \
@@ -52,6 +53,13 @@ if {$step eq "sdc"} {
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
   write_slacks $output_file
+
+  # The outputs' slacks again without clock reconvergence pessimism removal, for the
+  # credit that sign-off gives a path whose launch and capture clocks share the tree inside
+  # the block (the envelope outputs and env_clk), which a Liberty model cannot carry
+  sta::set_crpr_enabled 0
+  write_slacks $output_file.nocrpr [all_outputs]
+  sta::set_crpr_enabled 1
 
   # Clocks of every register, to tell which paths cross between clocks
   set clocks_file [open $output_file.clocks w]
