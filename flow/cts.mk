@@ -16,7 +16,7 @@ export DPD_CLOCK_BUFFER = BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export DPD_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_$(PRIMARY_VT_TAG)
 # Leaf clusters of at most 20 registers within 30 um. With 40 registers over 80 um a leaf
 # buffer drove about 70 fF and its registers saw 90 ps slews and a spread of 25 ps at SS.
-DPD_CLUSTER_SIZE = 20
+export DPD_CLUSTER_SIZE = 20
 DPD_CLUSTER_DIAMETER = 30
 export CTS_ARGS = -buf_list $(DPD_CLOCK_BUFFER) -root_buf $(DPD_CLOCK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $(DPD_CLUSTER_SIZE) \

@@ -338,7 +338,9 @@ proc drive_subtree {gate} {
 # The tree builder leaves some registers a level above or below the rest of their tree, and
 # a scan lockup latch may hang on a gate output beside the gate's first buffer. Each register
 # more than twice the tolerance off its tree's median moves to the nearest leaf net within
-# reach that is in line with the median.
+# reach that is in line with the median and still has fewer clock sinks than the tree
+# builder's cluster size. Without that limit one leaf ended with 92 clock sinks from up to
+# 30 um apart (run full-9), and its wire gave them up to 182 ps of clock slew at TT.
 proc level_registers {net} {
   global tolerance
   lassign [tree_below $net] registers gates nets
@@ -365,6 +367,7 @@ proc level_registers {net} {
     }
     if {[llength $sinks] > 0 && abs([mean [lmap iterm $sinks { arrival $iterm }]] - $median) <= $tolerance} {
       lappend leaves $leaf
+      set sink_count([$leaf getName]) [llength $sinks]
     }
   }
 
@@ -376,11 +379,14 @@ proc level_registers {net} {
     set box [$iterm getBBox]
     set best ""
     foreach leaf $leaves {
-      foreach load [inputs $leaf] {
-        if {![is_clock_sink $load]} {
+      if {$sink_count([$leaf getName]) >= $::env(DPD_CLUSTER_SIZE)} {
+        continue
+      }
+      foreach sink [inputs $leaf] {
+        if {![is_clock_sink $sink]} {
           continue
         }
-        set other [$load getBBox]
+        set other [$sink getBBox]
         set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
         if {$distance <= $::env(DPD_CLOCK_REACH) * $::dbu && ($best eq "" || $distance < [lindex $best 0])} {
           set best [list $distance $leaf]
@@ -388,7 +394,12 @@ proc level_registers {net} {
       }
     }
     if {$best ne "" && [lindex $best 1] ne [$iterm getNet]} {
+      set old [[$iterm getNet] getName]
       move_clock_pin $iterm [lindex $best 1]
+      incr sink_count([[lindex $best 1] getName])
+      if {[info exists sink_count($old)]} {
+        incr sink_count($old) -1
+      }
       incr moved
     }
   }
