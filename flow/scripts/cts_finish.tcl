@@ -4,13 +4,14 @@ source $::env(DPD_FLOW)/scripts/netlist_edit.tcl
 
 # The flow sources this file inside a procedure: the state that the procedures below share
 # is global.
-global block dbu buffer_master tolerance delay_count feed_count arrivals direct_gates gate_targets
+global block dbu buffer_master tolerance delay_count feed_count arrivals direct_gates gate_targets leaf_count
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(DPD_CLOCK_BUFFER)]
 set tolerance $::env(DPD_CLOCK_TOLERANCE)
 set delay_count 0
 set feed_count 0
+set leaf_count 0
 set direct_gates {}
 set gate_targets {}
 
@@ -337,10 +338,14 @@ proc drive_subtree {gate} {
 
 # The tree builder leaves some registers a level above or below the rest of their tree, and
 # a scan lockup latch may hang on a gate output beside the gate's first buffer. Each register
-# more than twice the tolerance off its tree's median moves to the nearest leaf net within
-# reach that is in line with the median and still has fewer clock sinks than the tree
-# builder's cluster size. Without that limit one leaf ended with 92 clock sinks from up to
-# 30 um apart (run full-9), and its wire gave them up to 182 ps of clock slew at TT.
+# more than twice the tolerance off its tree's median goes to the nearest leaf net within
+# reach that is in line with the median. A leaf keeps at most the tree builder's cluster size
+# of clock sinks: the registers that would pass that go, nearest first, to new leaf buffers
+# beside it, fed from the net that feeds its own buffer, each with at most the cluster size
+# and placed at the middle of its registers. Without that limit one leaf ended with 92 clock
+# sinks from up to 30 um apart (run full-9), and its wire gave them up to 182 ps of clock slew
+# at TT. Leaving those registers where they were (run full-10) kept them off the median, and
+# hold repair at FF then cost 21 ps of setup at SS.
 proc level_registers {net} {
   global tolerance
   lassign [tree_below $net] registers gates nets
@@ -368,10 +373,12 @@ proc level_registers {net} {
     if {[llength $sinks] > 0 && abs([mean [lmap iterm $sinks { arrival $iterm }]] - $median) <= $tolerance} {
       lappend leaves $leaf
       set sink_count([$leaf getName]) [llength $sinks]
+      set leaf_net([$leaf getName]) $leaf
     }
   }
 
-  set moved 0
+  # Nearest leaf of each register that moves
+  set chosen {}
   foreach iterm $registers {
     if {abs([arrival $iterm] - $median) <= 2 * $tolerance} {
       continue
@@ -379,9 +386,6 @@ proc level_registers {net} {
     set box [$iterm getBBox]
     set best ""
     foreach leaf $leaves {
-      if {$sink_count([$leaf getName]) >= $::env(DPD_CLUSTER_SIZE)} {
-        continue
-      }
       foreach sink [inputs $leaf] {
         if {![is_clock_sink $sink]} {
           continue
@@ -394,18 +398,68 @@ proc level_registers {net} {
       }
     }
     if {$best ne "" && [lindex $best 1] ne [$iterm getNet]} {
+      lappend chosen [list [lindex $best 0] [[lindex $best 1] getName] $iterm]
+    }
+  }
+
+  # Moves, nearest first, while the leaf has room; the rest to new leaves beside it
+  set moved 0
+  set split 0
+  set overflow {}
+  foreach entry [lsort -integer -index 0 $chosen] {
+    lassign $entry distance name iterm
+    if {$sink_count($name) < $::env(DPD_CLUSTER_SIZE)} {
       set old [[$iterm getNet] getName]
-      move_clock_pin $iterm [lindex $best 1]
-      incr sink_count([[lindex $best 1] getName])
+      move_clock_pin $iterm $leaf_net($name)
+      incr sink_count($name)
       if {[info exists sink_count($old)]} {
         incr sink_count($old) -1
       }
       incr moved
+    } else {
+      dict lappend overflow $name $iterm
+    }
+  }
+  dict for {name pins} $overflow {
+    set driver [[$leaf_net($name) getFirstOutput] getInst]
+    if {![is_buffer $driver]} {
+      continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    set pins [lsort -command compare_x $pins]
+    set groups [expr {([llength $pins] + $::env(DPD_CLUSTER_SIZE) - 1) / $::env(DPD_CLUSTER_SIZE)}]
+    set size [expr {([llength $pins] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $pins]} {incr first $size} {
+      set group [lrange $pins $first [expr {$first + $size - 1}]]
+      set xs [lmap pin $group { [$pin getBBox] xMin }]
+      set ys [lmap pin $group { [$pin getBBox] yMin }]
+      add_leaf $feed $group [mean $xs] [mean $ys]
+      incr moved [llength $group]
+      incr split
     }
   }
   if {$moved > 0} {
-    utl::info FLW 917 [format "%s: %d of %d registers moved to a leaf within %.0f ps of the median %.1f ps" \
-      [$net getName] $moved [llength $registers] $tolerance $median]
+    utl::info FLW 917 [format "%s: %d of %d registers moved to a leaf within %.0f ps of the median %.1f ps, %d new leaves" \
+      [$net getName] $moved [llength $registers] $tolerance $median $split]
+  }
+}
+
+proc compare_x {a b} {
+  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+}
+
+# A new leaf buffer on a feed net, driving the given clock pins
+proc add_leaf {feed pins x y} {
+  global block buffer_master leaf_count
+  incr leaf_count
+  set buffer [odb::dbInst_create $block $buffer_master clock_leaf_split_$leaf_count]
+  place_at $buffer $x $y
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block clock_leaf_split_${leaf_count}_y]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    move_clock_pin $pin $net
   }
 }
 
