@@ -499,6 +499,17 @@ and each crossing with a target) until all are within 60 ps, 20 ps inside the
 80 ps target, and then routes and extracts the layout before the timing round
 repairs hold on it.
 
+Before that balancing, the tree stage moves each register that the tree
+builder left more than 20 ps off its tree's median to the nearest leaf within
+30 um whose registers are in line with the median. A leaf keeps at most the
+tree builder's cluster size of 20 clock sinks; the registers past that go, in
+groups of at most 20, to new leaf buffers fed from the net that feeds that
+leaf's buffer and placed among them. Without that limit, one leaf of run
+full-9 ended with 92 sinks and a 133 um wire, and 127 clock pins were over
+the 60 ps slew that sign-off allows at TT. Leaving those registers where they
+were instead (run full-10) kept them off the median, and hold repair at FF
+then cost 21 ps of setup at SS.
+
 
 Resets
 ======
@@ -1204,14 +1215,24 @@ table, and runs/ has their records.
        die-area goal (41,863.6 against 41,853 um\ :sup:`2`), because the
        floorplan derived a core one site wider than the frozen outline.
        Setup +26.9 ps at SS, hold +9.8 ps at FF, power 87.89 mW. The flow now
-       keeps the frozen outline (commit 00b6199); run full-8 of it had not
-       reached sign-off when this was written (runs/full-7.rst,
+       keeps the frozen outline (commit 00b6199; runs/full-7.rst,
        runs/full-8.rst).
+   * - full-9, ``make signoff`` from an empty ``build/`` (the flow inputs of
+       commit 00b6199 with a comment in the functional SDC)
+     - Every stage ran. The die is the frozen 204.498 x 204.660 um and the
+       die-area goal is met. The sign-off command fails its clocks check
+       (127 clock pins over 60 ps of slew at TT on two leaf nets that the tree
+       stage's register levelling overloaded) and its rtl check (a 'tool:'
+       row: registers without a partner on a netlist that equiv proves equal
+       to the synthesis that rtl passed in full-7). Setup +23.1 ps at SS,
+       hold +3.4 ps at FF in scan mode, power 87.81 mW; every own check
+       passes (runs/full-9.rst). The tree stage now splits an overloaded leaf
+       (commits d4251bd, b67be1f; runs/full-10.rst).
    * - repair bench ``urmia_dpd_repair_tb``, RTL
      - first_cycle, reset_low, corr_sum_busy, generation (16, 32, and 1, 2,
-       15, 17 writes) and scan pass in run full-7, on RTL in sign-off's
-       coverage check and on the final netlist by
-       ``tests/cases/repair/run.sh``. Each run but the control of 1, 2, 15
+       15, 17 writes) and scan pass in runs full-7 and full-9, on RTL in
+       sign-off's coverage check and on the final netlist by
+       ``tests/cases/repair/run.sh`` (``make repair-gates``). Each run but the control of 1, 2, 15
        and 17 writes fails on release 1.1's RTL.
 
 The five surviving mutants were examined (run mutants-2). None changes what

@@ -87,13 +87,20 @@ From ``make signoff``::
             fail die_area_um2: 41864 (at most 41853)
     SIGNOFF FAIL urmia_dpd (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every check but ``goals`` passed, ``record`` among them: every figure of
-the run lies within 2% of release 1.1's record. ``crossings`` passes with the
+Every check but ``goals`` passed. ``crossings`` passes with the
 new entry for the slave's sample of ``hresetn`` (scheme other, ahead of the
 reset entry). ``signoff run --record`` (own ``--out``) ran beside it on the
 same build from 14:47 to 15:10 and gave the same verdict and figures. The
-record it wrote was not committed, because the run is not signed off;
-runs/signoff.csv stays release 1.1's.
+record it wrote was not committed.
+
+Correction, found in run full-9: the ``record`` check above does not show
+that full-7's figures lie within 2% of release 1.1's record. The record run
+beside it rewrote runs/signoff.csv in the same checkout at 15:10, and the
+sign-off command of ``make signoff`` read that file when it judged the record
+at 15:25, so it compared full-7's figures with themselves. Against release
+1.1's record, the repaired RTL's excepted endpoints (5,198 against 5,126)
+fail the record check, as a sign-off run of full-9's build with release
+1.1's record showed.
 
 .. list-table:: Figures of sign-off
    :header-rows: 1

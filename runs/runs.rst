@@ -356,6 +356,53 @@ macros).
      - 0
      - 21,194 (global route)
      - full-8.rst
+   * - views-3
+     - 6bc0be5 the views check with the envelope outputs' reconvergence
+       credit, on full-7's views (no layout step)
+     - ``check_views.py`` and its broken copy; not a release
+     - +26.9 (full-7's sign-off)
+     - 0
+     - +9.8 at FF
+     - not routed again
+     - not run
+     - 21,205
+     - views-3.rst
+   * - full-9
+     - fec8c2d (full-8's inputs, a comment in the functional SDC), from an
+       empty ``build/``
+     - GDS, two ECO rounds and sign-off (SIGNOFF FAIL: clocks, slew over
+       60 ps at TT on two overloaded leaves; rtl, a 'tool:' row); every own
+       check passes
+     - +23.1 (both modes)
+     - 0
+     - +10.0 at FF (functional), +3.4 (scan)
+     - 0
+     - 0 (ECO routers 0, one attempt each)
+     - 21,203
+     - full-9.rst
+   * - full-10
+     - d4251bd (a leaf takes moved registers up to the cluster size),
+       full-9's stages up to placement
+     - clock tree, stopped by the hold-setup check (setup at SS 0.2 to
+       -20.9 ps after hold repair at FF)
+     - -20.9 (flow's estimate)
+     - -173
+     - +10.0 at FF (estimate)
+     - not routed
+     - not routed
+     - not measured
+     - full-10.rst
+   * - full-11
+     - b67be1f (registers past a leaf's cluster size on new leaves),
+       full-9's stages up to placement
+     - detailed route (running when this work landed), not signed off
+     - +0.2 (flow's estimate after the tree)
+     - 0
+     - +10.0 at FF (estimate)
+     - 0
+     - not routed
+     - not measured
+     - full-10.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

@@ -11,9 +11,9 @@ supply estimate serve the transceiver DSP, and an on-block correlator keeps the
 envelope delay aligned. The block is one flat level in ASAP7 with 15 SRAM
 macros, four clocks and two modes (func, scan).
 
-![routed layout](runs/layout_full-7.png)
+![routed layout](runs/layout_full-9.png)
 
-The picture is the final layout of run `full-7` after its ECO rounds: the
+The picture is the final layout of run `full-9` after its ECO rounds: the
 twelve table macros and the two capture macros in a band across the middle,
 the supply capture at the bottom, and the M7 wires between the reserved
 bands.
@@ -22,19 +22,35 @@ bands.
 
 Release 1.1 (commit 92ce8ce, run `full-6`) is the last release signed off.
 The work since then repairs five faults of its RTL and the M7 reservation
-(release 1.1.1 below), and it is laid out once, in run `full-7`
-(runs/full-7.rst). **Release 1.1.1 is not signed off**: full-7 passes every
-check of the sign-off command but the die-area target, because its floorplan
-derived the outline from the repaired RTL's synthesis and made the die one
-site (0.054 um) wider than the outline fixed at RTL freeze. Our views check
-fails on the same outline and on the envelope outputs' models (42.3 ps
-pessimistic at SS). The flow now keeps the frozen outline (commit 00b6199).
-Run `full-8` of that flow from an empty folder (runs/full-8.rst) gives the
-frozen die and M7 bands and routed with 0 markers, and it was in its ECO
-clock round when this work landed, so it is not signed off. Both misses stand in signoff/pending. The
-next step is one `make signoff` from an empty folder at this commit, then
-`signoff run --record` and `signoff run --release` (each with its own
-`--out`).
+(release 1.1.1 below). **Release 1.1.1 is not signed off.**
+
+- Run `full-9` (runs/full-9.rst) built it with `make signoff` from an empty
+  folder, with the flow that keeps the outline frozen at RTL freeze. The die
+  is 204.498 x 204.660 um (41,852.6 um2, the goal is met), and 26 checks of
+  the sign-off command pass. It fails two:
+  - `clocks`: 127 clock pins of two leaf nets are over the 60 ps slew limit
+    at TT, 182 ps at worst. The tree stage's register levelling had moved up
+    to 72 registers onto one leaf, whose wire then ran 133 um.
+  - `rtl`: the check leaves 72 registers of the RTL and 76 of the netlist
+    without a partner, and then reports the slave's outputs and 2,443
+    registers as differing. The same check passed on full-7's final netlist,
+    which comes from the same synthesized netlist, and equiv proves full-9's
+    final netlist equal to it. The repair bench passes on full-9's netlist.
+    This stands as a 'tool:' row, with equiv and full-7's rtl run in its
+    place.
+- Both stand in signoff/pending. With those rows, the sign-off command on
+  full-9's build gives `SIGNOFF OPEN urmia_dpd (not signed off): 27 passed;
+  open: rtl, clocks` (runs/full-9.rst), and runs/signoff.csv holds full-9's
+  record.
+- Our own checks all pass on full-9 and fail on their broken inputs, the
+  views check included. Its model item now allows for the clock
+  reconvergence credit that the layout's tree gives the envelope outputs
+  (run views-3).
+- The tree stage's fix is committed: a leaf keeps at most the cluster size
+  of 20 clock sinks, and the registers past that go to new leaf buffers
+  beside it. Run `full-11` of that flow (runs/full-10.rst) passed the tree
+  stage with no leaf over 21 clock pins and setup where full-9's stood, and
+  it was routing when this work landed; it has no sign-off.
 
 ### Release 1.1.1, the RTL repairs
 
@@ -60,50 +76,54 @@ next step is one `make signoff` from an empty folder at this commit, then
   to the repaired block, with the additions and corrections of the capture,
   pass, reset and update rules (doc/interface.rst).
 
-In `full-7`, `make signoff` ran in the main checkout with an empty `build/`
-at commit 1a69db2's RTL, constraints and flow, 8 threads, from 11:46 to
-15:49 UTC on 2026-12-26 (4 h 3 min). The sign-off command read the files of commit
-dff1db4, which adds the repair bench and the documents.
+In `full-9`, `make signoff` ran in a work tree of commit fec8c2d with an
+empty `build/`, 8 threads pinned, from 17:14 to 21:00 UTC on 2026-12-26
+(GDS at 20:01, the sign-off command to 20:29, then our own checks and the
+views). The views check was run again at 21:05 with the check of commit
+6bc0be5. The figures below are full-9's.
 
-| Target (the specification's) | Measured in `full-7` |
+| Target (the specification's) | Measured in `full-9` |
 |---|---|
 | Throughput at least 983.04 MS/s | 1000 MS/s (signoff bench) |
 | Latency at most 44 clk_dpd cycles | 32 cycles (signoff bench) |
-| Setup at SS and FF, both modes, with OCV | +26.9 ps at SS (both modes) |
-| Hold at SS and FF, both modes | +9.8 ps at FF, +27.8 ps at SS (both modes) |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 286.1, clk_half 266.2, clk_qtr 314.8 ps at SS, extracted, both modes |
-| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 61.8, clk_half 31.6, clk_qtr 54.5, hclk 38.8; crossings 46.3 (clk_dpd to clk_half) and 55.4 ps (clk_dpd to clk_qtr) at SS |
+| Setup at SS and FF, both modes, with OCV | +23.1 ps at SS (functional mode) |
+| Hold at SS and FF, both modes | +10.0 ps at FF and +27.6 ps at SS in functional mode; +3.4 ps at FF and +17.2 ps at SS in scan mode, on `hresetn` into the slave's sample flop |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 297.8, clk_half 277.9, clk_qtr 322.2 ps at SS, extracted, both modes |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 67.2, clk_half 36.4, clk_qtr 60.8, hclk 33.9; crossings 34.2 (clk_dpd to clk_half) and 65.5 ps (clk_dpd to clk_qtr) at SS |
+| Clock slew at most 60 ps at TT (sign-off) | **not met**: 182.2 ps, 127 of 9,538 clock pins over, on two leaf nets (see Status) |
 | Slew, capacitance and fanout (sign-off) | met at SS, TT and FF (electrical, 13 of 13 items) |
-| SLVT at most 35% of cells | 13.0% (13,149 of 101,367) |
-| Static IR drop at most 3% per rail | 2.76%, power 87.89 mW |
-| Die area at most 41,853 um2 (outline frozen at RTL freeze) | **not met**: 204.552 x 204.660 um, 41,863.6 um2 (one site wider than the frozen 204.498 um); the flow of commit 00b6199 keeps the frozen outline, not yet run |
-| Cells (planned about 50,000) | 101,572 synthesized, 101,367 placed, 15 macros, TAPS = 3 |
+| SLVT at most 35% of cells | 13.0% (13,194 of 101,372) |
+| Static IR drop at most 3% per rail | 2.76% (VDD), 2.66% (VSS), power 87.81 mW |
+| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 |
+| Cells (planned about 50,000) | 101,572 synthesized, 101,372 placed, 15 macros, TAPS = 3 |
 | DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers, each in one attempt) |
-| Mutants (85% of 30, 70% of 20) | 27 of 30 (90.0%) by the main bench, 19 of 20 (95.0%) by the control and repair benches (18 by the control bench alone) |
+| Mutants (85% of 30, 70% of 20) | 27 of 30 (90.0%) by the main bench, 19 of 20 (95.0%) by the control and repair benches |
 | Coverage of lines and branches (90%) | 99.3% and 98.5% by all benches, 98.5% and 97.0% by the main bench alone |
-| Gate-level simulation, equivalence, RTL proof, crossings, structure | pass on the routed netlist |
+| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist |
+| RTL proof | **not met** by the sign-off command on full-9's netlist (a 'tool:' row, see Status); equiv proves the netlist equal to the synthesis that passed it in full-7 |
 | Scan shift through every chain, four-state reset simulation | pass, 8 restitched chains of 2,410 bits; each fails on its broken input |
-| Repair bench on the routed netlist (`make repair-gates`) | pass, 7 of 7 runs on full-7's final netlist (run by hand, see runs/full-7.rst); the broken copy fails reset_low |
-| M7 reservation, at least a third | 6 bands, 1,068 of 3,196 tracks (33.4%); the broken copy (bands one track narrower) fails. On the frozen die, 1,068 of 3,195 (run full-8's floorplan) |
-| Hand-off views agree with sign-off | **not met**: pins, supplies, M7 bands, netlist, chains, SPEF and SDC (within 0.05 ps) pass; the outline item fails on the die, and the models of the envelope outputs are 42.3 ps pessimistic at SS against the 33 ps allowed there; the broken copy fails |
+| Repair bench on the routed netlist (`make repair-gates`) | pass, 7 of 7 runs on full-9's final netlist in `make signoff`; the broken copy fails reset_low |
+| M7 reservation, at least a third | 6 bands, 1,068 of 3,195 tracks (33.4%) on the frozen die; the broken copy (bands one track narrower) fails |
+| Hand-off views agree with sign-off | pass, every part; the envelope outputs' models lie +1.2 ps (SS) and +0.5 ps (FF) from sign-off less its reconvergence credit of 26.6 and 17.8 ps; the broken copy fails on each of its 23 faults |
 
 ### Release 1.1.1 against release 1.1
 
-| Figure | 1.1 (`full-6`) | 1.1.1 (`full-7`) |
-|---|---|---|
-| Synthesized / placed cells | 101,477 / 101,286 | 101,572 / 101,367 |
-| Die (um) | 204.498 x 204.660 | 204.552 x 204.660 (frozen outline restored in the flow, not yet run) |
-| M7 tracks reserved | 1,062 of 3,195 (33.2%) | 1,068 of 3,196 (33.4%) |
-| Setup at SS, both modes | +23.6 ps | +26.9 ps |
-| Hold at FF / SS, both modes | +10.0 / +31.7 ps | +9.8 / +27.8 ps |
-| Power at TT (sign-off) | 87.73 mW | 87.89 mW |
-| Static IR drop | 2.75% | 2.76% |
-| ECO route attempts, clock / timing round | 1 / 1 | 1 / 1 |
-| `make signoff` from an empty folder | 3 h 29 min | 4 h 3 min, beside other jobs |
+| Figure | 1.1 (`full-6`) | `full-7` | `full-9` |
+|---|---|---|---|
+| Synthesized / placed cells | 101,477 / 101,286 | 101,572 / 101,367 | 101,572 / 101,372 |
+| Die (um) | 204.498 x 204.660 | 204.552 x 204.660 | 204.498 x 204.660 |
+| M7 tracks reserved | 1,062 of 3,195 (33.2%) | 1,068 of 3,196 (33.4%) | 1,068 of 3,195 (33.4%) |
+| Setup at SS, both modes | +23.6 ps | +26.9 ps | +23.1 ps |
+| Hold at FF / SS, both modes | +10.0 / +31.7 ps | +9.8 / +27.8 ps | +3.4 / +17.2 ps (scan mode; functional +10.0 / +27.6) |
+| Worst clock slew at TT (sign-off, at most 60 ps) | met | 41.0 ps | 182.2 ps |
+| Power at TT (sign-off) | 87.73 mW | 87.89 mW | 87.81 mW |
+| Static IR drop | 2.75% | 2.76% | 2.76% |
+| ECO route attempts, clock / timing round | 1 / 1 | 1 / 1 | 1 / 1 |
+| `make signoff` from an empty folder | 3 h 29 min | 4 h 3 min, beside other jobs | 3 h 46 min |
+| Sign-off verdict | SIGNOFF PASS, and at `--release` | FAIL: goals (die area) | FAIL: clocks, rtl (and the stale die-area row) |
 
-The track counts differ in their total because full-6's figure is the count
-of its floorplan check and full-7's of the same check on a die one site
-wider.
+The track counts differ in their total because full-7's figure is the count
+of the floorplan check on a die one site wider.
 
 ### Release 1.2, deferred
 
@@ -209,11 +229,11 @@ checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), and
 `signoff run --early` on the placed database. The sign-off step's coverage
 and mutant checks also run the repair bench. Dry runs on clean clones of
-commits a1e37f0 and c5f123d with an empty `HOME` and the machine's `PATH`,
-each on 7 cores while run full-8 used the others, passed in 20 min 43 s and
-22 min 42 s, a little over the 20 minutes that CI aims at. Their floorplan
-check read the frozen outline (`PASS m7_reservation: 6 bands, 1068 of 3195
-M7 tracks (33.4%)`).
+commits a1e37f0, c5f123d and 6bc0be5 with an empty `HOME` and the machine's
+`PATH`, each on 7 cores while a full run used the others, passed in
+20 min 43 s, 22 min 42 s and 22 min 5 s, a little over the 20 minutes that
+CI aims at. Their floorplan check read the frozen outline (`PASS
+m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
 
 ## Other targets
 
@@ -246,13 +266,18 @@ M7 tracks (33.4%)`).
 
 ## Open items
 
-- Release 1.1.1 is not signed off. Run full-7's die is one site wider than
-  the outline fixed at RTL freeze (41,863.6 um2 against 41,853), because its
-  floorplan derived the outline from the repaired RTL's synthesized area. The
-  flow now keeps the frozen outline (`DPD_FROZEN_CORE`, commit 00b6199);
-  `make signoff` from an empty folder with that flow, `signoff run --record`
-  and `signoff run --release` are the next steps. signoff/pending lists the
-  miss.
+- Release 1.1.1 is not signed off. Run full-9 meets the die area on the
+  frozen outline, and fails the sign-off command's clocks check (clock slew
+  over 60 ps at TT on two leaf nets that the tree stage overloaded) and its
+  rtl check (a 'tool:' row: registers without a partner on an equivalent
+  netlist). signoff/pending lists both. The tree stage's fix (commits
+  d4251bd and b67be1f) has not reached sign-off; `make signoff`, then
+  `signoff run --record` and `signoff run --release` (each with its own
+  `--out`) are the next steps.
+- The flow has no clock slew check of its own at TT, so the overloaded
+  leaves of full-9 were first seen by the sign-off command.
+- Hold at FF in scan mode is +3.4 ps in full-9, on the `hresetn` pin's path
+  into the slave's sample flop, under the flow's 10 ps margin.
 - The design is about twice its planned size (101,572 synthesized cells
   against about 50,000 planned) at TAPS = 3, with every unit at its
   specified size. The die is therefore 204.5 x 204.7 um, not the planned
@@ -275,18 +300,20 @@ M7 tracks (33.4%)`).
 - The ECO's router stops with DRT-1231 where a pin crosses or touches a
   global routing grid line and its only access point lies on the far side
   (run eco-plain). It happened in every run of release 1.0's layout and in
-  no round of runs dev-1, full-6 and full-7. The stage retries, routing the
+  no round of runs dev-1, full-6, full-7 and full-9. The stage retries, routing the
   stopped pin's net afresh.
 - Release 1.2's functional ECO (deferred, see above) has open items of its
   own in signoff/pending: the frozen check of M1 to M6 and V1 to V5 fails on
   nets that the detailed router rewires beside the ECO's own, `rtl` reports
   registers of the ECO's netlist as differing (a tool row), the record has no
   rows, and setup at SS is +2.0 ps against its goal of +20 (run clip-4).
-- The hand-off models give the envelope outputs 42.3 ps (SS, run full-7; 31.5 ps in run views-2 on full-6's layout) less slack than
-  sign-off, over the 20 ps allowed for pessimism: sign-off credits the clock
-  tree that they share with `env_clk`, which a Liberty model cannot carry.
-  The check allows -33 to +2 ps on those ports and -2 to +2 ps on the others.
-- Three mutants of the main bench survive in full-7 (numbers 18, 22 and 25
+- The hand-off models give the envelope outputs less slack than sign-off by
+  the clock reconvergence credit of the tree that they share with `env_clk`,
+  which a Liberty model cannot carry: 26.6 ps at SS and 17.8 ps at FF in
+  full-9, 43.4 and 29.0 ps in full-7 (run views-3). The views check measures
+  that credit on the netlist and SPEF for each such port and holds the models
+  to -2 to +2 ps of sign-off less it.
+- Three mutants of the main bench survive in full-7 and full-9 (numbers 18, 22 and 25
   of sign-off's mutant check: output packer, tap 0's bus clock gate, a table
   macro's enable). They are three of the five that run mutants-2 examined
   (runs/mutants-2.rst), and none changes what the specification pins down at
