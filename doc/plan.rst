@@ -501,8 +501,8 @@ repairs hold on it.
 
 Before that balancing, the tree stage moves each register that the tree
 builder left more than 20 ps off its tree's median to the nearest leaf within
-30 um whose registers are in line with the median. A leaf keeps at most the
-tree builder's cluster size of 20 clock sinks; the registers past that go, in
+30 um whose registers are in line with the median. It fills a leaf only up
+to the tree builder's cluster size of 20 clock sinks; the registers past that go, in
 groups of at most 20, to new leaf buffers fed from the net that feeds that
 leaf's buffer and placed among them. Without that limit, one leaf of run
 full-9 ended with 92 sinks and a 133 um wire, and 127 clock pins were over

@@ -46,10 +46,11 @@ own buffer and placed at the middle of their registers::
 
 The tree stage ended at 21:23 with setup at SS where full-9's stood
 (+0.2 ps in the flow's estimate) and 2,889 hold buffers (full-9: 2,863). On
-its database (``4_cts.odb``) the most loaded leaf nets have 21 clock pins
-and span at most 9.5 x 11.1 um; on full-9's they had 92, 77, 41, 37, 33 and
-30, the largest spanning 39.7 x 11.1 um (an odb count of the input pins of
-every leaf net).
+its database (``4_cts.odb``) the ten most loaded leaf nets have 21 clock
+pins each and span at most 9.5 x 11.1 um; on full-9's the most loaded had
+92, 77, 41, 37, 33 and 30, the first spanning 39.7 x 11.1 um (an odb count
+of the input pins of every leaf net, 475 leaves in full-11 and 457 in
+full-9).
 
 After the tree, global route ended with 0 overflow on every layer (after the
 router's extra iterations, which full-9 did not need) and setup at SS at
@@ -57,16 +58,27 @@ router's extra iterations, which full-9 did not need) and setup at SS at
 its hold-setup check passed (SS WNS 0.6 to 0.6 ps). Detailed route started
 at 21:33; its first iteration left 25,938 violations (full-9: 26,342).
 
+At 21:52:59, in the router's second iteration, the kernel's out-of-memory
+killer stopped it (``Out of memory: Killed process 7537 (openroad.bin) ...
+anon-rss:31507804kB``; the stage log ends ``Command terminated by signal
+9``). The router held 31.5 GB, and a sign-off run of full-9's build
+(``--out build/signoff/open2``) was running on the other cores of the
+47 GB machine at the time. It was not started again: a detailed route takes
+about 41 minutes here, and this work landed first. A sign-off run must not
+share the machine with a detailed route of this block.
+
 State at landing
 ----------------
 
-STATE_AT_LANDING
+The folder ``/var/cache/urmia_r16`` holds full-11's finished stages: the
+clock tree (``4_cts.odb``) and global route (``5_1_grt.odb``). Detailed
+route, the ECO rounds and sign-off have not been run.
 
 What was not done
 -----------------
 
-full-11 has no final layout, no clock slew figure from sign-off and no
+full-11 has no routed layout, no clock slew figure from sign-off and no
 sign-off. Its folder keeps every finished stage, and the flow's content
-stamps let ``make signoff`` in a checkout of this commit continue from the
-last stage that finished. The flow has no clock slew check of its own, so
+stamps let ``make signoff``, in a checkout of this commit with ``build/``
+linked to that folder, continue from detailed route. The flow has no clock slew check of its own, so
 the slew at TT will first be measured by the sign-off command.

@@ -395,7 +395,8 @@ macros).
    * - full-11
      - b67be1f (registers past a leaf's cluster size on new leaves),
        full-9's stages up to placement
-     - detailed route (running when this work landed), not signed off
+     - global route; detailed route stopped by the out-of-memory killer
+       (31.5 GB) while a sign-off run shared the machine, not signed off
      - +0.2 (flow's estimate after the tree)
      - 0
      - +10.0 at FF (estimate)

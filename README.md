@@ -27,10 +27,11 @@ The work since then repairs five faults of its RTL and the M7 reservation
 - Run `full-9` (runs/full-9.rst) built it with `make signoff` from an empty
   folder, with the flow that keeps the outline frozen at RTL freeze. The die
   is 204.498 x 204.660 um (41,852.6 um2, the goal is met), and 26 checks of
-  the sign-off command pass. It fails two:
+  the sign-off command pass. Besides the die-area row in signoff/pending,
+  which nothing failed under any more, it fails two:
   - `clocks`: 127 clock pins of two leaf nets are over the 60 ps slew limit
-    at TT, 182 ps at worst. The tree stage's register levelling had moved up
-    to 72 registers onto one leaf, whose wire then ran 133 um.
+    at TT, 182 ps at worst. The tree stage's register levelling had left one
+    leaf with 92 clock sinks, whose wire then ran 133 um.
   - `rtl`: the check leaves 72 registers of the RTL and 76 of the netlist
     without a partner, and then reports the slave's outputs and 2,443
     registers as differing. The same check passed on full-7's final netlist,
@@ -46,11 +47,14 @@ The work since then repairs five faults of its RTL and the M7 reservation
   views check included. Its model item now allows for the clock
   reconvergence credit that the layout's tree gives the envelope outputs
   (run views-3).
-- The tree stage's fix is committed: a leaf keeps at most the cluster size
-  of 20 clock sinks, and the registers past that go to new leaf buffers
-  beside it. Run `full-11` of that flow (runs/full-10.rst) passed the tree
-  stage with no leaf over 21 clock pins and setup where full-9's stood, and
-  it was routing when this work landed; it has no sign-off.
+- The tree stage's fix is committed: the register levelling fills a leaf
+  only up to the cluster size of 20 clock sinks, and the registers past
+  that go to new leaf buffers beside it. Run `full-11` of that flow
+  (runs/full-10.rst) passed the tree stage with no leaf over 21 clock pins
+  and setup where full-9's stood, and global route with 0 overflow. Its
+  detailed route was stopped by the kernel's out-of-memory killer while a
+  sign-off run shared the machine, so it has no routed layout and no
+  sign-off.
 
 ### Release 1.1.1, the RTL repairs
 
@@ -229,10 +233,10 @@ checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), and
 `signoff run --early` on the placed database. The sign-off step's coverage
 and mutant checks also run the repair bench. Dry runs on clean clones of
-commits a1e37f0, c5f123d and 6bc0be5 with an empty `HOME` and the machine's
-`PATH`, each on 7 cores while a full run used the others, passed in
-20 min 43 s, 22 min 42 s and 22 min 5 s, a little over the 20 minutes that
-CI aims at. Their floorplan check read the frozen outline (`PASS
+commits a1e37f0, c5f123d, 6bc0be5 and 64c8839 with an empty `HOME` and the
+machine's `PATH`, each on 7 cores while a full run used the others, passed
+in 20 min 43 s, 22 min 42 s, 22 min 5 s and 20 min 27 s, a little over the
+20 minutes that CI aims at. Their floorplan check read the frozen outline (`PASS
 m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
 
 ## Other targets
@@ -276,6 +280,9 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
   `--out`) are the next steps.
 - The flow has no clock slew check of its own at TT, so the overloaded
   leaves of full-9 were first seen by the sign-off command.
+- A detailed route of this block holds about 31.5 GB of the machine's 47 GB.
+  With a sign-off run beside it, the out-of-memory killer stopped full-11's
+  router; the two must not run at once.
 - Hold at FF in scan mode is +3.4 ps in full-9, on the `hresetn` pin's path
   into the slave's sample flop, under the flow's 10 ps margin.
 - The design is about twice its planned size (101,572 synthesized cells
