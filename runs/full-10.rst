@@ -67,18 +67,68 @@ anon-rss:31507804kB``; the stage log ends ``Command terminated by signal
 about 41 minutes here, and this work landed first. A sign-off run must not
 share the machine with a detailed route of this block.
 
-State at landing
-----------------
+Detailed route to sign-off
+--------------------------
 
-The folder ``/var/cache/urmia_r16`` holds full-11's finished stages: the
-clock tree (``4_cts.odb``) and global route (``5_1_grt.odb``). Detailed
-route, the ECO rounds and sign-off have not been run.
+On 2026-12-27 ``make signoff`` ran again in the main checkout of commit
+17e996f, whose flow files equal b67be1f's, with ``build/`` linked to the
+same folder and 8 threads pinned. The content stamps kept every stage up to
+global route, and the run went on from detailed route at 23:56 UTC on
+2026-12-26. The two rtl checks of run rtl-1 ran beside the detailed route on
+the other 7 cores, each with an out-of-memory score that made it the first
+to be stopped. No sign-off run shared the machine with a route.
 
-What was not done
------------------
+========================================== ============ =============
+Step                                       full-9       full-11
+========================================== ============ =============
+Detailed route                             40 min,      47 min,
+                                           0 markers    0 markers
+Setup at SS after route (flow's report)    +23.1 ps     +23.0 ps
+ECO clock round                            one attempt  1 delay buffer,
+                                                        2 nets, 0 markers
+ECO timing round                           one attempt  40 cells, 80 nets,
+                                                        0 markers
+Hold at FF after the ECO, func / scan      +10.0 / +3.4 +10.0 / +2.8 ps
+(flow's ``eco-timing``)
+GDS written                                20:01        02:15
+========================================== ============ =============
 
-full-11 has no routed layout, no clock slew figure from sign-off and no
-sign-off. Its folder keeps every finished stage, and the flow's content
-stamps let ``make signoff``, in a checkout of this commit with ``build/``
-linked to that folder, continue from detailed route. The flow has no clock slew check of its own, so
-the slew at TT will first be measured by the sign-off command.
+Sign-off's run inside ``make signoff`` (02:15 to 02:49) gave::
+
+    PASS  slack        42 of 42 items passed, 827 s
+    FAIL  clocks       28 of 30 items passed, 1543 s
+            fail pending/slew/func/TT: nothing fails under the pending row urmia_dpd:clocks:slew/func/TT: remove the row
+            fail pending/slew/scan/TT: nothing fails under the pending row urmia_dpd:clocks:slew/scan/TT: remove the row
+    PASS  rtl          6 of 6 items passed, 2021 s
+            note: nothing fails under the pending row urmia_dpd:rtl in signoff 1.6d: remove the row if its fault is mended
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL urmia_dpd (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the clock slew at TT is met (29.8 ps at worst, against 182.2 in full-9
+and 60 allowed), and the only failures were the pending rows of the misses
+that this run mends. The rtl check passed on this final netlist, as it did
+on full-7's and did not on full-9's (run rtl-1). The three rows were removed
+from signoff/pending (commit d626516).
+
+========================================== ============ =============
+Figure (sign-off)                          full-9       full-11
+========================================== ============ =============
+Worst clock slew at TT                     182.2 ps     29.8 ps
+Setup at SS                                +23.1 ps     +23.0 ps
+Hold at FF, functional / scan              +10.0 / +3.4 +10.0 / +2.8 ps
+Placed cells                               101,372      101,364
+Power at TT                                87.81 mW     87.89 mW
+Static IR drop                             2.76%        2.76%
+Wire length                                487,142 um   486,711 um
+========================================== ============ =============
+
+The worst hold in scan mode is again the ``hresetn`` pin's path into the
+slave's sample flop (``u_clock_reset.hresetn_level``), +2.8 ps at FF, under
+the flow's 10 ps margin and above sign-off's bar.
+
+Our own checks in the same run: scan shift through 8 chains of 2,410 bits,
+the floorplan and scan targets, the four-state reset simulation and the
+repair bench on the final netlist (7 of 7) pass, and each fails on its
+broken input. The clock report at SS gives clk_dpd 67.6, clk_half 36.1,
+clk_qtr 67.6 and hclk 33.0 ps of skew, and 40.2 (clk_dpd to clk_half) and
+66.8 ps (clk_dpd to clk_qtr) at the crossing registers, against 80.
