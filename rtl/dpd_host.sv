@@ -58,6 +58,7 @@ module dpd_host #(
   logic [31:0] record_write_data;
   logic [dpd_map_pkg::GEN_BITS-1:0] record_write_gen;
   logic [15:0] record_read_address;
+  logic record_reset;
   logic [31:0] record_read_data;
   logic [dpd_map_pkg::GEN_BITS-1:0] record_gen;
   logic sender_start;
@@ -146,6 +147,7 @@ module dpd_host #(
     .record_write_data    (record_write_data),
     .record_write_gen     (record_write_gen),
     .record_read_address  (record_read_address),
+    .record_reset         (record_reset),
     .record_read_data     (record_read_data),
     .record_gen           (record_gen),
     .sender_start         (sender_start),
@@ -167,7 +169,7 @@ module dpd_host #(
   /* verilator lint_off PINCONNECTEMPTY */
   dpd_config_registers u_record (
     .clk           (hclk),
-    .reset         (hrst),
+    .reset         (hrst || record_reset),
     .scan_en       (scan_en),
     .write_enable  (record_write_enable),
     .write_address (record_write_address),

@@ -3,7 +3,8 @@
 // After hresetn the sequencer holds every access until it knows the state of the clk_dpd
 // family. If that family is configured it reads the record back from the clk_qtr copy,
 // and if it has just left reset it replays the record, TABLE_SELECT first and CONFIG_DONE
-// last. In service, accesses that need the clk_qtr side go over the command channel one
+// last. A readback that the family's reset cuts short clears the record, which is then
+// replayed with its reset values. In service, accesses that need the clk_qtr side go over the command channel one
 // at a time, and an update from the correlator is applied only if its generation is the
 // record's, so a software write of ENV_DELAY made after the capture started wins.
 
@@ -33,6 +34,7 @@ module dpd_host_sequencer
   output logic [31:0] record_write_data,
   output logic [GEN_BITS-1:0]  record_write_gen,
   output logic [15:0] record_read_address,
+  output logic        record_reset,
   input  logic [31:0] record_read_data,
   input  logic [GEN_BITS-1:0]  record_gen,
   output logic        sender_start,
@@ -272,6 +274,9 @@ module dpd_host_sequencer
   end
 
   assign record_read_address = state == REPLAY ? step_address : access_address;
+
+  // The words read back so far came from a configuration that the family has just lost
+  assign record_reset = state == READBACK && !alive_ok;
 
   // Update acknowledge
   always_ff @(posedge hclk) begin
