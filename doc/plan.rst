@@ -383,9 +383,12 @@ command, address and data fields have no reset and stay as launched while
 their request or acknowledge is up, so a reset of one side never hands reset
 values to the other. The hclk side follows the clk_dpd family through two
 synchronized levels, ``alive`` and ``cfg_ready``, and replays the record after
-a reset of the family or reads it back after a reset of its own. The outcomes
-at the ports are given in the Urmia-DPD interface specification (sections
-Resets and Where requests meet).
+a reset of the family or reads it back after a reset of its own. If the
+family goes into reset before a readback has finished, the words read so far
+come from a configuration that is gone, so the sequencer resets the record in
+that cycle and later replays it with its reset values. The outcomes at the
+ports are given in the Urmia-DPD interface specification (sections Resets,
+Both resets and Where requests meet).
 
 The receiver on clk_qtr answers a capture read with ERROR while a capture or
 a pass runs, because the capture sequencer and then the correlator own the
