@@ -37,12 +37,12 @@ files = ["tb/dpd_ahb_master.sv", "tb/urmia_dpd_ctrl_tb.sv"]
 plusargs = ["+test=registers", "+test=errors", "+test=reset_dpd", "+test=reset_host", "+test=reset_both", "+test=reset_sweep", "+test=update_race", "+test=powerup"]
 timescale = "1ns/1ps"
 
-# repair bench (hclk reset window, CORR_SUM during a pass, ENV_DELAY generation, scan mode)
+# repair bench (hclk reset window, CORR_SUM during a pass, ENV_DELAY generation, rst_n during a readback, scan mode)
 # test=scan on netlists, which carry no RTL assertions: the resets after the scan bursts leave every control output defined and idle, and service returns
 [[extra_bench]]
 top = "urmia_dpd_repair_tb"
 files = ["tb/dpd_ahb_master.sv", "tb/urmia_dpd_repair_tb.sv"]
-plusargs = ["+test=first_cycle +seed=21", "+test=reset_low +seed=22", "+test=corr_sum_busy +seed=23", "+test=generation +writes=16 +seed=24", "+test=generation +writes=32 +seed=25", "+test=generation +writes=1,2,15,17 +seed=26", "+test=scan +seed=27"]
+plusargs = ["+test=first_cycle +seed=21", "+test=reset_low +seed=22", "+test=corr_sum_busy +seed=23", "+test=generation +writes=16 +seed=24", "+test=generation +writes=32 +seed=25", "+test=generation +writes=1,2,15,17 +seed=26", "+test=scan +seed=27", "+test=rst_readback +seed=28", "+test=rst_readback +fall=40,50%,95% +seed=29"]
 timescale = "1ns/1ps"
 
 # scan added by the flow

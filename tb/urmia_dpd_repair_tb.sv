@@ -1,4 +1,4 @@
-// Testbench of urmia_dpd for the hclk reset window, CORR_SUM during a pass, the ENV_DELAY generation and scan mode
+// Testbench of urmia_dpd for the hclk reset window, CORR_SUM during a pass, the ENV_DELAY generation, rst_n during a readback and scan mode
 
 module urmia_dpd_repair_tb;
 
@@ -14,7 +14,9 @@ module urmia_dpd_repair_tb;
     localparam logic [15:0] ADDR_CORR_FLOOR = 16'h0014;
     localparam logic [15:0] ADDR_CAPTURE = 16'h0018;
     localparam logic [15:0] ADDR_STATUS = 16'h001C;
+    localparam logic [15:0] ADDR_FIR_COEF = 16'h0020;
     localparam logic [15:0] ADDR_CORR_SUM = 16'h0040;
+    localparam logic [15:0] ADDR_DETROUGH = 16'h0100;
     localparam logic [15:0] ADDR_TABLE = 16'h2000;
     localparam logic [31:0] ID_VALUE = 32'h5544_5044;
 
@@ -1042,6 +1044,211 @@ module urmia_dpd_repair_tb;
         end
     endtask
 
+    // rst_n during the readback that follows hresetn. A STATUS read presented in the first cycle
+    // after hresetn rises waits in the readback, and rst_n falls a chosen number of hclk cycles
+    // after the rise. The record must then be back at its reset values when the replay ends.
+    localparam logic [10:0] SERVICE_ENV_DELAY = 11'h41d;
+    localparam logic [31:0] SERVICE_LOOP_DELAY = 32'd37;
+    localparam logic [31:0] SERVICE_CORR_FLOOR = 32'h0003_1C40;
+    localparam int SERVICE_COEF [4] = '{16'h3000, 16'h0C00, -1024, 16'h0400};
+
+    function automatic int service_detrough(int i);
+        return 48 * i + 40;
+    endfunction
+
+    function automatic logic [31:0] record_value(logic [15:0] addr, bit service);
+        int i;
+        if (addr >= ADDR_DETROUGH) begin
+            i = int'(addr - ADDR_DETROUGH) / 4;
+            return service ? 32'(service_detrough(i)) : 32'(64 * i);
+        end
+        if (addr >= ADDR_FIR_COEF) begin
+            i = int'(addr - ADDR_FIR_COEF) / 4;
+            return service ? {16'h0, 16'(SERVICE_COEF[i])} : (i == 0 ? 32'h4000 : 32'h0);
+        end
+        if (!service) return 32'h0;
+        case (addr)
+            ADDR_CTRL: return 32'h2;
+            ADDR_TABLE_SELECT: return 32'h1;
+            ADDR_ENV_DELAY: return 32'(SERVICE_ENV_DELAY);
+            ADDR_LOOP_DELAY: return SERVICE_LOOP_DELAY;
+            default: return SERVICE_CORR_FLOOR;
+        endcase
+    endfunction
+
+    function automatic string record_name(logic [15:0] addr);
+        if (addr >= ADDR_DETROUGH) return $sformatf("DETROUGH[%0d]", (addr - ADDR_DETROUGH) / 4);
+        if (addr >= ADDR_FIR_COEF) return $sformatf("FIR_COEF%0d", (addr - ADDR_FIR_COEF) / 4);
+        case (addr)
+            ADDR_CTRL: return "CTRL";
+            ADDR_TABLE_SELECT: return "TABLE_SELECT";
+            ADDR_ENV_DELAY: return "ENV_DELAY";
+            ADDR_LOOP_DELAY: return "LOOP_DELAY";
+            default: return "CORR_FLOOR";
+        endcase
+    endfunction
+
+    // Every record register read over AHB, against the service values or the reset values
+    task automatic check_record(input bit service, input string when, output int wrong);
+        logic [15:0] addresses [$];
+        string expectation;
+        addresses = {ADDR_CTRL, ADDR_TABLE_SELECT, ADDR_ENV_DELAY, ADDR_LOOP_DELAY, ADDR_CORR_FLOOR};
+        for (int k = 0; k < 4; k++) begin
+            addresses.push_back(ADDR_FIR_COEF + 16'(4 * k));
+        end
+        for (int i = 0; i < 64; i++) begin
+            addresses.push_back(ADDR_DETROUGH + 16'(4 * i));
+        end
+        expectation = service ? "configured value" : "reset value";
+        wrong = 0;
+        foreach (addresses[n]) begin
+            logic [31:0] data;
+            logic [31:0] expected;
+            read_okay(addresses[n], data);
+            expected = record_value(addresses[n], service);
+            if (data !== expected) begin
+                wrong++;
+                if (wrong <= 12) begin
+                    fail($sformatf("%s %s: got 0x%0h, expected 0x%0h (%s)", record_name(addresses[n]), when, data, expected,
+                                   expectation));
+                end
+            end
+        end
+        if (wrong > 12) begin
+            fail($sformatf("%0d of %0d record registers wrong %s, each against its %s, the first 12 shown", wrong, addresses.size(),
+                           when, expectation));
+        end
+    endtask
+
+    // In service on copy 1 with every other record register away from its reset value
+    task automatic configure_service();
+        env_hold();
+        load_tables();
+        write_okay(ADDR_CTRL, 32'h2);
+        write_env_delay(SERVICE_ENV_DELAY);
+        write_okay(ADDR_LOOP_DELAY, SERVICE_LOOP_DELAY);
+        write_okay(ADDR_CORR_FLOOR, SERVICE_CORR_FLOOR);
+        for (int k = 0; k < 4; k++) begin
+            write_okay(ADDR_FIR_COEF + 16'(4 * k), {16'h0, 16'(SERVICE_COEF[k])});
+            model_coef[k] = SERVICE_COEF[k];
+        end
+        for (int i = 0; i < 64; i++) begin
+            write_okay(ADDR_DETROUGH + 16'(4 * i), 32'(service_detrough(i)));
+            model_detrough[i] = service_detrough(i);
+        end
+        expect_delay_in_use("with the service record", 1500.0);
+    endtask
+
+    // hresetn for its minimum length with a STATUS read in the first cycle after the rise. With
+    // fall_cycles >= 0, rst_n falls 0.3 ns after the hclk edge that many cycles after the rise,
+    // for the minimum length of rst_n. Times are from the rise of hresetn.
+    task automatic status_read_across_resets(input int fall_cycles, output logic [1:0] resp, output logic [31:0] data,
+                                             output real end_ns, output real fall_ns);
+        int waits;
+        real low_ns;
+        fall_ns = -1.0;
+        low_ns = 16.0 * period_ns;
+        if (3.0 * hclk_ns > low_ns) begin
+            low_ns = 3.0 * hclk_ns;
+        end
+        env_hold();
+        fork
+            transfer_after_host_reset(1'b0, ADDR_STATUS, 32'h0, resp, data, waits, end_ns);
+            if (fall_cycles >= 0) begin
+                realtime rise;
+                @(posedge hresetn);
+                rise = $realtime;
+                repeat (fall_cycles) @(posedge hclk);
+                #(0.3);
+                fall_ns = $realtime - rise;
+                rst_n = 1'b0;
+                #(low_ns);
+                rst_n = 1'b1;
+            end
+        join
+    endtask
+
+    task automatic run_rst_readback();
+        string points;
+        int falls [$];
+        logic [1:0] resp;
+        logic [31:0] data;
+        real end_ns;
+        real fall_ns;
+        int readback_cycles;
+        int wrong;
+        points = "20,127,80%";
+        void'($value$plusargs("fall=%s", points));
+
+        power_up();
+
+        // Readback alone, which also sets the length that the percentages refer to
+        configure_service();
+        status_read_across_resets(-1, resp, data, end_ns, fall_ns);
+        readback_cycles = int'(end_ns / hclk_ns);
+        $display("STATUS read in the first cycle after hresetn alone: response %0d, data 0x%0h, %0.1f ns (%0d hclk cycles) after the rise",
+                 resp, data, end_ns, readback_cycles);
+        check_equal("STATUS read in the first cycle after hresetn alone: response", resp, OKAY);
+        check_equal("STATUS read in the first cycle after hresetn alone", data, 32'h80);
+        check_record(1'b1, "after hresetn alone", wrong);
+        expect_delay_in_use("after hresetn alone", 1500.0);
+
+        // Fall points: hclk cycles after the rise, or a percentage of the readback. The wait measured
+        // above includes the STATUS read's own crossing after the readback, so a point close to 100%
+        // can fall after the readback has ended, where the record is kept.
+        begin
+            int number;
+            bit percent;
+            number = 0;
+            percent = 1'b0;
+            for (int n = 0; n <= points.len(); n++) begin
+                if (n == points.len() || points.getc(n) == 8'h2C) begin
+                    falls.push_back(percent ? readback_cycles * number / 100 : number);
+                    number = 0;
+                    percent = 1'b0;
+                end else if (points.getc(n) == 8'h25 && !percent) begin
+                    percent = 1'b1;
+                end else if (points.getc(n) >= 8'h30 && points.getc(n) <= 8'h39 && !percent) begin
+                    number = 10 * number + int'(points.getc(n) - 8'h30);
+                end else begin
+                    fail($sformatf("+fall=%s is not a list of cycle counts and percentages", points));
+                end
+            end
+        end
+
+        foreach (falls[n]) begin
+            int cycles;
+            string when;
+            cycles = falls[n];
+            when = $sformatf("after rst_n fell %0d hclk cycles into the readback", cycles);
+            configure_service();
+            status_read_across_resets(cycles, resp, data, end_ns, fall_ns);
+            $display("rst_n fell %0.1f ns (%0d hclk cycles) after hresetn rose: STATUS read response %0d, data 0x%0h, ended %0.1f ns after the rise",
+                     fall_ns, cycles, resp, data, end_ns);
+            if (end_ns <= fall_ns) begin
+                fail($sformatf("STATUS read ended %0.1f ns after hresetn rose, before rst_n fell at %0.1f ns, so the readback was over",
+                               end_ns, fall_ns));
+            end
+            if (resp == OKAY) begin
+                check_equal($sformatf("STATUS bits other than ready, read waiting when rst_n fell %0d cycles into the readback", cycles),
+                            data & ~32'h80, 0);
+            end else if (resp != ERROR) begin
+                fail($sformatf("STATUS read waiting when rst_n fell %0d cycles into the readback: response %0d", cycles, resp));
+            end
+
+            // Replay of the reset record
+            wait_ready(when, 20000.0);
+            check_record(1'b0, when, wrong);
+            $display("%s: %0d of 73 record registers off their reset values", when, wrong);
+            rec_env_delay = '0;
+            model_coef = '{16'h4000, 0, 0, 0};
+            for (int i = 0; i < 64; i++) begin
+                model_detrough[i] = 64 * i;
+            end
+            expect_delay_in_use(when, 1500.0);
+        end
+    endtask
+
     // Scan mode: test_mode 1 from power-up with 10 ns clocks, both resets, then bursts of 50
     // cycles with scan_en high. The RTL's assertions stop the run if one fires. On a netlist,
     // which has none, the run checks that the resets after the bursts leave every control
@@ -1190,6 +1397,9 @@ module urmia_dpd_repair_tb;
             hclk_start_ns = 0.1 * random_range(5, 95);
             watchdog_us = 400.0;
         end
+        if (test_name == "rst_readback") begin
+            hclk_ns = 5.0;
+        end
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
 
         fork
@@ -1213,6 +1423,7 @@ module urmia_dpd_repair_tb;
             "reset_low": run_reset_low();
             "corr_sum_busy": run_corr_sum_busy();
             "generation": run_generation();
+            "rst_readback": run_rst_readback();
             "scan": run_scan();
             default: fail($sformatf("unknown run %s", test_name));
         endcase
