@@ -1231,12 +1231,22 @@ table, and runs/ has their records.
        hold +3.4 ps at FF in scan mode, power 87.81 mW; every own check
        passes (runs/full-9.rst). The tree stage now splits an overloaded leaf
        (commits d4251bd, b67be1f; runs/full-10.rst).
+   * - full-11, the tree stage's fix (commit b67be1f) on full-9's placement
+     - Every stage from the clock tree on ran. No leaf has more than 21 clock
+       pins, and the worst clock slew at TT is 29.8 ps. The sign-off command
+       passes every check (SIGNOFF PASS on its build once the rows of
+       full-9's misses were removed), the rtl check included. Setup +23.0 ps
+       at SS, hold +10.0 ps at FF in functional mode and +2.8 ps in scan
+       mode, power 87.89 mW; every own check passes (runs/full-10.rst).
    * - repair bench ``urmia_dpd_repair_tb``, RTL
      - first_cycle, reset_low, corr_sum_busy, generation (16, 32, and 1, 2,
-       15, 17 writes) and scan pass in runs full-7 and full-9, on RTL in
+       15, 17 writes) and scan pass in runs full-7, full-9 and full-11, on RTL in
        sign-off's coverage check and on the final netlist by
        ``tests/cases/repair/run.sh`` (``make repair-gates``). Each run but the control of 1, 2, 15
-       and 17 writes fails on release 1.1's RTL.
+       and 17 writes fails on release 1.1's RTL. rst_readback (``rst_n`` at
+       20, 40 and 127 cycles and at 50, 80 and 95% of the readback) passes on
+       the current RTL in sign-off's coverage check and fails on commit
+       251ad8b's at 127 cycles; it has not run on a netlist.
 
 The five surviving mutants were examined (run mutants-2). None changes what
 the specification pins down at the ports, and two of them are caught by RTL

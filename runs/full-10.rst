@@ -132,3 +132,35 @@ repair bench on the final netlist (7 of 7) pass, and each fails on its
 broken input. The clock report at SS gives clk_dpd 67.6, clk_half 36.1,
 clk_qtr 67.6 and hclk 33.0 ps of skew, and 40.2 (clk_dpd to clk_half) and
 66.8 ps (clk_dpd to clk_qtr) at the crossing registers, against 80.
+
+Record and release runs
+-----------------------
+
+With those rows gone (commit d626516), ``signoff run --record`` in a clone of
+that commit, with ``build/`` linked to full-11's folder and its own
+``--out``, ran from 02:56 to 03:32 and wrote runs/signoff.csv (commit
+251ad8b)::
+
+    PASS  clocks       28 of 28 items passed, 1252 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS urmia_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run --release`` in a clone of 251ad8b beside the project's lock, on
+the same build, ran from 03:36 to 04:02::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rtl          6 of 6 items passed, 1399 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS urmia_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off views of full-11 pass their check, with the envelope outputs'
+models 0.0 to +1.3 ps (SS) and 0.0 to +0.6 ps (FF) from sign-off less the
+reconvergence credit of 26.8 to 31.8 ps and 18.0 to 20.8 ps, and the check
+fails on every fault of the broken copy.
+
+What was not done
+-----------------
+
+``make signoff``'s own sign-off run, which failed on the stale rows, was not
+repeated. The RTL repair that followed (commit c00c4e9) is not in this
+layout; run full-12 lays it out.

@@ -394,16 +394,39 @@ macros).
      - full-10.rst
    * - full-11
      - b67be1f (registers past a leaf's cluster size on new leaves),
-       full-9's stages up to placement
-     - global route; detailed route stopped by the out-of-memory killer
-       (31.5 GB) while a sign-off run shared the machine, not signed off
-     - +0.2 (flow's estimate after the tree)
+       full-9's stages up to placement; detailed route on from 17e996f
+     - GDS, two ECO rounds and sign-off; make's run failed only on the
+       stale clock slew and rtl rows, and the record run without them gave
+       SIGNOFF PASS; every own check passes
+     - +23.0 (both modes)
      - 0
-     - +10.0 at FF (estimate)
+     - +10.0 at FF (functional), +2.8 (scan)
      - 0
+     - 0 (ECO routers 0, one attempt each)
+     - 21,206
+     - full-10.rst
+   * - rtl-1
+     - 17e996f, sign-off's rtl check alone on full-7's and full-9's builds
+     - full-7 passes (387 s); full-9 fails again with the same points
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - rtl-1.rst
+
+   * - full-12
+     - 70d7dee (the record reset on a cut readback, c00c4e9), from an
+       empty ``build/``
+     - placement, running at landing
+     - not reached
+     - not reached
+     - not reached
+     - not reached
      - not routed
      - not measured
-     - full-10.rst
+     - full-12.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

@@ -11,50 +11,52 @@ supply estimate serve the transceiver DSP, and an on-block correlator keeps the
 envelope delay aligned. The block is one flat level in ASAP7 with 15 SRAM
 macros, four clocks and two modes (func, scan).
 
-![routed layout](runs/layout_full-9.png)
+![routed layout](runs/layout_full-11.png)
 
-The picture is the final layout of run `full-9` after its ECO rounds: the
+The picture is the final layout of run `full-11` after its ECO rounds: the
 twelve table macros and the two capture macros in a band across the middle,
 the supply capture at the bottom, and the M7 wires between the reserved
 bands.
 
 ## Status
 
-Release 1.1 (commit 92ce8ce, run `full-6`) is the last release signed off.
-The work since then repairs five faults of its RTL and the M7 reservation
-(release 1.1.1 below). **Release 1.1.1 is not signed off.**
+**The current RTL is not signed off.** Run `full-11` (runs/full-10.rst)
+signed off release 1.1.1 as of commit 251ad8b: the sign-off command on its
+build gives `SIGNOFF PASS urmia_dpd: 28 passed`, and `signoff run --release`
+in a clone of 251ad8b gives `SIGNOFF PASS urmia_dpd: 29 passed`. Since
+then the RTL has one more repair (commit c00c4e9): when `rst_n` falls before
+the readback after `hresetn` has finished, the record returns to its reset
+values and is replayed from them, as the interface specification asks
+(section Both resets). The repair bench's run `rst_readback` fails on
+251ad8b's RTL and passes on the repaired RTL. That RTL has not been laid out:
+run `full-12` (runs/full-12.rst) started `make signoff` from an empty folder
+at commit 70d7dee, whose RTL and flow equal this commit's, and was stopped at
+landing.
 
-- Run `full-9` (runs/full-9.rst) built it with `make signoff` from an empty
-  folder, with the flow that keeps the outline frozen at RTL freeze. The die
-  is 204.498 x 204.660 um (41,852.6 um2, the goal is met), and 26 checks of
-  the sign-off command pass. Besides the die-area row in signoff/pending,
-  which nothing failed under any more, it fails two:
-  - `clocks`: 127 clock pins of two leaf nets are over the 60 ps slew limit
-    at TT, 182 ps at worst. The tree stage's register levelling had left one
-    leaf with 92 clock sinks, whose wire then ran 133 um.
-  - `rtl`: the check leaves 72 registers of the RTL and 76 of the netlist
-    without a partner, and then reports the slave's outputs and 2,443
-    registers as differing. The same check passed on full-7's final netlist,
-    which comes from the same synthesized netlist, and equiv proves full-9's
-    final netlist equal to it. The repair bench passes on full-9's netlist.
-    This stands as a 'tool:' row, with equiv and full-7's rtl run in its
-    place.
-- Both stand in signoff/pending. With those rows, the sign-off command on
-  full-9's build gives `SIGNOFF OPEN urmia_dpd (not signed off): 27 passed;
-  open: rtl, clocks` (runs/full-9.rst), and runs/signoff.csv holds full-9's
-  record.
-- Our own checks all pass on full-9 and fail on their broken inputs, the
-  views check included. Its model item now allows for the clock
-  reconvergence credit that the layout's tree gives the envelope outputs
-  (run views-3).
-- The tree stage's fix is committed: the register levelling fills a leaf
-  only up to the cluster size of 20 clock sinks, and the registers past
-  that go to new leaf buffers beside it. Run `full-11` of that flow
-  (runs/full-10.rst) passed the tree stage with no leaf over 21 clock pins
-  and setup where full-9's stood, and global route with 0 overflow. Its
-  detailed route was stopped by the kernel's out-of-memory killer while a
-  sign-off run shared the machine, so it has no routed layout and no
-  sign-off.
+The figures below are full-11's, from the flow of commit b67be1f, which
+commit 251ad8b keeps unchanged.
+
+- full-11 takes its synthesis, floorplan and placement from run full-9
+  (fec8c2d, from an empty folder) and runs the stages from the clock tree
+  on with the tree stage's fix (b67be1f). Its detailed route was stopped once by the out-of-memory
+  killer beside a sign-off run, and `make signoff` went on from there.
+- Run full-9, the same flow before that fix, failed sign-off's clocks check
+  with 127 clock pins over the 60 ps slew limit at TT (182.2 ps). The tree
+  stage had moved registers onto two leaves (92 and 77 clock sinks). The
+  stage now fills a leaf only up to the cluster size of 20 sinks and puts
+  the rest on new leaf buffers beside it. full-11's worst clock slew at TT
+  is 29.8 ps.
+- full-9 also failed sign-off's rtl check, which left 72 registers of the
+  RTL and 76 of the netlist without a partner. The check passes on full-11's
+  and on full-7's final netlists, which come from the same synthesized
+  netlist (run rtl-1), and the 'tool:' row is gone from signoff/pending.
+- The sign-off command inside full-11's `make signoff` failed only on the
+  pending rows of those two misses, under which nothing failed any more.
+  Without them, `signoff run --record` on the same build gave SIGNOFF PASS
+  and wrote runs/signoff.csv, which commit 251ad8b holds.
+- `make signoff` itself ends with an error in full-11 for that reason
+  alone. Every own check passes and fails on its broken input, the views
+  check included.
 
 ### Release 1.1.1, the RTL repairs
 
@@ -62,69 +64,75 @@ The work since then repairs five faults of its RTL and the M7 reservation
   (`u_clock_reset.hresetn_level`), so a transfer in the first cycle after the
   release is taken and held until the readback ends, and no transfer is taken
   while the pin is low. The pin's release is timed against hclk, as AHB-Lite
-  releases it (doc/interface.rst, "Resets").
+  releases it (interface specification, section Resets).
 - A CORR_SUM read gets ERROR while a correlator pass runs.
 - The ENV_DELAY generation has 10 bits, more than a capture and its pass can
   wrap, so an update never matches the record after a round of writes.
 - The RTL's assertions are off in test mode, where scan shift loads every
   register.
+- A readback that `rst_n` cuts short resets the record, which is then
+  replayed with its reset values (not yet laid out, see Status).
 - At least a third of the M7 tracks is reserved: 6 bands of 178 tracks, 1,068
   of 3,196 (33.4%), where release 1.1 had 177 a band (1,062, 33.2%). The
   floorplan check and the views check fail under an exact third.
 - A third bench, `urmia_dpd_repair_tb` (tb/urmia_dpd_repair_tb.sv), tests each
-  repair: every run fails on release 1.1's RTL and passes on the repaired RTL.
+  repair: every run fails on release 1.1's RTL and passes on the repaired RTL
+  (run rst_readback fails on the RTL of commit 251ad8b; it was not run on
+  release 1.1's).
   The sign-off command runs it on RTL in its coverage and mutant checks, and
   `make repair-gates` runs it on the final netlist. The released benches are
   unchanged.
 - The interface specification, the plan and the integration notes are brought
   to the repaired block, with the additions and corrections of the capture,
-  pass, reset and update rules (doc/interface.rst).
+  pass, reset and update rules (the Urmia-DPD interface specification).
 
-In `full-9`, `make signoff` ran in a work tree of commit fec8c2d with an
-empty `build/`, 8 threads pinned, from 17:14 to 21:00 UTC on 2026-12-26
-(GDS at 20:01, the sign-off command to 20:29, then our own checks and the
-views). The views check was run again at 21:05 with the check of commit
-6bc0be5. The figures below are full-9's.
+In `full-11`, synthesis to placement are run full-9's (`make signoff` in a
+work tree of commit fec8c2d with an empty `build/`, 17:14 to 17:34 UTC on
+2026-12-26). The clock tree stage and global route ran in a work tree of
+b67be1f from 21:03 to 21:33, and detailed route to the end in the main
+checkout of 17e996f from 23:56 on 2026-12-26 to 03:26 on 2026-12-27 (GDS at
+02:15, the sign-off command to 02:49, then our own checks and the views),
+8 threads pinned. The record run of the sign-off command ran from 02:56 to
+03:32 and the release run from 03:36 to 04:02. The figures below are full-11's.
 
-| Target (the specification's) | Measured in `full-9` |
+| Target (the specification's) | Measured in `full-11` |
 |---|---|
 | Throughput at least 983.04 MS/s | 1000 MS/s (signoff bench) |
 | Latency at most 44 clk_dpd cycles | 32 cycles (signoff bench) |
-| Setup at SS and FF, both modes, with OCV | +23.1 ps at SS (functional mode) |
-| Hold at SS and FF, both modes | +10.0 ps at FF and +27.6 ps at SS in functional mode; +3.4 ps at FF and +17.2 ps at SS in scan mode, on `hresetn` into the slave's sample flop |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 297.8, clk_half 277.9, clk_qtr 322.2 ps at SS, extracted, both modes |
-| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 67.2, clk_half 36.4, clk_qtr 60.8, hclk 33.9; crossings 34.2 (clk_dpd to clk_half) and 65.5 ps (clk_dpd to clk_qtr) at SS |
-| Clock slew at most 60 ps at TT (sign-off) | **not met**: 182.2 ps, 127 of 9,538 clock pins over, on two leaf nets (see Status) |
+| Setup at SS and FF, both modes, with OCV | +23.0 ps at SS (functional mode) |
+| Hold at SS and FF, both modes | +10.0 ps at FF and +27.5 ps at SS in functional mode; +2.8 ps at FF and +16.7 ps at SS in scan mode, on `hresetn` into the slave's sample flop |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 295.7, clk_half 278.7, clk_qtr 325.6 ps at SS, extracted, both modes |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 67.6, clk_half 36.1, clk_qtr 67.6, hclk 33.0; crossings 40.2 (clk_dpd to clk_half) and 66.8 ps (clk_dpd to clk_qtr) at SS |
+| Clock slew at most 60 ps at TT (sign-off) | 29.8 ps, 0 of 9,538 clock pins over |
 | Slew, capacitance and fanout (sign-off) | met at SS, TT and FF (electrical, 13 of 13 items) |
-| SLVT at most 35% of cells | 13.0% (13,194 of 101,372) |
-| Static IR drop at most 3% per rail | 2.76% (VDD), 2.66% (VSS), power 87.81 mW |
+| SLVT at most 35% of cells | 13.0% (13,195 of 101,364) |
+| Static IR drop at most 3% per rail | 2.76% (VDD), 2.66% (VSS), power 87.89 mW |
 | Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 |
-| Cells (planned about 50,000) | 101,572 synthesized, 101,372 placed, 15 macros, TAPS = 3 |
+| Cells (planned about 50,000) | 101,572 synthesized, 101,364 placed, 15 macros, TAPS = 3 |
 | DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers, each in one attempt) |
 | Mutants (85% of 30, 70% of 20) | 27 of 30 (90.0%) by the main bench, 19 of 20 (95.0%) by the control and repair benches |
 | Coverage of lines and branches (90%) | 99.3% and 98.5% by all benches, 98.5% and 97.0% by the main bench alone |
-| Gate-level simulation, equivalence, crossings, structure | pass on the routed netlist |
-| RTL proof | **not met** by the sign-off command on full-9's netlist (a 'tool:' row, see Status); equiv proves the netlist equal to the synthesis that passed it in full-7 |
+| Gate-level simulation, equivalence, RTL proof, crossings, structure | pass on the routed netlist |
 | Scan shift through every chain, four-state reset simulation | pass, 8 restitched chains of 2,410 bits; each fails on its broken input |
-| Repair bench on the routed netlist (`make repair-gates`) | pass, 7 of 7 runs on full-9's final netlist in `make signoff`; the broken copy fails reset_low |
+| Repair bench on the routed netlist (`make repair-gates`) | pass, 7 of 7 runs on full-11's final netlist in `make signoff`; the broken copy fails reset_low |
 | M7 reservation, at least a third | 6 bands, 1,068 of 3,195 tracks (33.4%) on the frozen die; the broken copy (bands one track narrower) fails |
-| Hand-off views agree with sign-off | pass, every part; the envelope outputs' models lie +1.2 ps (SS) and +0.5 ps (FF) from sign-off less its reconvergence credit of 26.6 and 17.8 ps; the broken copy fails on each of its 23 faults |
+| Hand-off views agree with sign-off | pass, every part; the envelope outputs' models lie 0.0 to +1.3 ps (SS) and 0.0 to +0.6 ps (FF) from sign-off less its reconvergence credit of 26.8 to 31.8 and 18.0 to 20.8 ps; the broken copy fails on each of its faults |
 
 ### Release 1.1.1 against release 1.1
 
-| Figure | 1.1 (`full-6`) | `full-7` | `full-9` |
-|---|---|---|---|
-| Synthesized / placed cells | 101,477 / 101,286 | 101,572 / 101,367 | 101,572 / 101,372 |
-| Die (um) | 204.498 x 204.660 | 204.552 x 204.660 | 204.498 x 204.660 |
-| M7 tracks reserved | 1,062 of 3,195 (33.2%) | 1,068 of 3,196 (33.4%) | 1,068 of 3,195 (33.4%) |
-| Setup at SS, both modes | +23.6 ps | +26.9 ps | +23.1 ps |
-| Hold at FF / SS, both modes | +10.0 / +31.7 ps | +9.8 / +27.8 ps | +3.4 / +17.2 ps (scan mode; functional +10.0 / +27.6) |
-| Worst clock slew at TT (sign-off, at most 60 ps) | met | 41.0 ps | 182.2 ps |
-| Power at TT (sign-off) | 87.73 mW | 87.89 mW | 87.81 mW |
-| Static IR drop | 2.75% | 2.76% | 2.76% |
-| ECO route attempts, clock / timing round | 1 / 1 | 1 / 1 | 1 / 1 |
-| `make signoff` from an empty folder | 3 h 29 min | 4 h 3 min, beside other jobs | 3 h 46 min |
-| Sign-off verdict | SIGNOFF PASS, and at `--release` | FAIL: goals (die area) | FAIL: clocks, rtl (and the stale die-area row) |
+| Figure | 1.1 (`full-6`) | `full-7` | `full-9` | `full-11` |
+|---|---|---|---|---|
+| Synthesized / placed cells | 101,477 / 101,286 | 101,572 / 101,367 | 101,572 / 101,372 | 101,572 / 101,364 |
+| Die (um) | 204.498 x 204.660 | 204.552 x 204.660 | 204.498 x 204.660 | 204.498 x 204.660 |
+| M7 tracks reserved | 1,062 of 3,195 (33.2%) | 1,068 of 3,196 (33.4%) | 1,068 of 3,195 (33.4%) | 1,068 of 3,195 (33.4%) |
+| Setup at SS, both modes | +23.6 ps | +26.9 ps | +23.1 ps | +23.0 ps |
+| Hold at FF / SS, both modes | +10.0 / +31.7 ps | +9.8 / +27.8 ps | +3.4 / +17.2 ps (scan mode; functional +10.0 / +27.6) | +2.8 / +16.7 ps (scan mode; functional +10.0 / +27.5) |
+| Worst clock slew at TT (sign-off, at most 60 ps) | met | 41.0 ps | 182.2 ps | 29.8 ps |
+| Power at TT (sign-off) | 87.73 mW | 87.89 mW | 87.81 mW | 87.89 mW |
+| Static IR drop | 2.75% | 2.76% | 2.76% | 2.76% |
+| ECO route attempts, clock / timing round | 1 / 1 | 1 / 1 | 1 / 1 | 1 / 1 |
+| `make signoff` from an empty folder | 3 h 29 min | 4 h 3 min, beside other jobs | 3 h 46 min | not from empty: full-9's stages to placement |
+| Sign-off verdict | SIGNOFF PASS, and at `--release` | FAIL: goals (die area) | FAIL: clocks, rtl (and the stale die-area row) | SIGNOFF PASS, and at `--release` (at 251ad8b) |
 
 The track counts differ in their total because full-7's figure is the count
 of the floorplan check on a die one site wider.
@@ -133,7 +141,7 @@ of the floorplan check on a die one site wider.
 
 Release 1.2 was to add STATUS bit 11, output_clipped, as a functional ECO on
 release 1.1's routed database. It is deferred and not in release 1.1.1:
-STATUS bit 11 reads 0 (doc/interface.rst, "Output clipping flag", describes
+STATUS bit 11 reads 0 (interface specification, section Output clipping flag, describes
 the planned bit). Its patches (eco/), ECO script (flow/scripts/clip_eco.tcl),
 make files (flow/clip.mk, flow/clip_checks.mk, flow/clip_config.mk) and
 sign-off configuration (signoff/urmia_dpd_clip.toml) stay in the tree,
@@ -160,10 +168,10 @@ modes' constraints, the sign-off configuration, the outline, pins, power grid
 and M7 bands unchanged:
 
 - Hold is repaired one corner a session at the tree stage, after global
-  routing and in the ECO's timing round (doc/plan.rst, "Hold repair"), with
+  routing and in the ECO's timing round (plan, section Hold repair), with
   release 1.0's margins. Output ports get the 20 ps hold guard of the inputs.
-- A fanout limit of 64 applies from the tree stage on (doc/plan.rst, "Fanout
-  limit"), and the buffers that the tree stage's design repair adds are sized
+- A fanout limit of 64 applies from the tree stage on (plan, section Fanout
+  limit), and the buffers that the tree stage's design repair adds are sized
   for 216 ps of slew (run fanout-1).
 - The tree stage restitches the scan chains by clock-tree leaf, with a lockup
   latch where a chain changes branch (runs restitch-1, grt-2).
@@ -185,7 +193,7 @@ and M7 bands unchanged:
 The saving in power is small because hold buffers draw little: sign-off's
 power by instance puts full-4's 5,394 at 0.017 mW in all, while the macros
 draw 74.24 of the 87.75 mW (runs/full-6.rst, "Power"). A later stage, `make
-vt-recovery` (doc/plan.rst, "Vt recovery"), is not part of `make signoff` or
+vt-recovery` (plan, section Vt recovery), is not part of `make signoff` or
 of release 1.1. Run on full-6's layout (run vt-2) it swapped 16,242 SLVT
 cells for their LVT twins, and sign-off of the result gave SIGNOFF PASS at
 87.50 mW (0.24 mW less, most of it leakage), setup +24.3 ps at SS and hold
@@ -270,21 +278,29 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
 
 ## Open items
 
-- Release 1.1.1 is not signed off. Run full-9 meets the die area on the
-  frozen outline, and fails the sign-off command's clocks check (clock slew
-  over 60 ps at TT on two leaf nets that the tree stage overloaded) and its
-  rtl check (a 'tool:' row: registers without a partner on an equivalent
-  netlist). signoff/pending lists both. The tree stage's fix (commits
-  d4251bd and b67be1f) has not reached sign-off; `make signoff`, then
-  `signoff run --record` and `signoff run --release` (each with its own
-  `--out`) are the next steps.
-- The flow has no clock slew check of its own at TT, so the overloaded
-  leaves of full-9 were first seen by the sign-off command.
+- full-11 is not one `make signoff` from an empty folder. Its synthesis,
+  floorplan and placement are full-9's, whose inputs equal those of commit
+  b67be1f (the tree fix touches only the tree stage), and the flow's content
+  stamps reused them. A run of the whole flow from an empty folder at the
+  current commit has not been made.
+- `make signoff` in full-11 ended with an error, because its sign-off run
+  still had the pending rows of full-9's misses, which it then reported as
+  stale. The rows were removed, and the sign-off command was run again on
+  the same build (record and release runs); make's own run was not
+  repeated.
+- The flow has no clock slew check of its own. The sign-off command's clocks
+  check measures slew at TT, and the tree stage limits each leaf to the
+  cluster size of 20 clock sinks (run full-11, 29.8 ps at worst).
 - A detailed route of this block holds about 31.5 GB of the machine's 47 GB.
   With a sign-off run beside it, the out-of-memory killer stopped full-11's
   router; the two must not run at once.
-- Hold at FF in scan mode is +3.4 ps in full-9, on the `hresetn` pin's path
-  into the slave's sample flop, under the flow's 10 ps margin.
+- Hold at FF in scan mode is +2.8 ps in full-11 (+3.4 ps in full-9), on the
+  `hresetn` pin's path into the slave's sample flop, under the flow's 10 ps
+  margin and above sign-off's bar.
+- Sign-off's rtl check failed on full-9's final netlist and passes on
+  full-7's and full-11's, which come from the same synthesized netlist (run
+  rtl-1). We did not find what in full-9's layout made it fail, so another
+  layout of this design may meet the same fault.
 - The design is about twice its planned size (101,572 synthesized cells
   against about 50,000 planned) at TAPS = 3, with every unit at its
   specified size. The die is therefore 204.5 x 204.7 um, not the planned
@@ -294,6 +310,12 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
   release inside the setup window of that flop is outside the specification
   and untested. The assertion of the pin stays asynchronous, and a sample
   taken as it falls may settle either way.
+- The repair bench's run rst_readback lets `rst_n` fall at most at 95% of
+  the wait that it measures for a read held across `hresetn`, because that
+  wait includes the read's own crossing after the readback. A fall at 99%
+  (hclk cycle 897), tried once by hand, kept the configured record on both
+  the old and the repaired RTL, and the STATUS read got ERROR. Whether the
+  readback had ended by then was not settled.
 - The RTL's assertions are off for the whole of test mode, not only during
   scan shift, so functional checks such as `live_copy_never_written` are not
   made in scan capture cycles either.
@@ -307,7 +329,7 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
 - The ECO's router stops with DRT-1231 where a pin crosses or touches a
   global routing grid line and its only access point lies on the far side
   (run eco-plain). It happened in every run of release 1.0's layout and in
-  no round of runs dev-1, full-6, full-7 and full-9. The stage retries, routing the
+  no round of runs dev-1, full-6, full-7, full-9 and full-11. The stage retries, routing the
   stopped pin's net afresh.
 - Release 1.2's functional ECO (deferred, see above) has open items of its
   own in signoff/pending: the frozen check of M1 to M6 and V1 to V5 fails on
@@ -316,11 +338,12 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
   rows, and setup at SS is +2.0 ps against its goal of +20 (run clip-4).
 - The hand-off models give the envelope outputs less slack than sign-off by
   the clock reconvergence credit of the tree that they share with `env_clk`,
-  which a Liberty model cannot carry: 26.6 ps at SS and 17.8 ps at FF in
-  full-9, 43.4 and 29.0 ps in full-7 (run views-3). The views check measures
+  which a Liberty model cannot carry: 26.8 to 31.8 ps at SS and 18.0 to
+  20.8 ps at FF in full-11, 26.6 and 17.8 ps in full-9, 43.4 and 29.0 ps in
+  full-7 (run views-3). The views check measures
   that credit on the netlist and SPEF for each such port and holds the models
   to -2 to +2 ps of sign-off less it.
-- Three mutants of the main bench survive in full-7 and full-9 (numbers 18, 22 and 25
+- Three mutants of the main bench survive in full-7, full-9 and full-11 (numbers 18, 22 and 25
   of sign-off's mutant check: output packer, tap 0's bus clock gate, a table
   macro's enable). They are three of the five that run mutants-2 examined
   (runs/mutants-2.rst), and none changes what the specification pins down at
