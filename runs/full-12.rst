@@ -7,8 +7,9 @@ full-12 lays out the RTL of commit c00c4e9, which resets the host record when
 at 03:51 UTC on 2026-12-27 in a work tree of commit 70d7dee (RTL, constraints
 and flow equal to those of the landing commit; only the repair bench and
 documents differ), with ``build/`` linked to the empty folder
-``/var/cache/urmia_r17`` and 8 threads pinned. The record and release runs
-of full-11 and a CI dry run shared the machine during its first stages.
+``/var/cache/urmia_r17`` and 8 threads pinned. full-11's release run, a CI
+dry run and a gate-level run of the repair bench shared the machine during
+its first stages.
 
 Synthesis gave 101,390 cells in Yosys's count (full-9: 101,587 from the RTL
 before the repair), and the floorplan kept the frozen outline.

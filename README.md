@@ -28,7 +28,7 @@ then the RTL has one more repair (commit c00c4e9): when `rst_n` falls before
 the readback after `hresetn` has finished, the record returns to its reset
 values and is replayed from them, as the interface specification asks
 (section Both resets). The repair bench's run `rst_readback` fails on
-251ad8b's RTL and passes on the repaired RTL. That RTL has not been laid out:
+251ad8b's RTL and on full-11's final netlist, and passes on the repaired RTL. That RTL has not been laid out:
 run `full-12` (runs/full-12.rst) started `make signoff` from an empty folder
 at commit 70d7dee, whose RTL and flow equal this commit's, and was stopped at
 landing.
@@ -241,10 +241,12 @@ checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), and
 `signoff run --early` on the placed database. The sign-off step's coverage
 and mutant checks also run the repair bench. Dry runs on clean clones of
-commits a1e37f0, c5f123d, 6bc0be5 and 64c8839 with an empty `HOME` and the
-machine's `PATH`, each on 7 cores while a full run used the others, passed
-in 20 min 43 s, 22 min 42 s, 22 min 5 s and 20 min 27 s, a little over the
-20 minutes that CI aims at. Their floorplan check read the frozen outline (`PASS
+commits a1e37f0, c5f123d, 6bc0be5, 64c8839 and 571fe22 with an empty `HOME`
+and the machine's `PATH`, each on 7 cores while a full run used the others,
+passed in 20 min 43 s, 22 min 42 s, 22 min 5 s, 20 min 27 s and 28 min 7 s,
+over the 20 minutes that CI aims at. The last shared its cores with a
+gate-level run of the repair bench. On 571fe22 the benches cover 99.4% of
+the lines and 98.7% of the branches. Their floorplan check read the frozen outline (`PASS
 m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
 
 ## Other targets
