@@ -690,7 +690,12 @@ Shift and capture paths are then both timed at 100 MHz.
 
 The flow reads a third SDC, the functional one with ``scan_en`` free. A net
 held constant is neither buffered nor repaired, so with ``scan_en`` at 0 its
-9,500 scan enable pins would hang on the bare port (run full-1).
+9,500 scan enable pins would hang on the bare port (run full-1). Free,
+``scan_en`` is timed against clk_dpd, and its paths into the hclk registers
+would then have the 1 ns between a clk_dpd edge and the next hclk edge, a
+crossing that neither mode has. The flow's SDC gives them 2 ns instead,
+because the hold buffers that scan mode needs on the ``scan_en`` trunk cost
+77 ps of setup on that crossing in run full-12.
 
 
 Memories

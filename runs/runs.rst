@@ -417,12 +417,14 @@ macros).
      - rtl-1.rst
 
    * - full-12
-     - 70d7dee (the record reset on a cut readback, c00c4e9), from an
-       empty ``build/``
-     - placement, running at landing
-     - not reached
-     - not reached
-     - not reached
+     - 70d7dee (the record reset on a cut readback, c00c4e9) from an empty
+       ``build/``, again from the floorplan at f1224b0 (scan_en bound)
+     - clock tree; the first attempt was stopped there by the hold-setup
+       check (-76.7 at SS), the second passed it; global route running at
+       landing
+     - -0.5 (flow's estimate after the tree)
+     - -0.5
+     - +9.7 at FF (estimate)
      - not reached
      - not routed
      - not measured

@@ -28,10 +28,15 @@ then the RTL has one more repair (commit c00c4e9): when `rst_n` falls before
 the readback after `hresetn` has finished, the record returns to its reset
 values and is replayed from them, as the interface specification asks
 (section Both resets). The repair bench's run `rst_readback` fails on
-251ad8b's RTL and on full-11's final netlist, and passes on the repaired RTL. That RTL has not been laid out:
-run `full-12` (runs/full-12.rst) started `make signoff` from an empty folder
-at commit 70d7dee, whose RTL and flow equal this commit's, and was stopped at
-landing.
+251ad8b's RTL and on full-11's final netlist, and passes on the repaired RTL. That RTL has not been laid out.
+Run `full-12` (runs/full-12.rst) started `make signoff` from an empty folder
+at commit 70d7dee. The tree stage's hold-setup check stopped it, because hold
+buffers on the `scan_en` trunk cost 76.7 ps of setup on a clk_dpd-to-hclk
+crossing that only the flow's SDC times. Commit f1224b0 bounds that crossing
+at 2 ns in the flow's SDC, and full-12 started again from the floorplan. It
+passed the tree stage this time (the hold-setup check read -0.5 ps at SS
+before and after hold repair, with 2,863 hold buffers) and was stopped at
+landing during global route.
 
 The figures below are full-11's, from the flow of commit b67be1f, which
 commit 251ad8b keeps unchanged.
@@ -241,12 +246,12 @@ checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), and
 `signoff run --early` on the placed database. The sign-off step's coverage
 and mutant checks also run the repair bench. Dry runs on clean clones of
-commits a1e37f0, c5f123d, 6bc0be5, 64c8839 and 571fe22 with an empty `HOME`
-and the machine's `PATH`, each on 7 cores while a full run used the others,
-passed in 20 min 43 s, 22 min 42 s, 22 min 5 s, 20 min 27 s and 28 min 7 s,
-over the 20 minutes that CI aims at. The last shared its cores with a
-gate-level run of the repair bench. On 571fe22 the benches cover 99.4% of
-the lines and 98.7% of the branches. Their floorplan check read the frozen outline (`PASS
+commits a1e37f0, c5f123d, 6bc0be5, 64c8839, 571fe22 and f1224b0 with an
+empty `HOME` and the machine's `PATH`, each on 7 cores while a full run used
+the others, passed in 20 min 43 s, 22 min 42 s, 22 min 5 s, 20 min 27 s,
+28 min 7 s and 26 min 40 s, over the 20 minutes that CI aims at. On
+571fe22 and f1224b0 the benches cover 99.4% of the lines and 98.7% of the
+branches. Their floorplan check read the frozen outline (`PASS
 m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
 
 ## Other targets
@@ -290,6 +295,10 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
   stale. The rows were removed, and the sign-off command was run again on
   the same build (record and release runs); make's own run was not
   repeated.
+- full-12's tree stage ends at -0.5 ps of setup at SS in the flow's estimate
+  (full-11: +0.2), which global route's repair has to recover. The flow
+  SDC's 2 ns bound on `scan_en` into hclk registers has not yet been
+  through global route or sign-off.
 - The flow has no clock slew check of its own. The sign-off command's clocks
   check measures slew at TT, and the tree stage limits each leaf to the
   cluster size of 20 clock sinks (run full-11, 29.8 ps at worst).
