@@ -429,6 +429,19 @@ macros).
      - not routed
      - not measured
      - full-12.rst
+   * - readback-end-1
+     - 7df8ec8 RTL, tests/probes/readback_end (the repair bench's run
+       rst_readback with the host sequencer's state printed)
+     - a fall of ``rst_n`` at 95% of the measured wait (cycle 861) cuts the
+       readback; at 99% and 100% (cycles 897, 907) the readback had ended
+       25 and 75 ns before alive_ok fell
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - README, open items
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

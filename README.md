@@ -323,10 +323,15 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
   taken as it falls may settle either way.
 - The repair bench's run rst_readback lets `rst_n` fall at most at 95% of
   the wait that it measures for a read held across `hresetn`, because that
-  wait includes the read's own crossing after the readback. A fall at 99%
-  (hclk cycle 897), tried once by hand, kept the configured record on both
-  the old and the repaired RTL, and the STATUS read got ERROR. Whether the
-  readback had ended by then was not settled.
+  wait includes the read's own crossing after the readback. The probe
+  tests/probes/readback_end (the repair bench with the host sequencer's
+  state, alive_ok and record_reset printed; run readback-end-1, RTL of
+  7df8ec8) shows why: at 95% (hclk cycle 861) the fall cuts the readback
+  and record_reset fires; at 99% (cycle 897) and 100% (cycle 907) the
+  readback had ended 25 and 75 ns before alive_ok fell, so the record is
+  rightly kept and the bench's expectation of reset values does not apply.
+  The bench does not itself tell a fall after the readback from one within
+  it, so points above 95% are not in its runs.
 - The RTL's assertions are off for the whole of test mode, not only during
   scan shift, so functional checks such as `live_copy_never_written` are not
   made in scan capture cycles either.
