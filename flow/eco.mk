@@ -29,12 +29,18 @@ ECO_HOLD_MARGIN = 10
 # 20 below the specification's 80, because routing the new buffers moves arrivals a little.
 ECO_SKEW_GOAL = 60
 
-ECO_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc constraints/urmia_dpd_tree.sdc flow/eco.mk flow/scripts/eco_repair.tcl \
+ECO_INPUTS = constraints/urmia_dpd_func.sdc constraints/urmia_dpd_flow.sdc constraints/urmia_dpd_tree.sdc \
+  constraints/urmia_dpd_scan.sdc scripts/divided_clocks.tcl flow/eco.mk flow/scripts/eco_repair.tcl \
   flow/scripts/eco_clock.tcl flow/scripts/eco_route.tcl
 
 # Phases of each round's repair (flow/scripts/eco_repair.tcl), hold one corner a phase
+# Every repair before this round reads the functional mode's SDC. hold:scan repairs hold at FF
+# with the scan mode's SDC, where the AHB inputs, hresetn among them, have a hold check that
+# functional mode does not make: in run full-12 hresetn into the AHB slave's sample flop
+# (u_clock_reset.hresetn_level) missed it by 11.5 ps, the only scan-mode endpoint under the
+# 10 ps margin. The slow phase after it measures functional setup again.
 ECO_PHASES_clock = all
-ECO_PHASES_timing = setup hold:fast hold:slow finish
+ECO_PHASES_timing = setup hold:fast hold:scan hold:slow finish
 
 # A pin that the router finds without access point (DRT-1231) stops it. The next attempt
 # routes that pin's net again from scratch (flow/scripts/eco_route.tcl).
@@ -46,19 +52,21 @@ $(FLOW_STAMPS)/$(1).sum: FORCE
 	$$(call write_stamp,$$(ECO_INPUTS),$(3) setup $$(ECO_SETUP_MARGIN) hold $$(ECO_HOLD_MARGIN) skew $$(ECO_SKEW_GOAL))
 
 # Repair, legalization and incremental global route, in the phases of the step
-# A hold phase names its corner (hold:fast). The fast phase reads the setup phase's database
-# and the slow one the fast one's.
+# A hold phase names its corner (hold:fast), or scan mode at FF (hold:scan). The fast phase
+# reads the setup phase's database, the scan phase the fast one's and the slow one the scan
+# one's.
 $(FLOW_WORK)/results/asap7/urmia_dpd/$(1)/6_0_eco_repair.odb: $(2)/6_final.odb $(FLOW_STAMPS)/$(1).sum
 	@for entry in $$(ECO_PHASES_$(3)); do \
 	  phase=$$$${entry%%:*}; \
 	  case $$$$entry in \
-	    all) stem=eco_repair; corners=;; \
-	    hold:fast) stem=eco_repair_hold_fast; corners=fast; input=6_0_eco_setup; output=6_0_eco_hold_fast;; \
-	    hold:slow) stem=eco_repair_hold_slow; corners=slow; input=6_0_eco_hold_fast; output=6_0_eco_hold;; \
-	    *) stem=eco_repair_$$$$phase; corners=;; \
+	    all) stem=eco_repair; corners=; mode=func;; \
+	    hold:fast) stem=eco_repair_hold_fast; corners=fast; mode=func; input=6_0_eco_setup; output=6_0_eco_hold_fast;; \
+	    hold:scan) stem=eco_repair_hold_scan; corners=fast; mode=scan; input=6_0_eco_hold_fast; output=6_0_eco_hold_scan;; \
+	    hold:slow) stem=eco_repair_hold_slow; corners=slow; mode=func; input=6_0_eco_hold_scan; output=6_0_eco_hold;; \
+	    *) stem=eco_repair_$$$$phase; corners=; mode=func;; \
 	  esac; \
 	  echo "eco: $(3) round, phase $$$$entry"; \
-	  DPD_ECO_STEP=$(3) DPD_ECO_PHASE=$$$$phase DPD_ECO_SOURCE=$(2) DPD_ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
+	  DPD_ECO_STEP=$(3) DPD_ECO_PHASE=$$$$phase DPD_ECO_REPAIR_MODE=$$$$mode DPD_ECO_SOURCE=$(2) DPD_ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
 	    DPD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) DPD_ECO_SKEW_GOAL=$$(ECO_SKEW_GOAL) \
 	    DPD_ECO_INPUT=$$$$input DPD_ECO_OUTPUT=$$$$output \
 	    $$(ORFS) NUM_CORES=8 FLOW_VARIANT=$(1) $$$${corners:+CORNERS=$$$$corners} run \

@@ -3,7 +3,8 @@
 # A round runs in phases, each a session of its own (DPD_ECO_PHASE):
 #   all     the clock round's repair, legalization and global route in one session
 #   setup   the timing round's setup and slew repair, both corners loaded
-#   hold    hold repair with the one corner that CORNERS names
+#   hold    hold repair with the one corner that CORNERS names, in the mode that
+#           DPD_ECO_REPAIR_MODE names (func, or scan for the scan mode's SDC)
 #   finish  legalization of what the phases before changed, and global route
 # Hold is repaired one corner a session because, with both corners loaded, the fast corner's
 # divided clocks take slow-corner delays up to their divider gate, and hold repair then buffers
@@ -16,6 +17,14 @@ set input [dict get {all 6_final setup 6_final hold "" finish 6_0_eco_hold} $pha
 if {$phase eq "hold"} {
   set input $::env(DPD_ECO_INPUT)
 }
+set mode func
+if {[info exists ::env(DPD_ECO_REPAIR_MODE)]} {
+  set mode $::env(DPD_ECO_REPAIR_MODE)
+}
+if {$mode ni {func scan} || ($mode eq "scan" && $phase ne "hold")} {
+  error "eco: no $phase phase in mode $mode"
+}
+set ::eco_mode $mode
 
 # The corners that CORNERS names, the database and the source's extracted parasitics
 # Nets that an earlier phase changed keep the source's parasitics where their names remain,
@@ -34,8 +43,17 @@ foreach corner $::env(CORNERS) {
 # The SDC measures the port budgets from the built tree, and the parasitics are read again
 # after it because the timer keeps the reduced nets that it built for that measurement.
 set ::clock_tree_built 1
-source $::env(DPD_FLOW_SDC)
-set_propagated_clock [all_clocks]
+if {$mode eq "scan"} {
+  # Scan mode as sign-off reads it. test_mode holds each divider gate's test enable at 1,
+  # which the timer is told to release, as in the flow's scan-mode reports.
+  source $::env(DPD_ROOT)/constraints/urmia_dpd_scan.sdc
+  set_propagated_clock [all_clocks]
+  source $::env(DPD_ROOT)/scripts/divided_clocks.tcl
+  puts "eco: scan mode, test enable released on [trace_divided_clocks]"
+} else {
+  source $::env(DPD_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -50,8 +68,8 @@ proc report_slack {when} {
   foreach corner $::env(CORNERS) {
     set setup [worst_slack -corner $corner -max]
     set hold [worst_slack -corner $corner -min]
-    puts [format "eco: %s, %s corner, worst setup %.1f ps, worst hold %.1f ps" \
-      $when $corner $setup $hold]
+    puts [format "eco: %s, %s corner, %s mode, worst setup %.1f ps, worst hold %.1f ps" \
+      $when $corner $::eco_mode $setup $hold]
   }
 }
 
