@@ -511,15 +511,18 @@ full-7's layout, it is 43.4 ps at SS and 29.0 ps at FF on ``env_data[0]`` to
 ``env_data[3]``, ``env_data[10]`` and ``env_data[11]``, whose registers hang
 on the same last clock buffer as the ``env_clk`` output, and 32.2 and 20.7 ps
 on the other envelope outputs. On run full-9's layout it is 26.6 ps at SS
-and 17.8 ps at FF on each envelope output that the check compares, and on
-run full-11's, the layout of this release, 26.8 to 31.8 ps at SS and 18.0 to
-20.8 ps at FF. This
+and 17.8 ps at FF on each envelope output that the check compares, on run
+full-11's 26.8 to 31.8 ps at SS and 18.0 to 20.8 ps at FF, and on run
+full-12's, the layout of this release, 30.8 to 39.1 ps at SS and 20.6 to
+26.2 ps at FF. This
 costs margin only, but the margin can be small at FF: on full-7's layout
 sign-off gives the tightest of them, ``env_data[1]``, 62.2 ps of hold slack
 at SS and 28.7 ps at FF, and the models 19.9 and 0.3 ps; on full-9's the
 least is ``env_data[8]``'s hold at FF, 37.1 ps in sign-off and 19.8 ps in the
-early model, and on full-11's ``env_data[8]``'s again, 35.2 ps and 17.7 ps
-(among the ports that the check compares). Where that margin matters, time the envelope interface with the
+early model, on full-11's ``env_data[8]``'s again, 35.2 ps and 17.7 ps, and
+on full-12's ``env_data[1]``'s and ``env_data[10]``'s, 27.8 and 27.7 ps in
+sign-off and 2.0 ps in the early model (among the ports that the check
+compares). Where that margin matters, time the envelope interface with the
 netlist and SPEF.
 ``make check-views`` measures each such port's credit on the netlist and SPEF
 (its slack with the removal less its slack without it) and holds the models to
@@ -613,8 +616,9 @@ Open items
   reconvergence credit of the tree that they share with ``env_clk``: up to
   43.4 ps at SS and 29.0 ps at FF on full-7's layout (run views-3), which
   left the model 0.3 ps of hold slack on ``env_data[1]`` at FF, 26.6 and
-  17.8 ps on full-9's, and up to 31.8 and 20.8 ps on full-11's (section
-  Timing models).
+  17.8 ps on full-9's, up to 31.8 and 20.8 ps on full-11's, and up to 39.1
+  and 26.2 ps on full-12's, which leaves the model 2.0 ps of hold on
+  ``env_data[1]`` and ``env_data[10]`` at FF (section Timing models).
 * The transceiver grid's share of the IR budget is 0.25% on VDD.
 * In scan mode the paths across a held clock gate are not compared with
   sign-off (section Checks of the views).

@@ -906,6 +906,17 @@ slack or 50 ps of TNS to the hold buffers, about one buffer on a critical
 path. The margins stay those of release 1.0: 10 ps on every path, 20 ps more
 on every input and output port, and 10 ps for setup and for hold in the ECO.
 
+Every repair up to the ECO reads the functional mode's SDC, in which
+``hresetn`` has no hold check (it is released just after an hclk edge, as
+AHB-Lite releases it). The scan mode's SDC times it as an AHB input with a
+hold check into the AHB slave's sample flop (``u_clock_reset.hresetn_level``),
+which no functional repair therefore sees. Run full-12 missed that check at FF
+by 11.5 ps, the only scan-mode endpoint under the 10 ps margin. The ECO's
+timing round therefore has a fourth hold phase, between the FF and the SS
+phases: FF alone, with the scan mode's SDC and the divider gates' test enable
+released in the timer as in the flow's scan-mode reports. The SS phase after it
+measures functional setup again.
+
 Fanout limit
 ------------
 
@@ -1243,15 +1254,26 @@ table, and runs/ has their records.
        full-9's misses were removed), the rtl check included. Setup +23.0 ps
        at SS, hold +10.0 ps at FF in functional mode and +2.8 ps in scan
        mode, power 87.89 mW; every own check passes (runs/full-10.rst).
+   * - full-12, the record reset on a cut readback (RTL of commit c00c4e9),
+       with the flow SDC's bound on ``scan_en`` (f1224b0) and the ECO's
+       scan-mode hold phase (5de0873)
+     - Every stage ran in one folder, resumed at the floorplan, global route
+       and the ECO's clock round as the flow changed. The routed layout
+       before the scan-mode hold phase failed sign-off only on hold in scan
+       mode (-11.5 ps at FF on ``hresetn`` into the AHB slave's sample flop);
+       with the phase, the sign-off command gives SIGNOFF PASS on its build. Setup +26.3 ps at SS, hold +10.0
+       ps at FF in functional mode and +10.0 ps in scan mode, power
+       87.74 mW (runs/full-12.rst).
    * - repair bench ``urmia_dpd_repair_tb``, RTL
      - first_cycle, reset_low, corr_sum_busy, generation (16, 32, and 1, 2,
-       15, 17 writes) and scan pass in runs full-7, full-9 and full-11, on RTL in
-       sign-off's coverage check and on the final netlist by
-       ``tests/cases/repair/run.sh`` (``make repair-gates``). Each run but the control of 1, 2, 15
-       and 17 writes fails on release 1.1's RTL. rst_readback (``rst_n`` at
-       20, 40 and 127 cycles and at 50, 80 and 95% of the readback) passes on
-       the current RTL in sign-off's coverage check and fails on commit
-       251ad8b's at 127 cycles; it has not run on a netlist.
+       15, 17 writes) and scan pass in runs full-7, full-9, full-11 and
+       full-12, on RTL in sign-off's coverage check and on the final netlist
+       by ``tests/cases/repair/run.sh`` (``make repair-gates``). Each run but
+       the control of 1, 2, 15 and 17 writes fails on release 1.1's RTL.
+       rst_readback (``rst_n`` at 20, 40 and 127 cycles and at 50, 80 and 95%
+       of the readback) passes on the current RTL in sign-off's coverage
+       check and on full-12's final netlist, and fails on commit 251ad8b's
+       RTL at 127 cycles and on full-11's final netlist.
 
 The five surviving mutants were examined (run mutants-2). None changes what
 the specification pins down at the ports, and two of them are caught by RTL

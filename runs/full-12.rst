@@ -1,6 +1,6 @@
-===============================================================
+=================================================================
 full-12: the record reset on a cut readback, from an empty folder
-===============================================================
+=================================================================
 
 full-12 lays out the RTL of commit c00c4e9, which resets the host record when
 ``rst_n`` cuts the readback after ``hresetn`` short. ``make signoff`` started
@@ -15,7 +15,7 @@ Synthesis gave 101,390 cells in Yosys's count (full-9: 101,587 from the RTL
 before the repair), and the floorplan kept the frozen outline.
 
 First attempt: the tree stage's hold-setup check
------------------------------------------------
+------------------------------------------------
 
 The tree stage stopped the run at 04:46::
 
@@ -42,8 +42,8 @@ slack of +0.6 ps at SS and no negative slack, with +923.3 ps on the path
 above. The run started again at 04:48 from the floorplan, whose inputs the
 SDC is part of, reusing the synthesis.
 
-State at landing
-----------------
+Second attempt: routed, sign-off misses scan-mode hold
+------------------------------------------------------
 
 The second attempt placed the design by 05:03 and passed the tree stage at
 05:34::
@@ -52,17 +52,119 @@ The second attempt placed the design by 05:03 and passed the tree stage at
     HOLD REPAIR cts slow exit setup_wns -0.5 setup_tns -0.5 hold_wns 28.8 hold_tns 0.0 hold_buffers 2863
     hold setup check: SS WNS -0.5 -> -0.5 ps, TNS -0.5 -> -0.5 ps
 
-Setup at SS after the tree is -0.5 ps in the flow's estimate (full-11:
-+0.2), and global route's repair has to recover it. Global route was running
-when the work landed. ``4_cts.odb`` and every earlier stage are in the
-folder.
+The work landed (7df8ec8) during global route, which stopped it. ``make
+signoff`` in the main checkout of 7df8ec8 (the same RTL, constraints and
+flow; d9f6b51 was committed during the run and changed no flow input) with
+``build/`` linked to the same folder went on from global route at 06:22 on
+2026-12-27, 8 threads pinned. A CI dry run and two probes on RTL shared the
+machine's other cores.
 
-What was not done
------------------
+- Global route: overflow removed, hold at FF +9.7 ps (2,925 hold buffers),
+  setup at SS -0.5 ps in the flow's estimate, 06:22 to 06:34.
+- Detailed route: 0 markers after 5 iterations, 50 min 17 s of routing
+  (55 min for the stage), 31.8 GB peak, 06:34 to 07:30.
+- ECO clock round routed in one attempt (0 markers). ECO timing round: 29
+  hold buffers at FF, 58 nets rerouted in one attempt (0 markers).
+- ECO timing table (flow's own, after the ECO)::
 
-The run was stopped when this work landed, since a stop ends every run, so
-full-12 has no routed layout and no sign-off. Its folder keeps every
-finished stage, and the flow's content stamps let ``make signoff`` in a
-checkout of the landing commit, with ``build/`` linked to that folder, go on
-from the first stage that did not finish. The repair bench's new run
-rst_readback has run on RTL only.
+    ECO TIMING after func slow setup 26.3 tns 0.0 failing 0 hold 28.9 tns 0.0 failing 0
+    ECO TIMING after func fast setup 300.5 tns 0.0 failing 0 hold 10.0 tns 0.0 failing 0
+    ECO TIMING after scan slow setup 4500.4 tns 0.0 failing 0 hold 6.7 tns 0.0 failing 0
+    ECO TIMING after scan fast setup 4579.4 tns 0.0 failing 0 hold -11.5 tns -11.5 failing 1
+
+- The sign-off command (09:01 to 09:41)::
+
+    FAIL  slack        40 of 42 items passed, 676 s
+            fail hold/scan/TT: -0.001769 ns (at least 0), hresetn to u_clock_reset.hresetn_level$_DFF_P_/D; 1 of 29418 endpoints miss, by 0.001769 ns in all
+            fail hold/scan/FF: -0.011518 ns (at least 0), hresetn to u_clock_reset.hresetn_level$_DFF_P_/D; 1 of 29418 endpoints miss, by 0.01152 ns in all
+    PASS  rtl          6 of 6 items passed, 2402 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL urmia_dpd (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Every other check passed: setup +26.3 ps at SS, power 87.74 mW, DRC, LVS,
+  IR drop, clocks (28 of 28), crossings, equivalence and the rtl check.
+- Our own checks that ran before the run was stopped: the repair bench on
+  the final netlist passed all 9 runs, rst_readback's two among them (13 s
+  each), and its broken copy failed reset_low as it must; scan shift through
+  8 chains of 2,410 bits, the four-state reset simulation, the floorplan
+  check and the clock and crossing reports passed.
+
+The miss is on the path that full-11 met by 2.8 ps. Functional mode has no
+hold check from ``hresetn`` (it is released just after an hclk edge, as
+AHB-Lite releases it), and every repair of the flow up to then read the
+functional SDC. The scan mode's SDC times ``hresetn`` as an AHB input with a
+hold check into the AHB slave's sample flop. In full-12 that flop's clock
+arrives 20.6 ps after the register that the port budget is measured from
+(``u_host.u_record.detrough[619]``, 94.3 ps at FF), so the port's zero hold
+budget left -11.5 ps. A timing session on the routed database at FF in scan
+mode found no other endpoint under the 10 ps margin.
+
+Commit 5de0873 adds a hold phase in scan mode at FF to the ECO's timing
+round (plan, section Hold repair). The phase alone, on the routed database's
+``6_0_eco_hold_fast.odb``, inserted 3 hold buffers on that path (-13.0 to
++10.0 ps, one endpoint). The run was stopped at 10:00 while it wrote the
+views, after the sign-off command had ended.
+
+Third attempt: the ECO rounds again
+-----------------------------------
+
+``make signoff`` at 5de0873 went on from the ECO's clock round at 10:00,
+since the ECO's make file and script are inputs of both rounds' stamps.
+
+- ECO clock round: 3 delay buffers at the capture macros' clock pins, 6
+  nets rerouted in one attempt (0 markers), as in the second attempt.
+- ECO timing round: 29 hold buffers at FF in functional mode, 3 at FF in
+  scan mode on ``hresetn`` into ``u_clock_reset.hresetn_level`` (-13.0 to
+  +10.0 ps in the phase's estimate), none at SS; functional setup at SS
+  stayed +26.3 ps after the scan phase. 63 nets rerouted in one attempt (0
+  markers). GDS at 11:43.
+- ECO timing table (flow's own, after the ECO)::
+
+    ECO TIMING after func slow setup 26.3 tns 0.0 failing 0 hold 28.9 tns 0.0 failing 0
+    ECO TIMING after func fast setup 300.5 tns 0.0 failing 0 hold 10.0 tns 0.0 failing 0
+    ECO TIMING after scan slow setup 4500.4 tns 0.0 failing 0 hold 28.9 tns 0.0 failing 0
+    ECO TIMING after scan fast setup 4579.4 tns 0.0 failing 0 hold 10.0 tns 0.0 failing 0
+
+The sign-off command inside ``make signoff`` (11:43 to 12:27, beside the
+record and release runs from 12:01)::
+
+    PASS  slack        42 of 42 items passed, 1318 s
+    PASS  clocks       28 of 28 items passed, 2302 s
+    PASS  drc          3 of 3 items passed, 2374 s
+    PASS  rtl          6 of 6 items passed, 2626 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS urmia_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+========================================== ================= =================
+Figure (sign-off)                          full-11           full-12
+========================================== ================= =================
+Setup at SS, functional mode               +23.0 ps          +26.3 ps
+Hold at FF, functional / scan              +10.0 / +2.8 ps   +10.0 / +10.0 ps
+Hold at SS, functional / scan              +27.5 / +16.7 ps  +28.9 / +28.9 ps
+Hold at TT, scan                           +10.8 ps          +16.2 ps
+Worst clock slew at TT                     29.8 ps           38.2 ps
+Synthesized cells                          101,572           101,375
+Placed cells                               101,364           101,003
+Power at TT                                87.89 mW          87.74 mW
+Static IR drop                             2.76%             2.74%
+Wire length                                486,711 um        484,324 um
+Lines / branches, main bench alone         98.5 / 97.0%      98.5 / 97.0%
+========================================== ================= =================
+
+Our own checks in the same ``make signoff``: the ECO timing table above and
+its broken tables, scan shift through 8 chains of 2,410 bits, the floorplan
+and scan targets (M7: 6 bands, 1,068 of 3,195 tracks), the four-state reset
+simulation, and the repair bench on the final netlist, 9 of 9 runs
+(rst_readback 20 and 18 s) with its broken copy failing reset_low, pass. The
+clock report at SS gives clk_dpd 45.0, clk_half 34.2, clk_qtr 47.8 and hclk
+43.2 ps of skew, and 34.0 (clk_dpd to clk_half) and 41.6 ps (clk_dpd to
+clk_qtr) at the crossing registers, against 80; the latest sinks at SS are
+clk_dpd 280.5, clk_half 266.3 and clk_qtr 304.0 ps.
+
+Record and release runs
+-----------------------
+
+``signoff run --record`` in a clone of 5de0873 and ``signoff run --release``
+in another clone of 5de0873 beside the project's lock, each with ``build/``
+linked to full-12's folder and its own ``--out``, started at 12:01 and were
+still running when this record was written.

@@ -418,16 +418,17 @@ macros).
 
    * - full-12
      - 70d7dee (the record reset on a cut readback, c00c4e9) from an empty
-       ``build/``, again from the floorplan at f1224b0 (scan_en bound)
-     - clock tree; the first attempt was stopped there by the hold-setup
-       check (-76.7 at SS), the second passed it; global route running at
-       landing
-     - -0.5 (flow's estimate after the tree)
-     - -0.5
-     - +9.7 at FF (estimate)
-     - not reached
-     - not routed
-     - not measured
+       ``build/``; again from the floorplan at f1224b0 (scan_en bound), from
+       global route at 7df8ec8 and from the ECO's clock round at 5de0873
+       (scan-mode hold phase)
+     - sign-off: SIGNOFF PASS (29 passed); the routed layout before the scan-mode hold
+       phase failed slack only (hold in scan mode, -11.5 at FF)
+     - +26.3
+     - 0.0
+     - +10.0 functional, +10.0 scan
+     - 0 (global route)
+     - 0 (ECO routers 0, one attempt each)
+     - 21,162
      - full-12.rst
    * - readback-end-1
      - 7df8ec8 RTL, tests/probes/readback_end (the repair bench's run

@@ -11,57 +11,76 @@ supply estimate serve the transceiver DSP, and an on-block correlator keeps the
 envelope delay aligned. The block is one flat level in ASAP7 with 15 SRAM
 macros, four clocks and two modes (func, scan).
 
-![routed layout](runs/layout_full-11.png)
+![routed layout](runs/layout_full-12.png)
 
-The picture is the final layout of run `full-11` after its ECO rounds: the
+The picture is the final layout of run `full-12` after its ECO rounds: the
 twelve table macros and the two capture macros in a band across the middle,
 the supply capture at the bottom, and the M7 wires between the reserved
 bands.
 
 ## Status
 
-**The current RTL is not signed off.** Run `full-11` (runs/full-10.rst)
-signed off release 1.1.1 as of commit 251ad8b: the sign-off command on its
-build gives `SIGNOFF PASS urmia_dpd: 28 passed`, and `signoff run --release`
-in a clone of 251ad8b gives `SIGNOFF PASS urmia_dpd: 29 passed`. Since
-then the RTL has one more repair (commit c00c4e9): when `rst_n` falls before
-the readback after `hresetn` has finished, the record returns to its reset
-values and is replayed from them, as the interface specification asks
-(section Both resets). The repair bench's run `rst_readback` fails on
-251ad8b's RTL and on full-11's final netlist, and passes on the repaired RTL. That RTL has not been laid out.
-Run `full-12` (runs/full-12.rst) started `make signoff` from an empty folder
-at commit 70d7dee. The tree stage's hold-setup check stopped it, because hold
-buffers on the `scan_en` trunk cost 76.7 ps of setup on a clk_dpd-to-hclk
-crossing that only the flow's SDC times. Commit f1224b0 bounds that crossing
-at 2 ns in the flow's SDC, and full-12 started again from the floorplan. It
-passed the tree stage this time (the hold-setup check read -0.5 ps at SS
-before and after hold repair, with 2,863 hold buffers) and was stopped at
-landing during global route.
+**Run `full-12` signs off the current RTL** (runs/full-12.rst, flow of commit
+5de0873). On its build the sign-off command inside `make signoff` gives
+`SIGNOFF PASS urmia_dpd: 29 passed`, `signoff run --record` and `signoff run --release` (in a clone of 5de0873
+beside the project's lock) were still running on the same build when this
+commit was made, and runs/signoff.csv is still full-11's record. full-12 lays out the RTL of commit
+c00c4e9: release 1.1.1's repairs, with the record reset when `rst_n` cuts
+the readback after `hresetn` short (interface specification, section Both
+resets). The repair bench's run `rst_readback` fails on commit 251ad8b's RTL
+and on full-11's final netlist, and passes on the repaired RTL and on
+full-12's final netlist (9 of 9 runs at gate level).
 
-The figures below are full-11's, from the flow of commit b67be1f, which
-commit 251ad8b keeps unchanged.
+full-12 is not one `make signoff` from an empty folder at one commit. It
+began in an empty folder at commit 70d7dee and went on three times in the
+same folder, where the flow's content stamps kept each stage whose inputs had
+not changed:
 
-- full-11 takes its synthesis, floorplan and placement from run full-9
-  (fec8c2d, from an empty folder) and runs the stages from the clock tree
-  on with the tree stage's fix (b67be1f). Its detailed route was stopped once by the out-of-memory
-  killer beside a sign-off run, and `make signoff` went on from there.
-- Run full-9, the same flow before that fix, failed sign-off's clocks check
-  with 127 clock pins over the 60 ps slew limit at TT (182.2 ps). The tree
-  stage had moved registers onto two leaves (92 and 77 clock sinks). The
-  stage now fills a leaf only up to the cluster size of 20 sinks and puts
-  the rest on new leaf buffers beside it. full-11's worst clock slew at TT
-  is 29.8 ps.
-- full-9 also failed sign-off's rtl check, which left 72 registers of the
-  RTL and 76 of the netlist without a partner. The check passes on full-11's
-  and on full-7's final netlists, which come from the same synthesized
-  netlist (run rtl-1), and the 'tool:' row is gone from signoff/pending.
-- The sign-off command inside full-11's `make signoff` failed only on the
-  pending rows of those two misses, under which nothing failed any more.
-  Without them, `signoff run --record` on the same build gave SIGNOFF PASS
-  and wrote runs/signoff.csv, which commit 251ad8b holds.
-- `make signoff` itself ends with an error in full-11 for that reason
-  alone. Every own check passes and fails on its broken input, the views
-  check included.
+- from the floorplan at f1224b0: the tree stage's hold-setup check had
+  stopped the first attempt, because scan-mode hold buffers on the `scan_en`
+  trunk cost 76.7 ps of setup on a clk_dpd-to-hclk crossing that only the
+  flow's SDC times. The flow's SDC now bounds it at 2 ns;
+- from global route at 7df8ec8, after the session that ran it ended;
+- from the ECO's clock round at 5de0873: the routed layout failed sign-off
+  only on hold in scan mode (-11.5 ps at FF, -1.8 ps at TT) from `hresetn`
+  into the AHB slave's sample flop, a check that functional mode does not
+  make and that no repair of the flow had read. The ECO's timing round now
+  has a hold phase at FF in scan mode (plan, section Hold repair), which put
+  3 hold buffers on that path.
+
+Run full-11 (runs/full-10.rst) signed off the RTL before the record reset,
+at commit 251ad8b. The figures below are full-12's.
+
+In `full-12`, synthesis ran at 03:51 UTC on 2026-12-27 in a work tree of
+70d7dee, the floorplan to the tree stage at f1224b0 from 04:48 to 05:34,
+global route and detailed route in the main checkout from 06:22 to 07:30
+(commit 7df8ec8, then d9f6b51, which changed no flow input), and the ECO's
+rounds again at 5de0873 from 10:01 to 11:43 (GDS), 8 threads pinned. The sign-off command inside `make signoff` ran from 11:43 to
+12:27; the record and release runs started beside it at 12:01, on the other 7
+cores.
+
+| Target (the specification's) | Measured in `full-12` |
+|---|---|
+| Throughput at least 983.04 MS/s | 1000 MS/s (signoff bench) |
+| Latency at most 44 clk_dpd cycles | 32 cycles (signoff bench) |
+| Setup at SS and FF, both modes, with OCV | +26.3 ps at SS (functional mode) |
+| Hold at SS and FF, both modes | +10.0 ps at FF and +28.9 ps at SS in both modes; +16.2 ps at TT |
+| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 280.5, clk_half 266.3, clk_qtr 304.0 ps at SS, extracted, at the latest sink (own clock report, both modes) |
+| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 45.0, clk_half 34.2, clk_qtr 47.8, hclk 43.2; crossings 34.0 (clk_dpd to clk_half) and 41.6 ps (clk_dpd to clk_qtr) at SS |
+| Clock slew at most 60 ps at TT (sign-off) | 38.2 ps at worst (clocks, 28 of 28 items) |
+| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF (electrical, 13 of 13 items) |
+| SLVT at most 35% of cells | 12.7% (12,854 of 100,979 cells in the ECO's count) |
+| Static IR drop at most 3% per rail | 2.74% at worst, power 87.74 mW |
+| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 |
+| Cells (planned about 50,000) | 101,375 synthesized, 101,003 placed, 15 macros, TAPS = 3 |
+| DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers, each in one attempt) |
+| Mutants (85% of 30, 70% of 20) | 27 of 30 (90.0%) by the main bench, 19 of 20 (95.0%) by the control and repair benches |
+| Coverage of lines and branches (90%) | 99.4% and 98.7% by all benches, 98.5% and 97.0% by the main bench alone |
+| Gate-level simulation, equivalence, RTL proof, crossings, structure | pass on the routed netlist |
+| Scan shift through every chain, four-state reset simulation | pass, 8 restitched chains of 2,410 bits; each fails on its broken input |
+| Repair bench on the routed netlist (`make repair-gates`) | pass, 9 of 9 runs on full-12's final netlist in `make signoff`; the broken copy fails reset_low |
+| M7 reservation, at least a third | 6 bands, 1,068 of 3,195 tracks (33.4%) on the frozen die; the broken copy (bands one track narrower) fails |
+| Hand-off views agree with sign-off | pass, every part; the envelope outputs' models lie +1.2 ps (SS) and +0.5 ps (FF) from sign-off less its reconvergence credit of 30.8 to 39.1 and 20.6 to 26.2 ps; the broken copy fails on each of its faults |
 
 ### Release 1.1.1, the RTL repairs
 
@@ -76,14 +95,14 @@ commit 251ad8b keeps unchanged.
 - The RTL's assertions are off in test mode, where scan shift loads every
   register.
 - A readback that `rst_n` cuts short resets the record, which is then
-  replayed with its reset values (not yet laid out, see Status).
+  replayed with its reset values (laid out in full-12).
 - At least a third of the M7 tracks is reserved: 6 bands of 178 tracks, 1,068
   of 3,196 (33.4%), where release 1.1 had 177 a band (1,062, 33.2%). The
   floorplan check and the views check fail under an exact third.
 - A third bench, `urmia_dpd_repair_tb` (tb/urmia_dpd_repair_tb.sv), tests each
   repair: every run fails on release 1.1's RTL and passes on the repaired RTL
-  (run rst_readback fails on the RTL of commit 251ad8b; it was not run on
-  release 1.1's).
+  (run rst_readback fails on the RTL of commit 251ad8b and on full-11's final
+  netlist; it was not run on release 1.1's).
   The sign-off command runs it on RTL in its coverage and mutant checks, and
   `make repair-gates` runs it on the final netlist. The released benches are
   unchanged.
@@ -91,53 +110,21 @@ commit 251ad8b keeps unchanged.
   to the repaired block, with the additions and corrections of the capture,
   pass, reset and update rules (the Urmia-DPD interface specification).
 
-In `full-11`, synthesis to placement are run full-9's (`make signoff` in a
-work tree of commit fec8c2d with an empty `build/`, 17:14 to 17:34 UTC on
-2026-12-26). The clock tree stage and global route ran in a work tree of
-b67be1f from 21:03 to 21:33, and detailed route to the end in the main
-checkout of 17e996f from 23:56 on 2026-12-26 to 03:26 on 2026-12-27 (GDS at
-02:15, the sign-off command to 02:49, then our own checks and the views),
-8 threads pinned. The record run of the sign-off command ran from 02:56 to
-03:32 and the release run from 03:36 to 04:02. The figures below are full-11's.
-
-| Target (the specification's) | Measured in `full-11` |
-|---|---|
-| Throughput at least 983.04 MS/s | 1000 MS/s (signoff bench) |
-| Latency at most 44 clk_dpd cycles | 32 cycles (signoff bench) |
-| Setup at SS and FF, both modes, with OCV | +23.0 ps at SS (functional mode) |
-| Hold at SS and FF, both modes | +10.0 ps at FF and +27.5 ps at SS in functional mode; +2.8 ps at FF and +16.7 ps at SS in scan mode, on `hresetn` into the slave's sample flop |
-| Insertion delay clk_dpd at most 350 ps, divided clocks at most 420 ps | clk_dpd 295.7, clk_half 278.7, clk_qtr 325.6 ps at SS, extracted, both modes |
-| Skew at most 80 ps in each domain and at crossing registers | clk_dpd 67.6, clk_half 36.1, clk_qtr 67.6, hclk 33.0; crossings 40.2 (clk_dpd to clk_half) and 66.8 ps (clk_dpd to clk_qtr) at SS |
-| Clock slew at most 60 ps at TT (sign-off) | 29.8 ps, 0 of 9,538 clock pins over |
-| Slew, capacitance and fanout (sign-off) | met at SS, TT and FF (electrical, 13 of 13 items) |
-| SLVT at most 35% of cells | 13.0% (13,195 of 101,364) |
-| Static IR drop at most 3% per rail | 2.76% (VDD), 2.66% (VSS), power 87.89 mW |
-| Die area at most 41,853 um2 (outline frozen at RTL freeze) | 204.498 x 204.660 um, 41,852.6 um2 |
-| Cells (planned about 50,000) | 101,572 synthesized, 101,364 placed, 15 macros, TAPS = 3 |
-| DRC, LVS, routing | pass (router 0 markers, both ECO rounds 0 markers, each in one attempt) |
-| Mutants (85% of 30, 70% of 20) | 27 of 30 (90.0%) by the main bench, 19 of 20 (95.0%) by the control and repair benches |
-| Coverage of lines and branches (90%) | 99.3% and 98.5% by all benches, 98.5% and 97.0% by the main bench alone |
-| Gate-level simulation, equivalence, RTL proof, crossings, structure | pass on the routed netlist |
-| Scan shift through every chain, four-state reset simulation | pass, 8 restitched chains of 2,410 bits; each fails on its broken input |
-| Repair bench on the routed netlist (`make repair-gates`) | pass, 7 of 7 runs on full-11's final netlist in `make signoff`; the broken copy fails reset_low |
-| M7 reservation, at least a third | 6 bands, 1,068 of 3,195 tracks (33.4%) on the frozen die; the broken copy (bands one track narrower) fails |
-| Hand-off views agree with sign-off | pass, every part; the envelope outputs' models lie 0.0 to +1.3 ps (SS) and 0.0 to +0.6 ps (FF) from sign-off less its reconvergence credit of 26.8 to 31.8 and 18.0 to 20.8 ps; the broken copy fails on each of its faults |
-
 ### Release 1.1.1 against release 1.1
 
-| Figure | 1.1 (`full-6`) | `full-7` | `full-9` | `full-11` |
-|---|---|---|---|---|
-| Synthesized / placed cells | 101,477 / 101,286 | 101,572 / 101,367 | 101,572 / 101,372 | 101,572 / 101,364 |
-| Die (um) | 204.498 x 204.660 | 204.552 x 204.660 | 204.498 x 204.660 | 204.498 x 204.660 |
-| M7 tracks reserved | 1,062 of 3,195 (33.2%) | 1,068 of 3,196 (33.4%) | 1,068 of 3,195 (33.4%) | 1,068 of 3,195 (33.4%) |
-| Setup at SS, both modes | +23.6 ps | +26.9 ps | +23.1 ps | +23.0 ps |
-| Hold at FF / SS, both modes | +10.0 / +31.7 ps | +9.8 / +27.8 ps | +3.4 / +17.2 ps (scan mode; functional +10.0 / +27.6) | +2.8 / +16.7 ps (scan mode; functional +10.0 / +27.5) |
-| Worst clock slew at TT (sign-off, at most 60 ps) | met | 41.0 ps | 182.2 ps | 29.8 ps |
-| Power at TT (sign-off) | 87.73 mW | 87.89 mW | 87.81 mW | 87.89 mW |
-| Static IR drop | 2.75% | 2.76% | 2.76% | 2.76% |
-| ECO route attempts, clock / timing round | 1 / 1 | 1 / 1 | 1 / 1 | 1 / 1 |
-| `make signoff` from an empty folder | 3 h 29 min | 4 h 3 min, beside other jobs | 3 h 46 min | not from empty: full-9's stages to placement |
-| Sign-off verdict | SIGNOFF PASS, and at `--release` | FAIL: goals (die area) | FAIL: clocks, rtl (and the stale die-area row) | SIGNOFF PASS, and at `--release` (at 251ad8b) |
+| Figure | 1.1 (`full-6`) | `full-7` | `full-9` | `full-11` | `full-12` |
+|---|---|---|---|---|---|
+| Synthesized / placed cells | 101,477 / 101,286 | 101,572 / 101,367 | 101,572 / 101,372 | 101,572 / 101,364 | 101,375 / 101,003 |
+| Die (um) | 204.498 x 204.660 | 204.552 x 204.660 | 204.498 x 204.660 | 204.498 x 204.660 | 204.498 x 204.660 |
+| M7 tracks reserved | 1,062 of 3,195 (33.2%) | 1,068 of 3,196 (33.4%) | 1,068 of 3,195 (33.4%) | 1,068 of 3,195 (33.4%) | 1,068 of 3,195 (33.4%) |
+| Setup at SS, both modes | +23.6 ps | +26.9 ps | +23.1 ps | +23.0 ps | +26.3 ps |
+| Hold at FF / SS, both modes | +10.0 / +31.7 ps | +9.8 / +27.8 ps | +3.4 / +17.2 ps (scan mode; functional +10.0 / +27.6) | +2.8 / +16.7 ps (scan mode; functional +10.0 / +27.5) | +10.0 / +28.9 ps (both modes) |
+| Worst clock slew at TT (sign-off, at most 60 ps) | met | 41.0 ps | 182.2 ps | 29.8 ps | 38.2 ps |
+| Power at TT (sign-off) | 87.73 mW | 87.89 mW | 87.81 mW | 87.89 mW | 87.74 mW |
+| Static IR drop | 2.75% | 2.76% | 2.76% | 2.76% | 2.74% |
+| ECO route attempts, clock / timing round | 1 / 1 | 1 / 1 | 1 / 1 | 1 / 1 | 1 / 1 |
+| `make signoff` from an empty folder | 3 h 29 min | 4 h 3 min, beside other jobs | 3 h 46 min | not from empty: full-9's stages to placement | begun from empty, resumed three times in the same folder as the flow changed |
+| Sign-off verdict | SIGNOFF PASS, and at `--release` | FAIL: goals (die area) | FAIL: clocks, rtl (and the stale die-area row) | SIGNOFF PASS, and at `--release` (at 251ad8b) | SIGNOFF PASS (release run not finished at this commit) |
 
 The track counts differ in their total because full-7's figure is the count
 of the floorplan check on a die one site wider.
@@ -188,12 +175,12 @@ and M7 bands unchanged:
 | Hold buffers of the final layout (`make hold-buffers`) | 5,394 | 3,060 | at most 3,500: met |
 | of them packer to SRAM / scan / ports | 3,476 / 969 / 575 | 2,430 / 59 / 431 | |
 | Placed cells | 103,522 | 101,286 | fewer: met |
-| Power at TT (sign-off) | 87.75 mW | 87.73 mW | less: met, by 0.018 mW |
-| Setup at SS, both modes | +23.5 ps | +23.6 ps | at least +20: met |
-| Hold at FF / SS, both modes | +9.5 / +28.4 ps | +10.0 / +31.7 ps | at least +5: met |
+| Power at TT (sign-off) | 87.75 mW | 87.73 mW | less: met, by 0.018 mW | 87.74 mW |
+| Setup at SS, both modes | +23.5 ps | +23.6 ps | at least +20: met | +26.3 ps |
+| Hold at FF / SS, both modes | +9.5 / +28.4 ps | +10.0 / +31.7 ps | at least +5: met | +10.0 / +28.9 ps (both modes) |
 | Least spare against an 80 ps skew target (clk_dpd to clk_qtr) | 16.9 ps | 19.4 ps | at least 10: met |
-| ECO route attempts, clock / timing round | 3 / 2 (`full-5`) | 1 / 1 | one each: met |
-| `make signoff` from an empty folder | 4 h 48 min (`full-5`) | 3 h 29 min | |
+| ECO route attempts, clock / timing round | 3 / 2 (`full-5`) | 1 / 1 | one each: met | 1 / 1 |
+| `make signoff` from an empty folder | 4 h 48 min (`full-5`) | 3 h 29 min | | begun from empty, resumed three times in the same folder as the flow changed |
 
 The saving in power is small because hold buffers draw little: sign-off's
 power by instance puts full-4's 5,394 at 0.017 mW in all, while the macros
@@ -265,7 +252,7 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
 | `make check-floorplan-broken` | the same check on a damaged copy, which must fail |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make cts`, `grt`, `route`, `final` | stages after placement, to the final database and GDS |
-| `make eco` | two rounds on the routed database: clock branches balanced on extracted arrivals (variant `eco_clock`), then setup repair and slew splitting with both corners, and hold repair one corner a session, on its parasitics (variant `eco`, which sign-off and every later report read) |
+| `make eco` | two rounds on the routed database: clock branches balanced on extracted arrivals (variant `eco_clock`), then setup repair and slew splitting with both corners, and hold repair one corner a session, with a phase at FF in scan mode, on its parasitics (variant `eco`, which sign-off and every later report read) |
 | `make hold-setup-check-broken` | the check that stops a stage whose hold sessions cost setup, on a summary that lost 22 ps, where it must fail |
 | `make scan-restitch-broken` | the tree stage's scan restitch on copies of the tree database with an open chain and with a flop left off its chain, where it must stop |
 | `make grt-report` | timing, slew, cells, hold buffers and nets above the fanout limit of the global-routed database, one corner a session |
@@ -285,29 +272,22 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
 
 ## Open items
 
-- full-11 is not one `make signoff` from an empty folder. Its synthesis,
-  floorplan and placement are full-9's, whose inputs equal those of commit
-  b67be1f (the tree fix touches only the tree stage), and the flow's content
-  stamps reused them. A run of the whole flow from an empty folder at the
-  current commit has not been made.
-- `make signoff` in full-11 ended with an error, because its sign-off run
-  still had the pending rows of full-9's misses, which it then reported as
-  stale. The rows were removed, and the sign-off command was run again on
-  the same build (record and release runs); make's own run was not
-  repeated.
-- full-12's tree stage ends at -0.5 ps of setup at SS in the flow's estimate
-  (full-11: +0.2), which global route's repair has to recover. The flow
-  SDC's 2 ns bound on `scan_en` into hclk registers has not yet been
-  through global route or sign-off.
+- full-12 is not one `make signoff` from an empty folder at one commit (see
+  Status): it began in an empty folder at 70d7dee and went on at f1224b0,
+  7df8ec8 and 5de0873 in the same folder, where the content stamps kept the
+  stages whose inputs had not changed. A run of the whole flow from an empty
+  folder at the landing commit has not been made; it takes about 4 hours.
+- The ECO's scan-mode hold phase is the only repair of the flow that reads
+  the scan mode's SDC. The tree stage and global route repair hold with the
+  functional SDC alone, so a scan-mode miss on a path that functional mode
+  does not check (an AHB input's hold, or `scan_en`) is first repaired in
+  the ECO's timing round.
 - The flow has no clock slew check of its own. The sign-off command's clocks
   check measures slew at TT, and the tree stage limits each leaf to the
   cluster size of 20 clock sinks (run full-11, 29.8 ps at worst).
 - A detailed route of this block holds about 31.5 GB of the machine's 47 GB.
   With a sign-off run beside it, the out-of-memory killer stopped full-11's
   router; the two must not run at once.
-- Hold at FF in scan mode is +2.8 ps in full-11 (+3.4 ps in full-9), on the
-  `hresetn` pin's path into the slave's sample flop, under the flow's 10 ps
-  margin and above sign-off's bar.
 - Sign-off's rtl check failed on full-9's final netlist and passes on
   full-7's and full-11's, which come from the same synthesized netlist (run
   rtl-1). We did not find what in full-9's layout made it fail, so another
@@ -355,12 +335,17 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
 - The hand-off models give the envelope outputs less slack than sign-off by
   the clock reconvergence credit of the tree that they share with `env_clk`,
   which a Liberty model cannot carry: 26.8 to 31.8 ps at SS and 18.0 to
-  20.8 ps at FF in full-11, 26.6 and 17.8 ps in full-9, 43.4 and 29.0 ps in
+  20.8 ps at FF in full-11, 30.8 to 39.1 and 20.6 to 26.2 ps in full-12
+  (whose model leaves `env_data[1]` and `env_data[10]` 2.0 ps of hold at FF,
+  where sign-off gives 27.8 and 27.7), 26.6 and 17.8 ps in full-9, 43.4 and 29.0 ps in
   full-7 (run views-3). The views check measures
   that credit on the netlist and SPEF for each such port and holds the models
   to -2 to +2 ps of sign-off less it.
-- Three mutants of the main bench survive in full-7, full-9 and full-11 (numbers 18, 22 and 25
-  of sign-off's mutant check: output packer, tap 0's bus clock gate, a table
-  macro's enable). They are three of the five that run mutants-2 examined
-  (runs/mutants-2.rst), and none changes what the specification pins down at
-  the ports.
+- Three mutants of the main bench survive in full-7, full-9, full-11 and
+  full-12 (numbers 18, 22 and 25 of sign-off's mutant check: output packer,
+  tap 0's bus clock gate, a table macro's enable). They are three of the five
+  that run mutants-2 examined (runs/mutants-2.rst), and none changes what the
+  specification pins down at the ports. One mutant of the control and repair
+  benches survives too (number 96, 19 of 20 caught: the command receiver's
+  `state == IDLE && request_sync` held at 1, rtl/dpd_command_receiver.sv line
+  85). It has not been examined, and no test has been added for it.
