@@ -1261,7 +1261,7 @@ table, and runs/ has their records.
        and the ECO's clock round as the flow changed. The routed layout
        before the scan-mode hold phase failed sign-off only on hold in scan
        mode (-11.5 ps at FF on ``hresetn`` into the AHB slave's sample flop);
-       with the phase, the sign-off command gives SIGNOFF PASS on its build. Setup +26.3 ps at SS, hold +10.0
+       with the phase, the sign-off command gives SIGNOFF PASS on its build, and at ``--release``. Setup +26.3 ps at SS, hold +10.0
        ps at FF in functional mode and +10.0 ps in scan mode, power
        87.74 mW (runs/full-12.rst).
    * - repair bench ``urmia_dpd_repair_tb``, RTL

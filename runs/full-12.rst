@@ -165,6 +165,38 @@ Record and release runs
 -----------------------
 
 ``signoff run --record`` in a clone of 5de0873 and ``signoff run --release``
-in another clone of 5de0873 beside the project's lock, each with ``build/``
-linked to full-12's folder and its own ``--out``, started at 12:01 and were
-still running when this record was written.
+in another clone of 5de0873, both beside the project's lock, each with
+``build/`` linked to full-12's folder and its own ``--out``, ran from 12:01,
+beside make's own sign-off run, on 7 cores and on all 15 from 13:09.
+
+The record run (to 13:16) wrote runs/signoff.csv::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rtl          6 of 6 items passed, 4430 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS urmia_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run (to 13:15) compared the record of full-11 that the clone
+held::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 1817 s
+    PASS  clocks       28 of 28 items passed, 2896 s
+    PASS  rtl          6 of 6 items passed, 4465 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS urmia_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` ended with exit status 0 at about 13:05, after the views
+and their check: the views pass every part, with the envelope outputs'
+models +1.2 ps (SS) and +0.5 ps (FF) from sign-off less its reconvergence
+credit of 30.8 to 39.1 and 20.6 to 26.2 ps, and the check fails on every
+fault of the broken copy.
+
+What was not done
+-----------------
+
+full-12 is not one ``make signoff`` from an empty folder at one commit; the
+whole flow at the landing commit, from an empty folder, was not run. The
+release run was made at 5de0873, whose flow, RTL, constraints and sign-off
+configuration equal the landing commit's; the commits after it change
+documents and records only.

@@ -421,7 +421,7 @@ macros).
        ``build/``; again from the floorplan at f1224b0 (scan_en bound), from
        global route at 7df8ec8 and from the ECO's clock round at 5de0873
        (scan-mode hold phase)
-     - sign-off: SIGNOFF PASS (29 passed); the routed layout before the scan-mode hold
+     - sign-off: SIGNOFF PASS (29 passed), and at --release; the routed layout before the scan-mode hold
        phase failed slack only (hold in scan mode, -11.5 at FF)
      - +26.3
      - 0.0

@@ -22,9 +22,11 @@ bands.
 
 **Run `full-12` signs off the current RTL** (runs/full-12.rst, flow of commit
 5de0873). On its build the sign-off command inside `make signoff` gives
-`SIGNOFF PASS urmia_dpd: 29 passed`, `signoff run --record` and `signoff run --release` (in a clone of 5de0873
-beside the project's lock) were still running on the same build when this
-commit was made, and runs/signoff.csv is still full-11's record. full-12 lays out the RTL of commit
+`SIGNOFF PASS urmia_dpd: 29 passed`, `signoff run --record` in a clone of 5de0873 gives `SIGNOFF PASS urmia_dpd:
+28 passed` and wrote runs/signoff.csv, and `signoff run --release` in a
+clone of 5de0873 beside the project's lock gives `SIGNOFF PASS urmia_dpd: 29
+passed`. `make signoff` itself ended with exit status 0, every own check
+passing and failing on its broken input. full-12 lays out the RTL of commit
 c00c4e9: release 1.1.1's repairs, with the record reset when `rst_n` cuts
 the readback after `hresetn` short (interface specification, section Both
 resets). The repair bench's run `rst_readback` fails on commit 251ad8b's RTL
@@ -56,8 +58,8 @@ In `full-12`, synthesis ran at 03:51 UTC on 2026-12-27 in a work tree of
 global route and detailed route in the main checkout from 06:22 to 07:30
 (commit 7df8ec8, then d9f6b51, which changed no flow input), and the ECO's
 rounds again at 5de0873 from 10:01 to 11:43 (GDS), 8 threads pinned. The sign-off command inside `make signoff` ran from 11:43 to
-12:27; the record and release runs started beside it at 12:01, on the other 7
-cores.
+12:27; the record and release runs ran beside it from 12:01 to 13:16 and 13:15,
+on the other 7 cores (on all 15 from 13:09).
 
 | Target (the specification's) | Measured in `full-12` |
 |---|---|
@@ -124,7 +126,7 @@ cores.
 | Static IR drop | 2.75% | 2.76% | 2.76% | 2.76% | 2.74% |
 | ECO route attempts, clock / timing round | 1 / 1 | 1 / 1 | 1 / 1 | 1 / 1 | 1 / 1 |
 | `make signoff` from an empty folder | 3 h 29 min | 4 h 3 min, beside other jobs | 3 h 46 min | not from empty: full-9's stages to placement | begun from empty, resumed three times in the same folder as the flow changed |
-| Sign-off verdict | SIGNOFF PASS, and at `--release` | FAIL: goals (die area) | FAIL: clocks, rtl (and the stale die-area row) | SIGNOFF PASS, and at `--release` (at 251ad8b) | SIGNOFF PASS (release run not finished at this commit) |
+| Sign-off verdict | SIGNOFF PASS, and at `--release` | FAIL: goals (die area) | FAIL: clocks, rtl (and the stale die-area row) | SIGNOFF PASS, and at `--release` (at 251ad8b) | SIGNOFF PASS, and at `--release` (at 5de0873) |
 
 The track counts differ in their total because full-7's figure is the count
 of the floorplan check on a die one site wider.
@@ -233,10 +235,13 @@ checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), and
 `signoff run --early` on the placed database. The sign-off step's coverage
 and mutant checks also run the repair bench. Dry runs on clean clones of
-commits a1e37f0, c5f123d, 6bc0be5, 64c8839, 571fe22 and f1224b0 with an
+commits a1e37f0, c5f123d, 6bc0be5, 64c8839, 571fe22, f1224b0, d9f6b51 and
+5de0873 with an
 empty `HOME` and the machine's `PATH`, each on 7 cores while a full run used
 the others, passed in 20 min 43 s, 22 min 42 s, 22 min 5 s, 20 min 27 s,
-28 min 7 s and 26 min 40 s, over the 20 minutes that CI aims at. On
+28 min 7 s, 26 min 40 s, 26 min 10 s and 28 min 46 s, over the 20 minutes
+that CI aims at. The commits after 5de0873 change documents and records
+only, and were not dry-run. On
 571fe22 and f1224b0 the benches cover 99.4% of the lines and 98.7% of the
 branches. Their floorplan check read the frozen outline (`PASS
 m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
