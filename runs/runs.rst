@@ -443,6 +443,19 @@ macros).
      - not a layout run
      - not a layout run
      - README, open items
+   * - lockstep-1
+     - 3a78aec RTL, tests/probes/mutant_lockstep (every bench with a copy
+       of the RTL carrying sign-off's mutant 96 beside the design)
+     - 26 runs, 10,223,747 samples of every output port, none differs; the
+       copy's command field differs in 1,468,290 samples, all in IDLE; the
+       reply_data copy differs on ahb_hrdata in all 8 control runs
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - lockstep-1.rst
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote
 for the latest recorded run, against which sign-off's record check compares later runs.

@@ -352,5 +352,12 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
   that run mutants-2 examined (runs/mutants-2.rst), and none changes what the
   specification pins down at the ports. One mutant of the control and repair
   benches survives too (number 96, 19 of 20 caught: the command receiver's
-  `state == IDLE && request_sync` held at 1, rtl/dpd_command_receiver.sv line
-  85). It has not been examined, and no test has been added for it.
+  `state == IDLE && request_sync` held at 1 for `command_address`,
+  rtl/dpd_command_receiver.sv line 85). The probe
+  tests/probes/mutant_lockstep runs every bench with a mutant copy of the RTL
+  beside the design and compares every output port in every cycle (run
+  lockstep-1, runs/lockstep-1.rst): in 26 runs no port differs, while the
+  copy's command field differs in 1,468,290 samples, all with the receiver
+  in IDLE. No bench can catch it under stimulus that follows the
+  specification, so no test was added. This rests on simulation, not on a
+  proof, and sign-off counts it as a survivor.
