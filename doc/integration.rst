@@ -513,8 +513,9 @@ on the same last clock buffer as the ``env_clk`` output, and 32.2 and 20.7 ps
 on the other envelope outputs. On run full-9's layout it is 26.6 ps at SS
 and 17.8 ps at FF on each envelope output that the check compares, on run
 full-11's 26.8 to 31.8 ps at SS and 18.0 to 20.8 ps at FF, and on run
-full-12's, the layout of this release, 30.8 to 39.1 ps at SS and 20.6 to
-26.2 ps at FF. This
+full-12's, whose layout run full-13 rebuilt from an empty folder with the
+same netlist and parasitics, 30.8 to 39.1 ps at SS and 20.6 to 26.2 ps at FF
+in both. This
 costs margin only, but the margin can be small at FF: on full-7's layout
 sign-off gives the tightest of them, ``env_data[1]``, 62.2 ps of hold slack
 at SS and 28.7 ps at FF, and the models 19.9 and 0.3 ps; on full-9's the

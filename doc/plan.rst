@@ -1264,20 +1264,28 @@ table, and runs/ has their records.
        with the phase, the sign-off command gives SIGNOFF PASS on its build, and at ``--release``. Setup +26.3 ps at SS, hold +10.0
        ps at FF in functional mode and +10.0 ps in scan mode, power
        87.74 mW (runs/full-12.rst).
+   * - full-13, the same commit's inputs in one ``make signoff`` from an
+       empty folder (commit 3a78aec)
+     - Every stage ran in one go. The final netlist and parasitics equal
+       full-12's, and so does every sign-off figure. The sign-off command
+       gives SIGNOFF PASS inside ``make signoff`` and at ``--release``, and every
+       own check passes (runs/full-13.rst).
    * - repair bench ``urmia_dpd_repair_tb``, RTL
      - first_cycle, reset_low, corr_sum_busy, generation (16, 32, and 1, 2,
-       15, 17 writes) and scan pass in runs full-7, full-9, full-11 and
-       full-12, on RTL in sign-off's coverage check and on the final netlist
+       15, 17 writes) and scan pass in runs full-7, full-9, full-11,
+       full-12 and full-13, on RTL in sign-off's coverage check and on the final netlist
        by ``tests/cases/repair/run.sh`` (``make repair-gates``). Each run but
        the control of 1, 2, 15 and 17 writes fails on release 1.1's RTL.
        rst_readback (``rst_n`` at 20, 40 and 127 cycles and at 50, 80 and 95%
        of the readback) passes on the current RTL in sign-off's coverage
-       check and on full-12's final netlist, and fails on commit 251ad8b's
+       check and on full-12's and full-13's final netlists, and fails on commit 251ad8b's
        RTL at 127 cycles and on full-11's final netlist.
 
 The five surviving mutants were examined (run mutants-2). None changes what
 the specification pins down at the ports, and two of them are caught by RTL
-assertions, which the mutant runs leave out.
+assertions, which the mutant runs leave out. The control draw's survivor in
+full-12 and full-13, the command receiver's address field loading in every
+cycle, changes no output port in any bench run (run lockstep-1).
 
 The Urmia-DPD design review gives the result of each of its cases against
 these runs.

@@ -430,6 +430,17 @@ macros).
      - 0 (ECO routers 0, one attempt each)
      - 21,162
      - full-12.rst
+   * - full-13
+     - 3a78aec, one ``make signoff`` from an empty ``build/`` (3 h 54 min)
+     - sign-off: SIGNOFF PASS (29 passed), and at --release; final netlist
+       and parasitics equal to full-12's
+     - +26.3
+     - 0.0
+     - +10.0 functional, +10.0 scan
+     - 0 (global route)
+     - 0 (ECO routers 0, one attempt each)
+     - 21,162
+     - full-13.rst
    * - readback-end-1
      - 7df8ec8 RTL, tests/probes/readback_end (the repair bench's run
        rst_readback with the host sequencer's state printed)

@@ -11,57 +11,43 @@ supply estimate serve the transceiver DSP, and an on-block correlator keeps the
 envelope delay aligned. The block is one flat level in ASAP7 with 15 SRAM
 macros, four clocks and two modes (func, scan).
 
-![routed layout](runs/layout_full-12.png)
+![routed layout](runs/layout_full-13.png)
 
-The picture is the final layout of run `full-12` after its ECO rounds: the
+The picture is the final layout of run `full-13` after its ECO rounds: the
 twelve table macros and the two capture macros in a band across the middle,
 the supply capture at the bottom, and the M7 wires between the reserved
 bands.
 
 ## Status
 
-**Run `full-12` signs off the current RTL** (runs/full-12.rst, flow of commit
-5de0873). On its build the sign-off command inside `make signoff` gives
-`SIGNOFF PASS urmia_dpd: 29 passed`, `signoff run --record` in a clone of 5de0873 gives `SIGNOFF PASS urmia_dpd:
-28 passed` and wrote runs/signoff.csv, and `signoff run --release` in a
-clone of 5de0873 beside the project's lock gives `SIGNOFF PASS urmia_dpd: 29
-passed`. `make signoff` itself ended with exit status 0, every own check
-passing and failing on its broken input. full-12 lays out the RTL of commit
-c00c4e9: release 1.1.1's repairs, with the record reset when `rst_n` cuts
-the readback after `hresetn` short (interface specification, section Both
-resets). The repair bench's run `rst_readback` fails on commit 251ad8b's RTL
-and on full-11's final netlist, and passes on the repaired RTL and on
-full-12's final netlist (9 of 9 runs at gate level).
+**Run `full-13` signs off the current RTL in one `make signoff` from an empty
+folder** (runs/full-13.rst). It ran in a clean clone of commit 3a78aec with
+`build/` linked to an empty folder, 8 threads pinned, from 13:44 to
+17:38 UTC on 2026-12-27 (3 h 54 min). The sign-off command inside it gives
+`SIGNOFF PASS urmia_dpd: 29 passed`, and `make signoff` ended with exit
+status 0, every own check passing and failing on its broken input.
+`signoff run --release` on the same build, in a clone of 9ad9d78 beside
+the project's lock, gives `SIGNOFF PASS urmia_dpd: 29 passed` (16:43 to
+17:34, beside it on the other 7 cores), and `signoff run --record` gives
+`SIGNOFF PASS urmia_dpd: 28 passed` and wrote runs/signoff.csv with no
+change. The commits after 3a78aec change only a probe, documents
+and records, none of them an input of `make signoff`.
 
-full-12 is not one `make signoff` from an empty folder at one commit. It
-began in an empty folder at commit 70d7dee and went on three times in the
-same folder, where the flow's content stamps kept each stage whose inputs had
-not changed:
+full-13 lays out the RTL of commit c00c4e9: release 1.1.1's repairs, with
+the record reset when `rst_n` cuts the readback after `hresetn` short
+(interface specification, section Both resets). The repair bench's run
+`rst_readback` fails on commit 251ad8b's RTL and on full-11's final netlist,
+and passes on the repaired RTL and on full-13's final netlist (9 of 9 runs
+at gate level).
 
-- from the floorplan at f1224b0: the tree stage's hold-setup check had
-  stopped the first attempt, because scan-mode hold buffers on the `scan_en`
-  trunk cost 76.7 ps of setup on a clk_dpd-to-hclk crossing that only the
-  flow's SDC times. The flow's SDC now bounds it at 2 ns;
-- from global route at 7df8ec8, after the session that ran it ended;
-- from the ECO's clock round at 5de0873: the routed layout failed sign-off
-  only on hold in scan mode (-11.5 ps at FF, -1.8 ps at TT) from `hresetn`
-  into the AHB slave's sample flop, a check that functional mode does not
-  make and that no repair of the flow had read. The ECO's timing round now
-  has a hold phase at FF in scan mode (plan, section Hold repair), which put
-  3 hold buffers on that path.
+Run full-12 (runs/full-12.rst) had reached the same layout in four pieces in
+one folder, as the flow changed: a scan_en bound in the flow's SDC for the
+tree stage's hold-setup check, and a hold phase at FF in scan mode in the
+ECO's timing round for `hresetn` into the AHB slave's sample flop. full-13
+gives the same final netlist (equal SHA-1) and parasitics, and every
+sign-off figure equal to full-12's. The figures below are full-13's.
 
-Run full-11 (runs/full-10.rst) signed off the RTL before the record reset,
-at commit 251ad8b. The figures below are full-12's.
-
-In `full-12`, synthesis ran at 03:51 UTC on 2026-12-27 in a work tree of
-70d7dee, the floorplan to the tree stage at f1224b0 from 04:48 to 05:34,
-global route and detailed route in the main checkout from 06:22 to 07:30
-(commit 7df8ec8, then d9f6b51, which changed no flow input), and the ECO's
-rounds again at 5de0873 from 10:01 to 11:43 (GDS), 8 threads pinned. The sign-off command inside `make signoff` ran from 11:43 to
-12:27; the record and release runs ran beside it from 12:01 to 13:16 and 13:15,
-on the other 7 cores (on all 15 from 13:09).
-
-| Target (the specification's) | Measured in `full-12` |
+| Target (the specification's) | Measured in `full-13` |
 |---|---|
 | Throughput at least 983.04 MS/s | 1000 MS/s (signoff bench) |
 | Latency at most 44 clk_dpd cycles | 32 cycles (signoff bench) |
@@ -80,7 +66,7 @@ on the other 7 cores (on all 15 from 13:09).
 | Coverage of lines and branches (90%) | 99.4% and 98.7% by all benches, 98.5% and 97.0% by the main bench alone |
 | Gate-level simulation, equivalence, RTL proof, crossings, structure | pass on the routed netlist |
 | Scan shift through every chain, four-state reset simulation | pass, 8 restitched chains of 2,410 bits; each fails on its broken input |
-| Repair bench on the routed netlist (`make repair-gates`) | pass, 9 of 9 runs on full-12's final netlist in `make signoff`; the broken copy fails reset_low |
+| Repair bench on the routed netlist (`make repair-gates`) | pass, 9 of 9 runs on full-13's final netlist in `make signoff`; the broken copy fails reset_low |
 | M7 reservation, at least a third | 6 bands, 1,068 of 3,195 tracks (33.4%) on the frozen die; the broken copy (bands one track narrower) fails |
 | Hand-off views agree with sign-off | pass, every part; the envelope outputs' models lie +1.2 ps (SS) and +0.5 ps (FF) from sign-off less its reconvergence credit of 30.8 to 39.1 and 20.6 to 26.2 ps; the broken copy fails on each of its faults |
 
@@ -127,6 +113,9 @@ on the other 7 cores (on all 15 from 13:09).
 | ECO route attempts, clock / timing round | 1 / 1 | 1 / 1 | 1 / 1 | 1 / 1 | 1 / 1 |
 | `make signoff` from an empty folder | 3 h 29 min | 4 h 3 min, beside other jobs | 3 h 46 min | not from empty: full-9's stages to placement | begun from empty, resumed three times in the same folder as the flow changed |
 | Sign-off verdict | SIGNOFF PASS, and at `--release` | FAIL: goals (die area) | FAIL: clocks, rtl (and the stale die-area row) | SIGNOFF PASS, and at `--release` (at 251ad8b) | SIGNOFF PASS, and at `--release` (at 5de0873) |
+
+full-13, one `make signoff` from an empty folder in 3 h 54 min, gives every
+figure of full-12's column, with the same final netlist and parasitics.
 
 The track counts differ in their total because full-7's figure is the count
 of the floorplan check on a die one site wider.
@@ -235,13 +224,12 @@ checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), and
 `signoff run --early` on the placed database. The sign-off step's coverage
 and mutant checks also run the repair bench. Dry runs on clean clones of
-commits a1e37f0, c5f123d, 6bc0be5, 64c8839, 571fe22, f1224b0, d9f6b51 and
-5de0873 with an
-empty `HOME` and the machine's `PATH`, each on 7 cores while a full run used
-the others, passed in 20 min 43 s, 22 min 42 s, 22 min 5 s, 20 min 27 s,
-28 min 7 s, 26 min 40 s, 26 min 10 s and 28 min 46 s, over the 20 minutes
-that CI aims at. The commits after 5de0873 change documents and records
-only, and were not dry-run. On
+commits a1e37f0, c5f123d, 6bc0be5, 64c8839, 571fe22, f1224b0, d9f6b51,
+5de0873 and 9ad9d78 with an empty `HOME` and the machine's `PATH`, each on 7
+cores while a full run used the others, passed in 20 min 43 s, 22 min 42 s,
+22 min 5 s, 20 min 27 s, 28 min 7 s, 26 min 40 s, 26 min 10 s, 28 min 46 s
+and 21 min 44 s, over the 20 minutes that CI aims at. The commits after
+9ad9d78 change documents and records only, and were not dry-run. On
 571fe22 and f1224b0 the benches cover 99.4% of the lines and 98.7% of the
 branches. Their floorplan check read the frozen outline (`PASS
 m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
@@ -277,11 +265,6 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
 
 ## Open items
 
-- full-12 is not one `make signoff` from an empty folder at one commit (see
-  Status): it began in an empty folder at 70d7dee and went on at f1224b0,
-  7df8ec8 and 5de0873 in the same folder, where the content stamps kept the
-  stages whose inputs had not changed. A run of the whole flow from an empty
-  folder at the landing commit has not been made; it takes about 4 hours.
 - The ECO's scan-mode hold phase is the only repair of the flow that reads
   the scan mode's SDC. The tree stage and global route repair hold with the
   functional SDC alone, so a scan-mode miss on a path that functional mode
@@ -337,6 +320,9 @@ m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
   nets that the detailed router rewires beside the ECO's own, `rtl` reports
   registers of the ECO's netlist as differing (a tool row), the record has no
   rows, and setup at SS is +2.0 ps against its goal of +20 (run clip-4).
+  The tool row was not tried again with sign-off 1.6d: it needs release
+  1.1's layout rebuilt at commit 06c874e and the ECO on it (about 4 hours),
+  whose detailed route cannot share the machine's memory with another.
 - The hand-off models give the envelope outputs less slack than sign-off by
   the clock reconvergence credit of the tree that they share with `env_clk`,
   which a Liberty model cannot carry: 26.8 to 31.8 ps at SS and 18.0 to
