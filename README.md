@@ -228,8 +228,9 @@ commits a1e37f0, c5f123d, 6bc0be5, 64c8839, 571fe22, f1224b0, d9f6b51,
 5de0873 and 9ad9d78 with an empty `HOME` and the machine's `PATH`, each on 7
 cores while a full run used the others, passed in 20 min 43 s, 22 min 42 s,
 22 min 5 s, 20 min 27 s, 28 min 7 s, 26 min 40 s, 26 min 10 s, 28 min 46 s
-and 21 min 44 s, over the 20 minutes that CI aims at. The commits after
-9ad9d78 change documents and records only, and were not dry-run. On
+and 21 min 44 s, over the 20 minutes that CI aims at. On commit ea7c581,
+with the machine otherwise idle, it passed in 17 min 40 s. The commits after
+ea7c581 change documents only, and were not dry-run. On
 571fe22 and f1224b0 the benches cover 99.4% of the lines and 98.7% of the
 branches. Their floorplan check read the frozen outline (`PASS
 m7_reservation: 6 bands, 1068 of 3195 M7 tracks (33.4%)`).
